@@ -844,6 +844,41 @@ points of utilization for them (52% at the start, at most 62% in placement).
      - about 161 x 257 um (estimate)
      - 160.5 x 256.8 um from (5,987 + 15,449) / 0.52 = 41,223 um2; fixed at RTL freeze
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that adds this section. Later RTL changes
+need a reason from a report, a review or a failing test, and are recorded in
+*Serles-MTU runs*. The outline is fixed with it, in ``FLOOR_CORE_SIZE`` in
+``flow/settings.mk``.
+
+The frozen RTL synthesizes to 50,549 cells and 6,088.4 um2 of standard
+cells (LVT 44.6%, RVT 55.4%). The floorplan swaps every flip-flop outside
+the synchronizers for its scan twin before sizing, which brings the cells to
+6,577.4 um2. With the 15,449.3 um2 of macros, 52% at height to width 1.6
+gives (6,577.4 + 15,449.3) / 0.52 = 42,359 um2, or 162.7 x 260.3 um, which
+the floorplan would round to 162.756 x 261.360 um (two sites in width, eight
+rows in height).
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 162.648 x 259.200 um (42,158.4 um2)
+   * - Die
+     - 166.968 x 263.520 um (43,999.4 um2), a 2.16 um margin on each side
+   * - Starting utilization
+     - 52.25% (standard cells after the scan swap, and macros, over the core)
+   * - Height to width
+     - 1.594
+
+We freeze the next step down, 162.648 x 259.200 um, which is 0.5% less area
+and 0.25 points more utilization. At the taller outline the power grid fails
+its connectivity check on ``VDD`` (PSM-0069), and the lower one keeps the
+grid that every placement so far was run on.
+
 Unit documents
 --------------
 

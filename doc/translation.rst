@@ -95,6 +95,11 @@ gone, or the sweep removed it). The pipeline model checks this, and an
 immediate assertion in ``mtu_translate`` watches it in simulation. Fills are
 not accepted while a sweep runs or an invalidation is draining.
 
+The fill's page is registered when the cache accepts the fill and again in
+the read cycle. The first register is fed by the table's page mux and so is
+placed toward the table. The compare and the write take the copy, which can
+sit beside the macros.
+
 Miss-merge table
 ----------------
 
@@ -415,10 +420,10 @@ Sizes
      - Area
      - Worst setup slack
    * - ``mtu_translate``
-     - 3,430
-     - 442
-     - 421 um2
-     - 151 ps (intake fetch to macro address)
+     - 3,590
+     - 478
+     - 440 um2
+     - 200 ps (sweep to free-place count)
    * - ``mtu_miss_merge``
      - 24,900
      - 3,047

@@ -16,6 +16,7 @@ ATTR_BITS = 8
 LINES_PER_PAGE = 64
 SB_ENTRIES = 128
 MERGE_ENTRIES = 16
+CACHE_WAYS = 4
 PARKED_LIMIT = 64
 PAYLOAD_WORDS = 1024
 BLOCK_ID = 0x4D545531
@@ -168,6 +169,7 @@ class Mtu:
         self.sb_entries = sb_entries
         self.payload = PayloadBuffer()
         self.registers = Registers(self)
+        self.victims = random.Random(5)
         self.reset()
 
     def reset(self):
@@ -248,12 +250,21 @@ class Mtu:
             for fetch in entry.parked:
                 self.retire(fetch.slot, fetch.kind, fault=True)
         else:
-            self.cache[entry.page] = translation
+            self.store(entry.page, translation)
             for fetch in entry.parked:
                 self.request(fetch, translation)
         waiting, self.waiting = self.waiting, deque()
         for fetch in waiting:
             self.lookup(fetch)
+
+    def store(self, page, translation):
+        # A set of one bank is page bits [8:0]. A full set loses a
+        # pseudo-random way, so only the rule that four fit is exact.
+        index = page & mask(9)
+        held = [cached for cached in self.cache if cached & mask(9) == index]
+        if len(held) == CACHE_WAYS:
+            del self.cache[self.victims.choice(held)]
+        self.cache[page] = translation
 
     # Prefetch and completions
 
@@ -695,7 +706,10 @@ def case_model_cases():
     the replay after eviction on set 5 of bank 0: B1 to B3, twenty on A, B4
     to B8, then forty hits on B1 to B3. Rows 570-609 put their vertex blocks
     on eight fresh pages of bank 0. Rows 620-628 take two fresh pages each.
-    Rows 660-699 use twenty fresh pages.
+    Rows 660-699 use twenty fresh pages. Rows 700-703 put their vertex
+    blocks on four fresh pages of one set of bank 0 and their index blocks on
+    four of one set of bank 1, and rows 704-711 use those pages again. Rows
+    712-767 hit, for the launch pick order.
     """
     case = Case("model_cases", 11)
     set_five = 5 << 1
@@ -767,6 +781,19 @@ def case_model_cases():
     pages = [case.page(number % 2) for number in range(20)]
     for _ in range(40):
         case.row(case.rng.choice(pages), case.rng.choice(pages))
+    full_sets = []
+    for bank in range(2):
+        low = case.rng.getrandbits(9) & ~1 | bank
+        while low in case.sets:
+            low = case.rng.getrandbits(9) & ~1 | bank
+        case.sets.add(low)
+        full_sets.append([case.page(bank, low_bits=low) for _ in range(CACHE_WAYS)])
+    for number in range(CACHE_WAYS):
+        case.row(full_sets[0][number], full_sets[1][number])
+    for number in range(2 * CACHE_WAYS):
+        case.row(full_sets[0][number % CACHE_WAYS], full_sets[1][(number + 1) % CACHE_WAYS])
+    while len(case.rows) < 768:
+        case.row(warm, hit)
     return case
 
 
@@ -908,6 +935,37 @@ def check_invalidation():
         raise AssertionError("invalidation did not renew the translations")
 
 
+def check_cache_ways():
+    case = case_model_cases()
+    mtu = Mtu()
+
+    def answer_walks():
+        while mtu.walks:
+            word = mtu.walks.popleft()
+            mtu.fill(fill_word(bits(word, 36, 4), case.table.walk(0, 0, bits(word, 0, 36))))
+        while mtu.requests:
+            word = mtu.requests.popleft()
+            mtu.complete(l2_request_tag(word), False)
+        for slot in mtu.ready_slots():
+            mtu.launch(slot)
+
+    for row in range(700, 704):
+        mtu.accept(case.rows[row])
+        answer_walks()
+    walks = mtu.walk_count
+    misses = mtu.miss_count
+    for row in range(704, 712):
+        mtu.accept(case.rows[row])
+        answer_walks()
+    if mtu.walk_count != walks or mtu.miss_count != misses:
+        raise AssertionError("four pages of one set were not all held")
+    page = Descriptor.unpack(case.rows[700]).block(VERTEX).page
+    mtu.store(page ^ (1 << 9), case.table.walk(0, 0, page))
+    held = [cached for cached in mtu.cache if cached & mask(9) == page & mask(9)]
+    if len(held) != CACHE_WAYS or page ^ (1 << 9) not in held:
+        raise AssertionError("a fifth page of a full set must replace exactly one")
+
+
 def self_check():
     rng = random.Random(7)
     for builder in CASES:
@@ -921,6 +979,7 @@ def self_check():
     check_payload(rng)
     check_registers()
     check_invalidation()
+    check_cache_ways()
     with tempfile.TemporaryDirectory() as scratch:
         generate(Path(scratch))
         cases = Path(__file__).resolve().parent.parent / "tests" / "cases"

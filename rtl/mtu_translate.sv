@@ -104,7 +104,9 @@ import mtu_pkg::*;
   logic                  fill_busy;
   logic                  fill_accept;
   logic                  fill_bank;
+  logic                  fill_read_bank;
   logic [PAGE_BITS-1:0]  fill_page_q;
+  logic [PAGE_BITS-1:0]  fill_page_local;
   logic [FRAME_BITS-1:0] fill_frame_q;
   logic [ATTR_BITS-1:0]  fill_attributes_q;
   logic [WAYS-1:0]       fill_way;
@@ -207,7 +209,8 @@ import mtu_pkg::*;
   assign fill_busy = fill_reading | fill_comparing | fill_writing;
   assign fill_ready = ~fill_busy & ~sweeping & ~draining;
   assign fill_accept = fill_valid & fill_ready;
-  assign fill_bank = fill_page_q[0];
+  assign fill_read_bank = fill_page_q[0];
+  assign fill_bank = fill_page_local[0];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -251,6 +254,16 @@ import mtu_pkg::*;
     end
   end
 
+  // The fill's page is registered again in the read cycle. The first
+  // register is fed by the miss-merge table's page mux and is placed toward
+  // the table, so the compare and the write take the copy, bank bit
+  // included, which can sit beside the macros.
+  always_ff @(posedge clk_gated) begin
+    if (fill_reading) begin
+      fill_page_local <= fill_page_q;
+    end
+  end
+
   assign fill_done = fill_done_q;
 
   // Bank arbitration in cycle 4: sweep, then fill, then replay, then new fetches
@@ -258,7 +271,7 @@ import mtu_pkg::*;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      fill_port[b] = (fill_reading | fill_writing) & (fill_bank == b[0]);
+      fill_port[b] = (fill_reading & (fill_read_bank == b[0])) | (fill_writing & (fill_bank == b[0]));
       bank_open[b] = lookups_open & ~fill_port[b];
     end
   end
@@ -309,7 +322,7 @@ import mtu_pkg::*;
   end
 
   // Macro ports
-  assign macro_write_data = {~sweeping, fill_page_q[PAGE_BITS-1:9], fill_frame_q, fill_attributes_q};
+  assign macro_write_data = {~sweeping, fill_page_local[PAGE_BITS-1:9], fill_frame_q, fill_attributes_q};
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -323,7 +336,7 @@ import mtu_pkg::*;
       for (int w = 0; w < WAYS; w++) begin
         macro_write[b][w] = sweeping | (fill_writing & (fill_bank == b[0]) & fill_way[w]);
         macro_enable[b][w] = macro_write[b][w]
-                           | (fill_reading & (fill_bank == b[0]))
+                           | (fill_reading & (fill_read_bank == b[0]))
                            | lookup_start[b];
       end
     end
@@ -438,7 +451,7 @@ import mtu_pkg::*;
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       if (fill_comparing & (fill_bank == b[0])) begin
-        tag_wanted[b] = fill_page_q[PAGE_BITS-1:9];
+        tag_wanted[b] = fill_page_local[PAGE_BITS-1:9];
       end else begin
         tag_wanted[b] = probe_fetch[b][PAGE_HIGH:TAG_LOW];
       end
@@ -449,7 +462,7 @@ import mtu_pkg::*;
         way_translation[b] = way_translation[b]
                            | ({(FRAME_BITS+ATTR_BITS){way_hit[b][w]}} & read_data[b][w][ENTRY_TAG_LOW-1:0]);
       end
-      held_hit[b] = fill_writing & (fill_page_q == probe_fetch[b][PAGE_HIGH:PAGE_LOW]);
+      held_hit[b] = fill_writing & (fill_page_local == probe_fetch[b][PAGE_HIGH:PAGE_LOW]);
       lookup_hit[b] = (|way_hit[b]) | held_hit[b];
       if (held_hit[b]) begin
         translation[b] = {fill_frame_q, fill_attributes_q};

@@ -89,6 +89,15 @@ macros over the core.
      - not run
      - not run
      - 58%
+   * - *Miss-merge table pipelined for placement*, fill page copy in the
+       cache, outline held at 162.648 x 259.200 um
+     - placement
+     - -102.4
+     - -499.4
+     - +33.8 (SS)
+     - not run
+     - not run
+     - 58%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

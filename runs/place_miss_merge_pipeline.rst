@@ -49,57 +49,109 @@ reservation window are unchanged. A replay now reads its set in cycle W+10
 after a fill taken at edge W (W+7 before), and a walk request leaves from
 cycle 9 (8 before). The pipeline model follows the RTL and passes.
 
+The fifth run below failed on a path at the table's edge. The fill's page
+register in the cache is fed by the table's 16-way page mux, so the placer
+put it toward the table, and its output then crossed back to the tag compare
+beside the macros (``u_translate.fill_page_q[35]_reg`` to
+``u_translate.hit_data[0][36]_reg``, -20.2 ps). The cache now registers the
+fill's page again in the fill's read cycle, and the compare, the held fill
+and the write take the copy.
+
 Results
 -------
 
-Placement of the block with ``make place FLOW_BUILD=build/flow_mm`` (4
-threads, 4.5 minutes for the placement stage):
+Each run is ``make place FLOW_BUILD=build/flow_mm`` on 4 threads (about 8
+minutes from synthesis). Slack in ps, ideal clocks, SS with the aged
+derates:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Before
-     - After
-   * - WNS, ``clk`` (ps)
+   * - RTL
+     - WNS
+     - TNS
+     - Failing
+     - Worst in ``u_miss_merge``
+     - ``u_translate.hit_data``
+     - Worst run-gated output
+   * - Before
      - -166.7
-     - -41.0
-   * - TNS, ``clk`` (ps)
      - -74,231.7
-     - -167.7
-   * - Failing endpoints
      - 1,179
-     - 5
-   * - Worst endpoint inside ``u_miss_merge`` (ps)
      - -166.7
+     - -49.1
+     - -97.8
+   * - Lanes a cycle ahead, three serving stages
+     - +1.5
+     - 0
+     - 0
+     - +17.1
+     - +5.4
+     - +27.4
+   * - Registered lane match, page stage
+     - +2.0
+     - 0
+     - 0
+     - +44.3
+     - +2.7
+     - +5.4
+   * - Writes into offered entries and places, registered enable
+     - -41.0
+     - -167.7
+     - 5
      - +86.2
-   * - ``u_miss_merge`` cells, flip-flops, area at synthesis
-     - 24,620, 2,659, 2,898.5 um2
-     - 24,905, 3,047, 2,988.2 um2
-   * - ``u_miss_merge`` worst slack, unit synthesis without wires (ps)
-     - 229
-     - 468
+     - +4.6
+     - -41.0
+   * - Same logic, comments only
+     - -20.2
+     - -293.3
+     - 26
+     - not read
+     - -20.2
+     - -13.6
+   * - Fill page copy in the cache (outline held, see below)
+     - -102.4
+     - -499.4
+     - 32
+     - +47.4
+     - +27.8
+     - -102.4
 
-The five failing endpoints are outputs that are ANDed with the core run
-level, from the reset synchronizer in ``u_clock_reset`` at the south edge
-to the L2 and walker ports at the north edge:
+The table no longer limits the block. Inside it the worst endpoint is now
+``u_miss_merge.fill_ready_q_reg``, behind the walker's 610 ps input budget.
+A unit synthesis without wires gives at least 468 ps of slack on every
+path between the table's own registers, against 229 ps before. At synthesis the table
+has 24,896 cells (24,620 before), 3,047 flip-flops (2,659) and 2,982 um2
+(2,899), and the cache 3,616 cells with 478 flip-flops (3,497 and 442).
+
+What fails now is mostly the outputs that are ANDed with the core run
+level, from the reset synchronizer in ``u_clock_reset`` to the ports:
 
 .. code-block:: text
 
-   l2_req_valid (output)                 471.00  512.01  -41.01 (VIOLATED)
-   l2_link_up (output)                   471.00  511.78  -40.78 (VIOLATED)
-   walk_req_valid (output)               471.00  509.28  -38.28 (VIOLATED)
-   walk_link_up (output)                 471.00  497.86  -26.86 (VIOLATED)
-   walk_fill_ready (output)              471.00  491.77  -20.77 (VIOLATED)
+   l2_link_up (output)                   471.00  573.35 -102.35 (VIOLATED)
+   l2_req_valid (output)                 471.00  571.89 -100.89 (VIOLATED)
+   walk_fill_ready (output)              471.00  554.02  -83.02 (VIOLATED)
+   walk_req_valid (output)               471.00  521.49  -50.49 (VIOLATED)
+   walk_link_up (output)                 471.00  516.52  -45.52 (VIOLATED)
+   launch_valid (output)                 581.00  616.50  -35.50 (VIOLATED)
 
-The run level reaches the north area about 330 ps after the clock, and the
-port budget leaves 471 ps. These paths moved by about 50 ps between
-placements of nearly the same netlist (two intermediate versions of the
-table placed with these outputs at +5 to +40 ps and a block WNS of +1.5 and
-+2.0 ps), so they depend on where the placer puts the synchronizer rather
-than on the table. They are left to the clock tree stage and to the owners
-of the reset distribution.
+The run level is also the synchronous reset of every unit, so
+``repair_design`` builds one large tree for it, and the north ports hang
+about 500 ps down that tree while their budget leaves 471 ps. These paths
+moved by up to 130 ps between placements of nearly the same netlist, which
+is why the block WNS swings from +2.0 to -102.4 ps while the table's own
+figures improve. A separate run-level net for the port gates is the likely fix and
+belongs to the clock and reset unit. The payload's
+``response_buffer`` (-5.9 ps) also fails in the last run.
 
-Not checked here: the clock tree, routing and hold. Repair stops at zero
-slack, so most endpoints sit just above it and the figures inside the
+The fill page copy adds 36 flip-flops, which moves the outline that the
+floorplan derives from the cell area from 162.648 x 259.200 um to 162.648 x
+261.360 um. At that outline the power grid stage stops with
+``[ERROR PSM-0069] Check connectivity failed on VDD``. The last run held the
+outline at 162.648 x 259.200 um with ``FLOOR_CORE_SIZE``, the value of the
+earlier runs, and came out at 58% utilization.
+
+Not checked here: the clock tree, routing and hold at FF. Repair stops at
+zero slack, so most endpoints sit just above it and the figures inside the
 table say only that it no longer limits the block.

@@ -399,6 +399,12 @@ module mtu_tb;
   int     tag_inst [512];
   int     tag_mask [512];
 
+  // Launch pick order: the last slot launched from each group of 16, and
+  // the slots of a directed burst in launch order
+  int     group_grant [16];
+  int     order_slots [$];
+  bit     order_record = 0;
+
   int     accepted = 0;
   int     live_count = 0;
   int     lost_count = 0;
@@ -445,6 +451,7 @@ module mtu_tb;
     for (int index = 0; index < 256; index++) slot_owner[index] = -1;
     for (int index = 0; index < 512; index++) tag_inst[index] = -1;
     for (int index = 0; index < MAX_MESHLETS; index++) inst_live[index] = 0;
+    for (int index = 0; index < 16; index++) group_grant[index] = -1;
   end
 
   function automatic int vertex_shape(logic [127:0] descriptor);
@@ -469,6 +476,7 @@ module mtu_tb;
     end
     for (int index = 0; index < 256; index++) slot_owner[index] = -1;
     for (int index = 0; index < 512; index++) tag_inst[index] = -1;
+    for (int index = 0; index < 16; index++) group_grant[index] = -1;
     live_count = 0;
     launches_since_reset = 0;
     faulty_since_reset = 0;
@@ -619,6 +627,10 @@ module mtu_tb;
       end
     end
     if (inst_slot[id] >= 0 && slot_owner[inst_slot[id]] == id) slot_owner[inst_slot[id]] = -1;
+    if (inst_slot[id] >= 0) begin
+      if (order_record) order_slots.push_back(inst_slot[id]);
+      group_grant[inst_slot[id] / 16] = inst_slot[id] % 16;
+    end
     live_count--;
     launches++;
     launches_since_reset++;
@@ -626,6 +638,47 @@ module mtu_tb;
     if (word[95:92] != 0) faulty_since_reset++;
     if (word[93:92] != 0) irq_model[2] = 1;
     if (word[95:94] != 0) irq_model[3] = 1;
+  endfunction
+
+  // First set bit after position last, wrapping round to last itself
+  function automatic int next_after(int last, logic [15:0] request);
+    for (int step = 1; step <= 16; step++) begin
+      if (request[(last + step) % 16]) return (last + step) % 16;
+    end
+    return -1;
+  endfunction
+
+  // The launch pick is a round robin over groups of 16 slots, and inside
+  // the winning group over its ready slots, each starting after its last
+  // grant. Every slot of the burst was ready from its third pick on, so
+  // from there each launch is the one that the two pointers give.
+  function automatic void check_pick_order(int grants [16]);
+    logic [15:0] groups;
+    logic [15:0] members;
+    int slot;
+    int group;
+    int wanted;
+    for (int position = 0; position < order_slots.size(); position++) begin
+      slot = order_slots[position];
+      group = slot / 16;
+      if (position >= 2) begin
+        groups = '0;
+        members = '0;
+        for (int later = position; later < order_slots.size(); later++) begin
+          groups[order_slots[later] / 16] = 1;
+          if (order_slots[later] / 16 == group) members[order_slots[later] % 16] = 1;
+        end
+        wanted = next_after(order_slots[position - 1] / 16, groups);
+        if (group != wanted) begin
+          fail($sformatf("launch %0d of the burst from slot %0d of group %0d, expected group %0d after group %0d",
+                         position, slot, group, wanted, order_slots[position - 1] / 16));
+        end else if (grants[group] >= 0 && slot % 16 != next_after(grants[group], members)) begin
+          fail($sformatf("launch %0d of the burst from slot %0d, expected slot %0d after the group's last grant %0d",
+                         position, slot, 16 * group + next_after(grants[group], members), 16 * group + grants[group]));
+        end
+      end
+      grants[group] = slot % 16;
+    end
   endfunction
 
   // Port trace for debugging, with +debug
@@ -1729,6 +1782,9 @@ module mtu_tb;
     logic [31:0] misses_before;
     logic [31:0] misses_after;
     logic [35:0] page;
+    int     grants_before [16];
+    int     ready_count;
+    logic [15:0] groups_seen;
     watchdog_cycles = 80000;
     walk_latency_min = 40;
     walk_latency_max = 40;
@@ -1872,7 +1928,9 @@ module mtu_tb;
     hold_credits = 0;
     drain(4000);
 
-    // Full parking places of bank 0 while bank 1 lookups go on
+    // Full parking places of bank 0 while bank 1 lookups go on. Each fetch
+    // misses at most once, because a parked fetch replays only after its fill.
+    reg_read(MISS_COUNT, misses_before);
     hold_fills = 1;
     count_before = index_requests_seen;
     fills_before = walks_total;
@@ -1884,6 +1942,10 @@ module mtu_tb;
     end
     hold_fills = 0;
     drain(4000);
+    reg_read(MISS_COUNT, misses_after);
+    if (misses_after - misses_before < 32 || misses_after - misses_before > 40) begin
+      fail($sformatf("%0d misses for 40 fetches on 8 fresh pages with 32 places, expected 32 to 40", misses_after - misses_before));
+    end
 
     // Seventeen pages and sixteen entries
     hold_fills = 1;
@@ -1907,6 +1969,51 @@ module mtu_tb;
     walk_latency_max = 0;
     send(660, 40);
     drain(4000);
+
+    // Four fresh pages in one set of each bank take the four ways, and all
+    // of them are still held when they are used again
+    count_before = walks_total;
+    send(700, 4);
+    drain(4000);
+    if (walks_total - count_before != 8) fail($sformatf("%0d walks for 8 fresh pages in two sets", walks_total - count_before));
+    reg_read(MISS_COUNT, misses_before);
+    send(704, 8);
+    drain(4000);
+    reg_read(MISS_COUNT, misses_after);
+    if (misses_after != misses_before) fail($sformatf("%0d misses on four pages of one set, each filled once", misses_after - misses_before));
+    for (int position = 700; position < 704; position++) begin
+      if (u_walker.walks_of(desc_mem[1 + position][35:0]) != 1 || u_walker.walks_of(desc_mem[1 + position][81:46]) != 1) begin
+        fail($sformatf("pages of row %0d not walked exactly once", position));
+      end
+    end
+
+    // Launch pick order: 56 meshlets ready in several groups while the
+    // mesh stage holds the launch port
+    grants_before = group_grant;
+    launch_hold = 1;
+    send(712, 56);
+    wait_accepted(accepted + 56, 2000);
+    start = cycle;
+    while (cycle < start + 2000) begin
+      ready_count = 0;
+      for (int id = 0; id < accepted; id++) begin
+        if (inst_live[id] && inst_requested[id][0] && inst_requested[id][1] && resolved(id)) ready_count++;
+      end
+      if (ready_count == live_count) break;
+      @(posedge drive);
+    end
+    if (ready_count != 56 || live_count != 56) fail($sformatf("%0d of %0d held meshlets have both blocks read", ready_count, live_count));
+    cycles(20);
+    order_slots.delete();
+    order_record = 1;
+    launch_hold = 0;
+    drain(2000);
+    order_record = 0;
+    if (order_slots.size() != 56) fail($sformatf("%0d launches in the burst of 56", order_slots.size()));
+    groups_seen = '0;
+    foreach (order_slots[position]) groups_seen[order_slots[position] / 16] = 1;
+    if ($countones(groups_seen) < 3) fail($sformatf("burst of 56 held in fewer than three slot groups (%b)", groups_seen));
+    check_pick_order(grants_before);
 
     check_counters(1);
   endtask
