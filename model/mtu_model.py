@@ -709,7 +709,12 @@ def case_model_cases():
     Rows 660-699 use twenty fresh pages. Rows 700-703 put their vertex
     blocks on four fresh pages of one set of bank 0 and their index blocks on
     four of one set of bank 1, and rows 704-711 use those pages again. Rows
-    712-767 hit, for the launch pick order.
+    712-767 hit, for the launch pick order. Rows 768-821 test the replay
+    order and put their vertex blocks on fresh pages of bank 0. Rows
+    768-771 and 772-779 each take a fresh index page of bank 1, and rows
+    780-783, 784-795 and 796-821 use the index page of 772-779 again. Rows
+    796-817 and 819-821 share one vertex page and row 818 has its own, so
+    that the shared page parks in places 0 to 21 and 23 to 25.
     """
     case = Case("model_cases", 11)
     set_five = 5 << 1
@@ -794,6 +799,19 @@ def case_model_cases():
         case.row(full_sets[0][number % CACHE_WAYS], full_sets[1][(number + 1) % CACHE_WAYS])
     while len(case.rows) < 768:
         case.row(warm, hit)
+    for count in (4, 8):
+        vertex = case.page(0)
+        index = case.page(1)
+        for _ in range(count):
+            case.row(vertex, index)
+    for count in (4, 12):
+        vertex = case.page(0)
+        for _ in range(count):
+            case.row(vertex, index)
+    shared = case.page(0)
+    single = case.page(0)
+    for number in range(26):
+        case.row(single if number == 22 else shared, index)
     return case
 
 

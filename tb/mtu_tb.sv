@@ -405,6 +405,15 @@ module mtu_tb;
   int     order_slots [$];
   bit     order_record = 0;
 
+  // Replay order: the row parked in each place of bank 0 and the last place
+  // served, where 31 stands for a pointer that lets place 0 come first (one
+  // in bank 1, or one cleared by a core reset). The rows of the vertex reads
+  // are recorded while a fill's replays go out.
+  int     place_row [32];
+  int     place_last = 31;
+  int     replay_rows [$];
+  bit     replay_record = 0;
+
   int     accepted = 0;
   int     live_count = 0;
   int     lost_count = 0;
@@ -539,6 +548,7 @@ module mtu_tb;
       return;
     end
     row = inst_row[id];
+    if (replay_record && kind == 0) replay_rows.push_back(row);
     if (inst_requested[id][kind]) fail($sformatf("second L2 request %h for block %0d of row %0d", word, kind, row));
     matched = 0;
     wanted = '0;
@@ -680,6 +690,72 @@ module mtu_tb;
       grants[group] = slot % 16;
     end
   endfunction
+
+  // Vertex fetches of rows first to first + count - 1 park with every fill
+  // held, each in the lowest free place of bank 0, and the walks of their
+  // pages go out
+  task automatic park_vertex_fetches(int first, int count, int pages);
+    int walks_before;
+    int place;
+    hold_fills = 1;
+    walks_before = walks_total;
+    for (int row = first; row < first + count; row++) begin
+      place = 0;
+      while (place < 32 && place_row[place] >= 0) place++;
+      if (place == 32) fail("bench: more parked fetches than places in bank 0");
+      else place_row[place] = row;
+    end
+    send(first, count);
+    wait_accepted(accepted + count, 2000);
+    while (walks_total < walks_before + pages && cycle < watchdog_cycles) @(posedge drive);
+    cycles(60);
+  endtask
+
+  // The fill of a vertex page is released, and the reads of its replays must
+  // leave in round-robin order of their places from the one after the last
+  // place served
+  task automatic check_replay_order(logic [35:0] page);
+    int     wanted [$];
+    int     place;
+    longint start;
+    for (int step = 1; step <= 32; step++) begin
+      place = (place_last + step) % 32;
+      if (place_row[place] >= 0 && desc_mem[1 + place_row[place]][35:0] == page) wanted.push_back(place);
+    end
+    replay_rows.delete();
+    replay_record = 1;
+    u_walker.release_page(page);
+    start = cycle;
+    while (replay_rows.size() < wanted.size() && cycle < start + 2000) @(posedge drive);
+    replay_record = 0;
+    foreach (wanted[position]) begin
+      if (position >= replay_rows.size()) begin
+        fail($sformatf("%0d of %0d vertex reads after the fill of page %h", replay_rows.size(), wanted.size(), page));
+        break;
+      end
+      if (replay_rows[position] != place_row[wanted[position]]) begin
+        fail($sformatf("replay %0d after the fill of page %h reads row %0d, expected row %0d of place %0d after place %0d",
+                       position, page, replay_rows[position], place_row[wanted[position]], wanted[position],
+                       position == 0 ? place_last : wanted[position - 1]));
+        break;
+      end
+    end
+    foreach (wanted[position]) place_row[wanted[position]] = -1;
+    if (wanted.size() > 0) place_last = wanted[wanted.size() - 1];
+  endtask
+
+  // The fill of an index page is released and its replays read from bank 1,
+  // which moves the pointer past every place of bank 0
+  task automatic release_index_page(logic [35:0] page, int count);
+    int     reads_before;
+    longint start;
+    reads_before = index_requests_seen;
+    u_walker.release_page(page);
+    start = cycle;
+    while (index_requests_seen < reads_before + count && cycle < start + 2000) @(posedge drive);
+    if (index_requests_seen < reads_before + count) fail($sformatf("%0d of %0d index reads after the fill of page %h", index_requests_seen - reads_before, count, page));
+    place_last = 31;
+  endtask
 
   // Port trace for debugging, with +debug
   bit debug = 0;
@@ -2014,6 +2090,41 @@ module mtu_tb;
     foreach (order_slots[position]) groups_seen[order_slots[position] / 16] = 1;
     if ($countones(groups_seen) < 3) fail($sformatf("burst of 56 held in fewer than three slot groups (%b)", groups_seen));
     check_pick_order(grants_before);
+
+    // Replay order. Rows 768-771 have their index page released first, so
+    // their vertex page replays from place 0 and leaves the pointer at place 3.
+    for (int place = 0; place < 32; place++) place_row[place] = -1;
+    place_last = 31;
+    park_vertex_fetches(768, 4, 2);
+    release_index_page(desc_mem[1 + 768][81:46], 4);
+    check_replay_order(desc_mem[1 + 768][35:0]);
+    drain(2000);
+
+    // A core reset clears the pointer, so rows 772-779 replay from place 0
+    core_reset_assert();
+    cycles(10);
+    core_reset_release();
+    wait_link(100);
+    place_last = 31;
+    park_vertex_fetches(772, 8, 2);
+    check_replay_order(desc_mem[1 + 772][35:0]);
+    release_index_page(desc_mem[1 + 772][81:46], 8);
+    drain(2000);
+
+    // Index blocks hit from here on. Rows 780-783 replay from place 0 and
+    // leave the pointer at place 3, where the next two bursts start. The last
+    // page parks in places 0 to 21 and 23 to 25 around place 22 of another
+    // page, so the pointer passes 21 and then skips a place whose fill is
+    // still held.
+    park_vertex_fetches(780, 4, 1);
+    check_replay_order(desc_mem[1 + 780][35:0]);
+    park_vertex_fetches(784, 12, 1);
+    check_replay_order(desc_mem[1 + 784][35:0]);
+    park_vertex_fetches(796, 26, 2);
+    check_replay_order(desc_mem[1 + 796][35:0]);
+    check_replay_order(desc_mem[1 + 818][35:0]);
+    hold_fills = 0;
+    drain(4000);
 
     check_counters(1);
   endtask
