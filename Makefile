@@ -26,7 +26,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS
 
 OPENROAD := /usr/bin/time -f '%e s elapsed, %M kB' openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place scan cts hold route final gds congestion early flow-ci check-floorplan check-cases model image clean-flow libs print-env ci
+.PHONY: all synth floorplan pdn place scan cts hold global-route route eco final gds congestion early flow-ci check-floorplan check-cases model image image-final clean-flow libs print-env ci
 
 all: place
 
@@ -55,7 +55,7 @@ $(FLOW_BUILD)/1_synth.v: $(RTL) design.json flow/synth.tcl flow/synth_report.py 
 # Floorplan, power grid and placement
 export FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_CORE_MARGIN FLOOR_MACRO_HALO FLOOR_CHANNEL FLOOR_LAUNCH_GAP FLOOR_CORE_SIZE
 export SCAN_FLOP_MAP SCAN_EXCLUDE SCAN_CHAINS SCAN_STITCHED TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
-export PDN_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_MAX_FANOUT PLACE_OUTPUT_BUFFER PLACE_PORT_GATE_FANOUT PLACE_PORT_GATE_DEPTH SIGNAL_LAYERS CLOCK_LAYERS
+export PDN_PIN_LAYER PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_MAX_FANOUT PLACE_OUTPUT_BUFFER PLACE_PORT_GATE_FANOUT PLACE_PORT_GATE_DEPTH PLACE_CENTRE_NET PLACE_CENTRE_FLOPS SIGNAL_LAYERS CLOCK_LAYERS
 export FLOW_SDC = constraints/mtu_func.sdc
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -73,29 +73,47 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/load.tcl 
 
 # Scan stitching, clock tree, hold, routing and the final database
 export SCAN_CHAINS_BY_CLOCK SCAN_PORT_BUFFER
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_CLOCK_PIN CTS_SETUP_MARGIN CTS_MAX_WIRE_LENGTH CTS_ROOT_GATES CTS_TRUNK_BUFFER CTS_TRUNK_PITCH HOLD_MARGIN
-export ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS FILL_MASTERS
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_CLOCK_PIN CTS_SETUP_MARGIN CTS_MAX_WIRE_LENGTH CTS_ROOT_GATES CTS_TRUNK_BUFFER CTS_TRUNK_PITCH HOLD_MARGIN HOLD_SETUP_MARGIN
+export ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN FILL_MASTERS
 
 scan: $(FLOW_BUILD)/3_scan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 hold: $(FLOW_BUILD)/4_hold.odb
+global-route: $(FLOW_BUILD)/5_global.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb flow/scan_stitch.tcl | libs
 	$(OPENROAD) -log $(LOGS)/3_scan.log flow/scan_stitch.tcl
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb flow/cts.tcl | libs
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb flow/cts.tcl flow/load.tcl | libs
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/4_hold.odb: $(FLOW_BUILD)/4_cts.odb flow/hold.tcl | libs
-	SIGNOFF_ROLE=fast $(OPENROAD) -log $(LOGS)/4_hold.log flow/hold.tcl
+$(FLOW_BUILD)/4_hold.odb: $(FLOW_BUILD)/4_cts.odb flow/hold.tcl flow/load.tcl | libs
+	SIGNOFF_ROLE=fast FLOW_CORNERS="slow fast" $(OPENROAD) -log $(LOGS)/4_hold.log flow/hold.tcl
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_hold.odb flow/route.tcl | libs
-	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_hold.odb flow/global_route.tcl flow/load.tcl | libs
+	$(OPENROAD) -log $(LOGS)/5_global.log flow/global_route.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb flow/final.tcl | libs
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb flow/detail_route.tcl | libs
+	$(OPENROAD) -log $(LOGS)/5_route.log flow/detail_route.tcl
+
+# Timing ECO on the routed database: setup at SS, then hold at FF with SS beside it
+$(FLOW_BUILD)/5_eco_setup.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/load.tcl | libs
+	ECO_INPUT=5_route ECO_OUTPUT=5_eco_setup ECO_REPAIR=setup \
+	  $(OPENROAD) -log $(LOGS)/5_eco_setup.log flow/eco.tcl
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_setup.odb flow/eco.tcl flow/load.tcl | libs
+	ECO_INPUT=5_eco_setup ECO_OUTPUT=5_eco ECO_REPAIR=hold SIGNOFF_ROLE=fast FLOW_CORNERS="slow fast" \
+	  $(OPENROAD) -log $(LOGS)/5_eco_hold.log flow/eco.tcl
+
+# The final views start from the ECO's database; FINAL_INPUT=5_route skips the ECO
+FINAL_INPUT ?= 5_eco
+export FINAL_INPUT
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb flow/final.tcl | libs
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/klayout.lyt: flow/settings.mk
@@ -154,6 +172,16 @@ image: doc/figures/mtu_placed.png
 doc/figures/mtu_placed.png: $(FLOW_BUILD)/3_place.odb flow/image.py
 	@mkdir -p doc/figures
 	klayout -zz -r flow/image.py -rd def=$(FLOW_BUILD)/3_place.def -rd out=$@
+
+image-final: doc/figures/mtu_final.png doc/figures/mtu_routed.png
+
+doc/figures/mtu_final.png: $(FLOW_BUILD)/6_final.odb flow/image.py
+	@mkdir -p doc/figures
+	klayout -zz -r flow/image.py -rd def=$(FLOW_BUILD)/6_final.def -rd out=$@
+
+doc/figures/mtu_routed.png: $(FLOW_BUILD)/6_final.gds flow/image_routed.py
+	@mkdir -p doc/figures
+	klayout -zz -r flow/image_routed.py -rd gds=$(FLOW_BUILD)/6_final.gds -rd out=$@
 
 model:
 	$(MAKE) -f model/murphi/model.mk model

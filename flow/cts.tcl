@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 puts "Macro clock pins held off the tree: [llength $macro_clocks]"
 
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable
 
 # Trunks from the root gates. The gates sit at the south centre and the
 # tree of each gate starts at the centre of its registers, up to 250 um away.
@@ -58,7 +58,8 @@ foreach gate [$block getInsts] {
   if {![string match $::env(CTS_ROOT_GATES) [$gate getName]]} {
     continue
   }
-  set net [[$gate findITerm GCLK] getNet]
+  set driver [$gate findITerm GCLK]
+  set net [$driver getNet]
   set loads [lmap iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -77,10 +78,23 @@ foreach gate [$block getInsts] {
     set fraction [expr {double($stage) / ($stages + 1)}]
     set location [list [ord::dbu_to_microns [expr {round($x0 + $fraction * ($x1 - $x0))}]] \
                     [ord::dbu_to_microns [expr {round($y0 + $fraction * ($y1 - $y0))}]]]
-    set name "[$gate getName]_trunk_$stage"
-    insert_buffer -buffer_cell $trunk_master -net [get_nets [$net getName]] -location $location \
-      -buffer_name [string map {. _} $name] -net_name [string map {. _} ${name}_net]
-    set net [[[$block findInst [string map {. _} $name]] findITerm Y] getNet]
+    set name [string map {. _} "[$gate getName]_trunk_$stage"]
+    insert_buffer -buffer_cell $trunk_master -net [get_nets [[$driver getNet] getName]] -location $location \
+      -buffer_name $name -net_name ${name}_net
+
+    # The new buffer is the driver's only load; the resizer may number its
+    # name and either net may keep the old one, so it is found from the driver
+    set next ""
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(CTS_TRUNK_BUFFER)} {
+        set next [[$iterm getInst] findITerm Y]
+      }
+    }
+    if {$next eq ""} {
+      error "Trunk: no buffer after [[$driver getInst] getName] on [[$driver getNet] getName]:\
+        [lmap iterm [[$driver getNet] getITerms] {[[$iterm getInst] getName]}]"
+    }
+    set driver $next
     incr trunk_count
   }
   puts [format "Trunk: %s, %.0f um in %d stages" [$gate getName] [ord::dbu_to_microns $span] [expr {$stages + 1}]]

@@ -1,6 +1,6 @@
 # Fill, supplies and the final views of mtu
 source flow/load.tcl
-read_db $build/5_route.odb
+read_db $build/$::env(FINAL_INPUT).odb
 
 filler_placement $::env(FILL_MASTERS)
 global_connect
@@ -15,6 +15,7 @@ write_verilog -include_pwr_gnd $build/6_final_pg.v
 set_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef

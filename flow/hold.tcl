@@ -1,4 +1,7 @@
-# Hold repair of mtu, at the fast corner
+# Hold repair of mtu at the fast corner, with the slow corner loaded beside it
+# so that no hold buffer is put on a path that it would make miss setup at SS.
+# The derates are the fast role's: the slow corner's setup is read with 1.05
+# on late cell delays instead of 1.1235, which -setup_margin makes up for.
 source flow/load.tcl
 read_db $build/4_cts.odb
 set_parasitics
@@ -9,7 +12,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_worst_slack -max
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -19,9 +19,25 @@ switch -- $::env(SIGNOFF_ROLE) {
 }
 
 # Cells first, so that the session's units are the kit's ps and fF. The
-# fakeram views have one corner and serve at every role.
-foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# fakeram views have one corner and serve at every role. FLOW_CORNERS
+# (slow fast) loads both corners, so that a repair at one sees the other.
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+  define_corners {*}$::env(FLOW_CORNERS)
+  foreach corner $::env(FLOW_CORNERS) {
+    switch -- $corner {
+      slow    { set libs $::env(SLOW_LIBS) }
+      typical { set libs $::env(TYPICAL_LIBS) }
+      fast    { set libs $::env(FAST_LIBS) }
+      default { error "FLOW_CORNERS holds $corner: give slow, typical or fast" }
+    }
+    foreach lib [concat $libs $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 proc read_physical {} {
@@ -39,6 +55,16 @@ proc set_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   # Clock trunks run on M5 to M7, far below the platform's 51 ohm/um average
   set_wire_rc -clock -layer M5
+}
+
+# The extractor reads via resistance from the technology, which has none.
+# The cuts get the platform's estimation values (setRC.tcl, in ohms here),
+# and V9 that of V8, which the platform leaves out.
+proc set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
 }
 
 set dont_use {}

@@ -70,7 +70,44 @@ proc sequential {inst} {
   return [regexp {^(DFF|SDF|ICG|fakeram)} [[$inst getMaster] getName]]
 }
 
+# Core run level at the core's centre. It gates valid and ready outputs on
+# all four edges, and from the synchronizer beside the clock root at the
+# south the north edge missed its output budget by 70 ps. Its driver and
+# the cone behind it, back to and through the reset synchronizer's flops,
+# move to the centre, and legalization places them there.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set centre_cells {}
+set pending [list [net_driver [$block findNet $::env(PLACE_CENTRE_NET)]]]
+while {[llength $pending]} {
+  set inst [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$inst eq "" || [lsearch -exact $centre_cells $inst] >= 0} {
+    continue
+  }
+  if {[sequential $inst] && ![string match $::env(PLACE_CENTRE_FLOPS) [$inst getName]]} {
+    continue
+  }
+  lappend centre_cells $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend pending [net_driver [$iterm getNet]]
+    }
+  }
+}
+foreach inst $centre_cells {
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+}
+puts "Centre: [llength $centre_cells] cells of $::env(PLACE_CENTRE_NET): [lmap inst $centre_cells {$inst getName}]"
+if {[llength $centre_cells] < 3 || [llength $centre_cells] > 12} {
+  error "Centre: expected the run level's gate and its synchronizer, found [llength $centre_cells] cells"
+}
+
 set port_gates [dict create]
+set port_cells_0 [dict create]
+set port_cells_1 [dict create]
 set wide [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
@@ -83,6 +120,9 @@ foreach bterm [$block getBTerms] {
       set driver [net_driver $net]
       if {$driver eq "" || [sequential $driver]} {
         continue
+      }
+      if {$depth <= 1} {
+        dict lappend port_cells_$depth $driver $bterm
       }
       foreach input [$driver getITerms] {
         set net_in [$input getNet]
@@ -104,25 +144,65 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set index 0
+# The last gate before each output, and a gate of the run level just ahead
+# of it, go beside the port, so that the run level and the unit's valid meet
+# there rather than inside the unit
+set die [$block getDieArea]
+set port_cells $port_cells_0
 dict for {source input_set} $port_gates {
-  set inputs [dict keys $input_set]
+  foreach input [dict keys $input_set] {
+    set inst [$input getInst]
+    if {[dict exists $port_cells_1 $inst] && ![dict exists $port_cells $inst]} {
+      dict set port_cells $inst [dict get $port_cells_1 $inst]
+    }
+  }
+}
+foreach {cell bterms} $port_cells {
   set x 0
   set y 0
-  set pins {}
-  foreach input $inputs {
-    lassign [[$input getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-    lappend pins [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
+  foreach bterm $bterms {
+    set box [$bterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set location [list [ord::dbu_to_microns [expr {$x / [llength $inputs]}]] \
-                  [ord::dbu_to_microns [expr {$y / [llength $inputs]}]]]
-  insert_buffer -buffer_cell $::env(PLACE_OUTPUT_BUFFER) -net [get_nets [$source getName]] \
-    -load_pins $pins -load_pins_on_diff_nets -location $location \
-    -buffer_name port_gate_buffer_$index -net_name port_gate_$index
-  puts "Port gates: [llength $pins] inputs from [$source getName] moved to port_gate_$index"
-  incr index
+  set x [expr {min(max($x / [llength $bterms], [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+  set y [expr {min(max($y / [llength $bterms], [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+  $cell setLocation $x $y
+}
+puts "Port gates: [dict size $port_cells] output drivers moved beside their ports"
+
+# One buffer for each wide source and die edge, amid its gates on that edge
+proc nearest_edge {inst die} {
+  lassign [$inst getLocation] x y
+  set gaps [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+              [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+  return [lindex [lsort -stride 2 -integer -index 0 $gaps] 1]
+}
+
+set index 0
+dict for {source input_set} $port_gates {
+  set groups [dict create]
+  foreach input [dict keys $input_set] {
+    dict lappend groups [nearest_edge [$input getInst] $die] $input
+  }
+  dict for {edge inputs} $groups {
+    set x 0
+    set y 0
+    set pins {}
+    foreach input $inputs {
+      lassign [[$input getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      lappend pins [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $inputs]}]] \
+                    [ord::dbu_to_microns [expr {$y / [llength $inputs]}]]]
+    insert_buffer -buffer_cell $::env(PLACE_OUTPUT_BUFFER) -net [get_nets [$source getName]] \
+      -load_pins $pins -load_pins_on_diff_nets -location $location \
+      -buffer_name port_gate_buffer_$index -net_name port_gate_$index
+    puts "Port gates: [llength $pins] inputs from [$source getName] on the $edge edge moved to port_gate_$index"
+    incr index
+  }
 }
 
 # Ties next to their loads

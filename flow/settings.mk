@@ -58,6 +58,8 @@ PLACE_MAX_FANOUT    := 24
 PLACE_OUTPUT_BUFFER := BUFx6f_ASAP7_75t_L
 PLACE_PORT_GATE_FANOUT := 16
 PLACE_PORT_GATE_DEPTH  := 4
+PLACE_CENTRE_NET       := core_run
+PLACE_CENTRE_FLOPS     := u_clock_reset.u_core_reset_sync.sync_stage*_reg
 SIGNAL_LAYERS       := M2-M7
 CLOCK_LAYERS        := M5-M7
 
@@ -65,16 +67,28 @@ CLOCK_LAYERS        := M5-M7
 CTS_ROOT_BUFFER    := BUFx12f_ASAP7_75t_L
 CTS_BUFFERS        := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MACRO_CLOCK_PIN := clk
-CTS_SETUP_MARGIN   := 5
+CTS_SETUP_MARGIN   := 20
 CTS_MAX_WIRE_LENGTH := 40
 CTS_ROOT_GATES     := u_clock_reset.u_gate_*.u_icg
 CTS_TRUNK_BUFFER   := BUFx12f_ASAP7_75t_L
-CTS_TRUNK_PITCH    := 60
+CTS_TRUNK_PITCH    := 40
 HOLD_MARGIN        := 15
+HOLD_SETUP_MARGIN  := 30
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT := M2:0.5 M3:0.4 M4:0.3 M5:0.25 M6:0.25 M7:0.25
 ROUTE_ITERATIONS       := 64
-FILL_MASTERS           := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                          DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+ROUTE_SETUP_MARGIN     := 10
+
+# Timing ECO on the routed database
+ECO_SETUP_MARGIN       := 5
+ECO_HOLD_MARGIN        := 5
+ECO_SLEW_MARGIN        := 10
+
+# Fill and GDS
+# Fillers and decaps in every flavour, since the filler placer matches each
+# gap to the threshold voltage of its neighbours
+FILL_MASTERS           := $(foreach vt,$(VT_LIST),$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+                            DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ \
+                            DECAPx10_ASAP7_75t_))
 GDS_FILES              := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -1,0 +1,83 @@
+# Timing ECO on the routed database of mtu: repair on extracted parasitics,
+# then route only the nets whose pins were touched
+source flow/load.tcl
+read_db $build/$::env(ECO_INPUT).odb
+set_parasitics
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_dont_use $dont_use
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach entry $::env(ROUTE_LAYER_ADJUSTMENT) {
+  lassign [split $entry :] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set_cut_resistance
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_tns
+report_wns
+report_worst_slack -min
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_$::env(ECO_REPAIR)_electrical_before.rpt
+
+# Cells as they stand, to find what the repair touched
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+# Slew is repaired with the setup round. The test inputs' case analysis is
+# lifted as in placement, so that their nets are buffered too.
+switch -- $::env(ECO_REPAIR) {
+  setup {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  hold  { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) }
+  default { error "ECO_REPAIR is $::env(ECO_REPAIR): give setup or hold" }
+}
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, moved or resized cell loses its wires and is routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_$::env(ECO_REPAIR)_congestion.rpt
+if {[dict size $touched]} {
+  detailed_route -output_drc $reports/eco_$::env(ECO_REPAIR)_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+}
+write_db $build/$::env(ECO_OUTPUT).odb
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_tns
+report_wns
+report_worst_slack -min
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_$::env(ECO_REPAIR)_setup_end.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_$::env(ECO_REPAIR)_hold_end.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_$::env(ECO_REPAIR)_electrical.rpt

@@ -1,0 +1,50 @@
+# Global routing of mtu, with setup repair at the slow corner
+source flow/load.tcl
+read_db $build/4_hold.odb
+set_parasitics
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_dont_use $dont_use
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+foreach entry $::env(ROUTE_LAYER_ADJUSTMENT) {
+  lassign [split $entry :] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route, which must end without overflow
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 20 -format end > $reports/global_route_setup_end_before_repair.rpt
+
+# Setup repair on the global routes. Wires read 30 to 50 ps slower here than
+# on placement estimates, mostly on the long input and clock-gate enable paths.
+# The test inputs' case analysis is lifted as in placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_timing.rpt
+check_placement -verbose
+
+write_guides $build/5_route.guide
+write_db $build/5_global.odb
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $reports/global_route_setup_end.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} \
+  > $reports/global_route_setup_paths.rpt
