@@ -26,7 +26,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS
 
 OPENROAD := /usr/bin/time -f '%e s elapsed, %M kB' openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place scan cts hold global-route route eco final gds congestion early flow-ci check-floorplan check-cases model image image-final clean-flow libs print-env ci
+.PHONY: all synth floorplan pdn place scan cts hold global-route route eco final gds signoff congestion early flow-ci check-floorplan check-cases model image image-final clean-flow libs print-env ci
 
 all: place
 
@@ -195,3 +195,140 @@ print-env:
 # The test command of every landing
 ci:
 	scripts/ci.sh
+
+# Scan flush and idle power
+SCAN_FLUSH_NETLIST ?= $(FLOW_BUILD)/6_final.v
+SCAN_FLUSH_REPORTS ?= $(REPORTS)
+SCAN_FLUSH_BUILD   := build/scan_flush
+POWER_NETLIST      ?= $(FLOW_BUILD)/6_final.v
+POWER_ODB          ?= $(FLOW_BUILD)/6_final.odb
+POWER_SPEF         ?= $(wildcard $(FLOW_BUILD)/6_final.spef)
+POWER_BUILD        := build/idle_power
+
+.PHONY: scan-flush idle-power check-scan-cases check-power-cases
+
+scan-flush:
+	python3 scripts/scan_flush.py $(SCAN_FLUSH_NETLIST) --chains $(SCAN_FLUSH_REPORTS)/scan_chains.txt \
+	  --excluded $(SCAN_FLUSH_REPORTS)/scan_excluded.txt --work $(SCAN_FLUSH_BUILD)/run
+
+idle-power:
+	python3 scripts/idle_power.py $(POWER_NETLIST) --odb $(POWER_ODB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --work $(POWER_BUILD)/run
+
+# Each bad input must fail its check for the stated reason. Swapped flops
+# must pass the flush and fail only on the order.
+check-scan-cases:
+	@mkdir -p $(SCAN_FLUSH_BUILD)/cases
+	@set -e; for case in si_tied_low:7:deliver flop_skipped:3:deliver flops_swapped:11:order; do \
+	  name=$${case%%:*}; chain=$${case#*:}; chain=$${chain%:*}; reason=$${case##*:}; \
+	  log=$(SCAN_FLUSH_BUILD)/cases/$$name.log; \
+	  python3 tests/cases/scan_flush/break_chain.py $$name $(SCAN_FLUSH_NETLIST) \
+	    $(SCAN_FLUSH_REPORTS)/scan_chains.txt $(SCAN_FLUSH_BUILD)/cases/$$name.v; \
+	  if python3 scripts/scan_flush.py $(SCAN_FLUSH_BUILD)/cases/$$name.v --chains $(SCAN_FLUSH_REPORTS)/scan_chains.txt \
+	      --excluded $(SCAN_FLUSH_REPORTS)/scan_excluded.txt --work $(SCAN_FLUSH_BUILD)/cases/$$name > $$log 2>&1; then \
+	    echo "FAIL  $$name: the check passed"; exit 1; fi; \
+	  if [ $$reason = deliver ]; then expect="chain $$chain did not deliver"; else expect="chain $$chain out of order"; fi; \
+	  grep -q "^FAIL  scan flush: $$expect" $$log || { \
+	    echo "FAIL  $$name: stopped for another reason"; tail -5 $$log; exit 1; }; \
+	  if [ $$reason = order ] && grep -q "did not deliver" $$log; then \
+	    echo "FAIL  $$name: the flush failed too"; exit 1; fi; \
+	  echo "PASS  $$name: $$(grep -m1 "^FAIL  scan flush: $$expect" $$log | cut -c19-)"; done
+
+check-power-cases:
+	@mkdir -p $(POWER_BUILD)/cases
+	@test -f $(POWER_BUILD)/run/load.saif -a -f $(POWER_BUILD)/run/idle.saif || { \
+	  echo "FAIL  no activity from an idle-power run in $(POWER_BUILD)/run"; exit 1; }
+	@set -e; expect() { log=$(POWER_BUILD)/cases/$$case.log; \
+	  if python3 scripts/idle_power.py $(POWER_NETLIST) --odb $(POWER_ODB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	      --work $(POWER_BUILD)/cases/$$case "$$@" > $$log 2>&1; then \
+	    echo "FAIL  $$case: the check passed"; exit 1; fi; \
+	  grep -q "$$reason" $$log || { echo "FAIL  $$case: stopped for another reason"; tail -5 $$log; exit 1; }; \
+	  echo "PASS  $$case: $$reason"; }; \
+	case=windows_swapped; reason="FAIL  idle power: idle is"; \
+	  expect --load-saif $(POWER_BUILD)/run/idle.saif --idle-saif $(POWER_BUILD)/run/load.saif; \
+	case=idle_without_activity; reason="does not run through the idle window"; \
+	  sed -E -f tests/cases/idle_power/no_activity.sed $(POWER_BUILD)/run/idle.saif > $(POWER_BUILD)/cases/silent.saif; \
+	  expect --load-saif $(POWER_BUILD)/run/load.saif --idle-saif $(POWER_BUILD)/cases/silent.saif
+
+# Four-state reset, SLVT share, utilization, clock tree and clock layers
+OWN_BUILD         := build/own_checks
+SLVT_NETLIST      ?= $(FLOW_BUILD)/6_final.v
+UTIL_START_ODB    ?= $(FLOW_BUILD)/2_floorplan.odb
+UTIL_FINAL_ODB    ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_TREE_DB     ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_TREE_SPEF   ?= $(FLOW_BUILD)/6_final.spef
+CLOCK_LAYERS_DB   ?= $(FLOW_BUILD)/6_final.odb
+OWN_CASES         := tests/cases
+
+.PHONY: four-state check-slvt check-utilization clock-tree check-clock-layers own-checks check-own-cases
+
+four-state:
+	scripts/check_four_state.sh
+
+check-slvt:
+	$(OPENROAD) -python scripts/check_slvt.py $(SLVT_NETLIST) $(DESIGN)
+
+check-utilization:
+	$(OPENROAD) -python scripts/check_utilization.py $(UTIL_START_ODB) $(UTIL_FINAL_ODB)
+
+clock-tree:
+	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) $(OPENROAD) scripts/report_clock_tree.tcl
+
+check-clock-layers:
+	$(OPENROAD) -python scripts/check_clock_layers.py $(CLOCK_LAYERS_DB)
+
+# Every check runs, and the target fails if any of them failed
+own-checks:
+	@failed=""; for check in four-state check-slvt check-utilization clock-tree check-clock-layers scan-flush idle-power; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; echo "PASS  own checks"
+
+# Each bad input must fail its check for the stated reason
+check-own-cases:
+	@mkdir -p $(OWN_BUILD)/cases
+	@set -e; expect() { log=$(OWN_BUILD)/cases/$$case.log; \
+	  if "$$@" > $$log 2>&1; then echo "FAIL  $$case: the check passed"; exit 1; fi; \
+	  grep -q -- "$$reason" $$log || { echo "FAIL  $$case: stopped for another reason"; tail -5 $$log; exit 1; }; \
+	  echo "PASS  $$case: $$reason"; }; \
+	case=gate_without_reset; reason="gate of clk_scoreboard is closed in core reset"; \
+	  expect scripts/check_four_state.sh --order together $(OWN_CASES)/four_state/$$case.patch; \
+	case=launch_valid_unreset; reason="launch_valid is x"; \
+	  expect scripts/check_four_state.sh --order together $(OWN_CASES)/four_state/$$case.patch; \
+	case=no_sweep_after_reset; reason="gated clock clk_translate is x"; \
+	  expect scripts/check_four_state.sh --order together $(OWN_CASES)/four_state/$$case.patch; \
+	case=slvt_heavy; reason="FAIL  SLVT share 80.00%"; \
+	  expect $(OPENROAD) -python scripts/check_slvt.py $(OWN_CASES)/slvt/slvt_heavy.v slvt_heavy; \
+	case=lvt_to_slvt; reason="FAIL  SLVT share"; \
+	  sed -E -f $(OWN_CASES)/slvt/lvt_to_slvt.sed $(SLVT_NETLIST) > $(OWN_BUILD)/cases/lvt_to_slvt.v; \
+	  expect $(OPENROAD) -python scripts/check_slvt.py $(OWN_BUILD)/cases/lvt_to_slvt.v $(DESIGN); \
+	case=final_as_start; reason="FAIL  starting utilization"; \
+	  expect $(OPENROAD) -python scripts/check_utilization.py $(UTIL_FINAL_ODB) $(UTIL_FINAL_ODB); \
+	case=buffers_added; reason="FAIL  final utilization"; \
+	  $(OPENROAD) -python $(OWN_CASES)/utilization/add_buffers.py $(UTIL_FINAL_ODB) \
+	    $(OWN_BUILD)/cases/buffers_added.odb > $(OWN_BUILD)/cases/add_buffers.log 2>&1; \
+	  expect $(OPENROAD) -python scripts/check_utilization.py $(UTIL_START_ODB) $(OWN_BUILD)/cases/buffers_added.odb; \
+	case=no_tree; reason="no clock tree"; \
+	  expect env CLOCK_TREE_DB=$(UTIL_START_ODB) CLOCK_TREE_SPEF= $(OPENROAD) scripts/report_clock_tree.tcl; \
+	case=no_clock_nets; reason="no parasitics for"; \
+	  expect env CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(OWN_CASES)/clock_tree/no_clock_nets.spef \
+	    $(OPENROAD) scripts/report_clock_tree.tcl; \
+	case=trunk_m3; reason="below M5: trunk M3"; \
+	  expect $(OPENROAD) -python scripts/check_clock_layers.py $(OWN_CASES)/clock_layers/$$case.def clk; \
+	case=gate_output_m2; reason="below M5: gated M2"; \
+	  expect $(OPENROAD) -python scripts/check_clock_layers.py $(OWN_CASES)/clock_layers/$$case.def clk; \
+	case=trunk_unrouted; reason="1 non-leaf clock nets have no wire"; \
+	  expect $(OPENROAD) -python scripts/check_clock_layers.py $(OWN_CASES)/clock_layers/$$case.def clk; \
+	$(OPENROAD) -python scripts/check_clock_layers.py $(OWN_CASES)/clock_layers/trunk_m6.def clk \
+	  > $(OWN_BUILD)/cases/trunk_m6.log 2>&1 || { echo "FAIL  trunk_m6: the good trunk fails"; exit 1; }; \
+	echo "PASS  trunk_m6: the M6 trunk passes"
+
+# Every result from a clean checkout: the flow to GDS, the sign-off command
+# and the project's own checks. It takes hours and runs outside CI.
+SIGNOFF_OUT ?= build/signoff/mtu
+
+signoff:
+	$(MAKE) gds image-final
+	@status=0; signoff run signoff/mtu.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-own-cases check-scan-cases check-power-cases || status=1; \
+	exit $$status

@@ -287,7 +287,12 @@ thread).
        Then the replay after eviction on set 5 of bank 0, forty meshlets on
        eight fresh pages of bank 0 with every fill held, eighteen fresh
        pages with every fill held, and forty meshlets whose fills come in
-       the cycle after their request.
+       the cycle after their request. Four fresh pages in one set of each
+       bank, used again, and 56 meshlets held at the launch port over
+       several slot groups. Last, bursts of vertex fetches parked on fresh
+       pages of bank 0 with every fill held, each fill then released alone:
+       four, eight after a quiet core reset, four, twelve, and 26 on two
+       pages, one of which holds places 0 to 21 and 23 to 25.
      - One walk per page around the fill, and every offset from -6 to +6
        between the second handshake and the fill reached in both forms. A
        lookup two edges before the fill adds nothing to MISS_COUNT. No
@@ -295,9 +300,38 @@ thread).
        entries busy in both rounds, so that an entry lost in the first
        round shows in the second. Every entry takes a walk that is answered
        with no other request behind it. Bank 1 reads go on while bank 0 has
-       no free place. Exactly 16 walks with 18 pages waiting.
+       no free place. Exactly 16 walks with 18 pages waiting. No miss on
+       the four pages of a set once filled. The 56 launches follow the
+       two-level round robin of the launch pick. The vertex reads of each
+       released fill leave in round-robin order of their parking places,
+       starting after the last place served, or at place 0 after a core
+       reset (see `Replay order`_).
      - R7, S1, S4. Protocol model cases: fill and lookup race, replay after
        eviction, full parking places, seventeen pages, immediate fill.
+       Order of the launch pick and of replays.
+
+Replay order
+~~~~~~~~~~~~
+
+*Serles-MTU translation cache and miss-merge table* (Miss-merge table)
+serves the parked fetches of a filled entry by a round-robin pick over the
+parking places. The order shows at the L2 port when the index blocks of the
+burst have already been read, because the vertex replays then hit one after
+the other and leave in pick order. The bench keeps its own copy of the 32
+places of bank 0 for the directed part at the end of model_cases. A miss
+takes the lowest free place of its bank, so with the table empty the k-th
+miss of a burst sits in place k. The first place served after a fill is the
+lowest one above the last place served, wrapping round, and after a core
+reset, or once the pointer has moved to bank 1, it is the lowest parked
+place. For example, after rows 784 to 795 (places 0 to 11) the last place
+served is 3, so rows 796 to 821 must replay as places 4 to 21, then 23 to
+25 (place 22 belongs to row 818, whose fill is still held), then 0 to 3.
+
+The bench reads the lowest-free-place rule from the behaviour of the RTL,
+because the unit document says only that a miss parks in "a free place of
+its bank". The check therefore fails on a change of that rule even when the
+round robin itself is kept, and the rule should be written into the unit
+document.
 
 The workload run prints ``FIGURE meshlets_per_kcycle``, and the window of
 full load and of idle as ``FIGURE load_from_ns``, ``load_to_ns``,
@@ -310,36 +344,127 @@ Results
 
 On the RTL with ``SB_ENTRIES`` at 118, all twelve runs pass, and the same
 runs pass with seeds 1 to 5 for every test and with every register started
-at zero, at one or at random. ``signoff run signoff/mtu.toml --only
-design,bench,coverage,mutants`` gives:
+at zero, at one or at random (165 runs). ``signoff run signoff/mtu.toml
+--only lock,design,bench,coverage,mutants -j 4`` on e34aea6 with the bench,
+model and case files of the replay-order case gives the results below. The
+second column is the same run with ``--seed 2``, which draws other mutants.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Default draw
+     - ``--seed 2``
    * - bench
-     - 16 of 16 items, RTL simulation 1.2 s
+     - 16 of 16 items, RTL simulation 1.5 s
+     - 16 of 16 items
    * - coverage
-     - lines 876 of 876, branches 302 of 302
+     - lines 879 of 879, branches 304 of 304
+     - lines 879 of 879, branches 304 of 304
    * - mutants, all
-     - 26 of 30 caught (at least 85%), 1 proved equivalent, 2 set aside
+     - 29 of 30 caught (at least 85%), 1 proved equivalent, 2 set aside
+     - 25 of 30 caught, below the bar of 26, 1 proved equivalent, 1 set
+       aside (fails)
    * - mutants, control
-     - 17 of 20 caught (at least 70%)
+     - 20 of 20 caught (at least 70%), 1 proved equivalent
+     - 17 of 20 caught, 1 proved equivalent
    * - figures
      - ``meshlets_per_kcycle`` 500, ``long_latency_meshlets_per_kcycle``
        500, ``hit_latency_edges`` 6
+     - the same
 
 The first request of a meshlet that hits leaves in cycle 7, the cycle after
-edge 6 of its handshake, as the interface states. Three of the surviving mutants change the order in which
-parked fetches are served, one of them through the reset of the round-robin
-mask. The others hold the pick's view of one place's entry state at REPLAY,
-which lets that place replay before its fill and only adds misses, drop a
-term of the scoreboard's clock enable that another term covers, change the
-round robin pointer of the launch pick, and fix the test-mode term of one
-translation macro's chip enable at the value it has while ``test_mode`` is
-low, as it is in every run. None of them changes what these runs check at
-the ports.
+edge 6 of its handshake, as the interface states.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Before the replay-order case, the default draw left four survivors (27 of 30
+and 19 of 20 caught). Three of them change the round-robin mask of the
+table's serving pick and are now caught by model_cases. We planted each of
+them by hand in a copy of the RTL under ``build/`` before the sign-off run,
+and each fails at the check named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 36 20
+
+   * - Mutant
+     - Change
+     - Seen at the ports
+     - Result
+   * - 0 (all)
+     - ``serve_mask`` keeps its value through a core reset
+       (``mtu_miss_merge.sv`` line 530)
+     - The first fill after the reset replays from the place after the last
+       one served before it
+     - Caught. Rows 772 to 779 replay from row 776.
+   * - 16 (all)
+     - ``places_below`` loses ``select_place[21]`` at bit 23 of its first
+       step (line 121)
+     - After place 21 the pick passes over the odd places above it
+     - Caught. Row 820 replays before row 819.
+   * - 96 (control)
+     - ``serve_mask`` is never loaded (line 544)
+     - Every fill replays from its lowest place
+     - Caught. Rows 784 to 787 replay before row 788.
+   * - 28 (all)
+     - ``pick_valid`` left out of the scoreboard's clock enable
+       (``mtu_scoreboard.sv`` line 513)
+     - Nothing, while the L2 keeps the interface
+     - Equivalent survivor, below.
+
+Mutant 28 is the one survivor of the default draw, and we take it as
+equivalent. ``pick_valid`` rises at an edge only when a group offered a
+candidate, and a candidate is registered only from a slot that is ready and
+not being read in that cycle. That slot stays ready until its launch read
+frees it, because a completion or walk fault never reaches a slot whose count
+is zero (each request gets exactly one completion). ``ready_seen`` is
+registered at the same edge from the OR of the ready slots, so it is high in
+every cycle in which ``pick_valid`` is, and the enable never changes without
+the term. We checked this three ways. The mutant planted by hand passes all
+twelve runs. A copy of the RTL with an immediate assertion that
+``pick_valid`` implies ``ready_seen`` passes all twelve runs, while the same
+assertion inverted fails within the first microsecond of the workload run.
+SymbiYosys proves the assertion by 1-induction for a scoreboard of 32 slots,
+with the root gate modelled as a clock enable and with these assumptions: a
+park takes the offered slot, which is free, and never comes in two cycles
+running, and a completion or fault reaches only a valid slot whose count is
+not zero (two when both reach one slot in one cycle). The proof needs the
+offer's decode to match ``slot_id`` and a candidate's group to hold a ready
+slot as helper invariants. At 118 slots the induction step did not finish in
+20 minutes. The sign-off tool proves from zeros with every input free, and a
+second completion for a block that has already completed takes the slot out
+of the ready state under a pick, after which the gate closes a cycle early
+and the launch read waits. No L2 that keeps the interface does this.
+
+With ``--seed 2`` eight mutants survive, five of the all draw and three of
+the control draw, and the all draw falls below its bar. They have not been
+answered yet:
+
+- 2, ``entry_sent[4]`` inverted (``mtu_miss_merge.sv`` line 637). Entry 4
+  goes from REQUEST to WALK before its handshake, so ``walk_fill_ready`` can
+  rise while ``walk_req_ready`` holds the request back. The bench does not
+  judge ``walk_fill_ready`` while no walk is outstanding. The RTL itself
+  offers it in such cycles, because an entry stays in WALK until the cache
+  takes its fill (8 cycles in the merge run, 62 in model_cases, most of them
+  within four cycles of a fill), so a check needs that rule stated first.
+- 14, the reset value of entry 3's count becomes 4. An allocation writes
+  the count before it is read, so we expect it to be equivalent.
+- 18 and 31, one input of the lowest-bit search of a slot group stuck
+  (``mtu_scoreboard.sv`` line 50), once in the free-slot search and once in
+  the launch pick. Two bits can then be flagged, and the encoder ORs their
+  numbers. With slot 96 or 32 as the other bit, whose number in its group is
+  zero, the result is still a free or ready slot. The bench does not check
+  which free slot is offered.
+- 23, ``slot_valid[3]`` inverted in ``slot_free``. Slot 3 is never offered,
+  so the scoreboard runs with 117 slots. The latency run keeps the rate at
+  an L2 latency of 210 cycles, which 117 slots still carry. No run fills
+  every slot and counts them.
+- 101 and 105, reset values of ``prefer_index`` and ``started[1]`` in
+  ``mtu_translate``. Not analysed.
+- 102, ``read_first_next`` stuck in the payload's ready on a macro conflict.
+  The interface leaves free which port waits.
 
 The gate-level check has so far run only on a netlist synthesized before the
 last RTL change. There, ten runs pass from all four starts, and core_reset and
@@ -354,6 +479,550 @@ behavioural models of the macros and the clock-gate cell in ``tb/models`` and
 runs every entry of the bench, or those given on its command line. It starts
 every register of the design at a random value. Sign-off uses its own macro
 and cell models.
+
+Scan flush
+----------
+
+``scripts/scan_flush.py`` shifts a pattern through all 16 chains of a
+stitched netlist at once, checks what comes out of every ``scan_out`` and
+then checks that every flop sits at its place in the chain list. It
+simulates the gate-level netlist in Icarus Verilog with the kit's cell
+models, used in place and renamed at run time for the L, R and SL flavours
+(the kit ships the RVT views only), and with the bench's macro models.
+``scan_en`` and ``test_mode`` are held at 1, both clocks run at 10 ns and
+every other input is held low. The flop outputs get 10 ps of delay in the
+run-time copy of the models, because the clock tree is otherwise zero-delay
+and a flop on a deeper branch would take its neighbour's new value.
+
+Each chain gets 8 zeros, a walking 1, 23 zeros, 32 alternating pairs and then
+a pseudo-random tail, 604 bits in all, so that the pattern is longer than the
+longest chain. The tails are taken from one maximal 16-bit LFSR sequence,
+4,096 steps apart from one chain to the next, so no two chains carry the
+same bits. A chain of N flip-flops must deliver exactly what was shifted in,
+N cycles later, inverted when N is odd, from its first full cycle to the
+end. The lengths come from the chain list of the scan step. Before
+simulating, the script also checks that every ``SDFH`` of the netlist is on
+exactly one chain, that chain 15 is on ``hclk`` and the others on ``clk``,
+and that the listed synchronizer flip-flops are in the netlist and are not
+scan flops.
+
+Flop order
+~~~~~~~~~~
+
+A chain whose flops are swapped still delivers the pattern with its length
+and inversion, so the output alone does not show the order. Before each of
+the last 16 rising edges, the bench therefore holds both clocks low for one
+period and reads the ``QN`` pin of every flop by hierarchical reference. The
+reader is a task that the script writes from the chain list for each run
+(``read_flops.svh`` in the work folder), with one ``$fdisplay`` per chain in
+list order.
+
+Positions are counted from ``scan_in``, the first flop being 1. Because
+``SDFH`` has only ``QN``, the flop at position p holds, before edge t, the
+bit that entered at edge t - p, inverted when p is odd. The script predicts
+the 16 states of every flop in this way from its listed position. Every
+other bit of each tail is inverted, counted from the end of the pattern,
+which cancels the inversion at each stage. The 16 states of a flop are then
+one 16-bit window of the LFSR sequence, and no two flops of the design share
+one (the script checks this before simulating). A flop in the wrong place,
+on its own chain or another, therefore reads differently from its
+prediction, and its states tell where it actually is.
+
+A chain fails on its output, on its order or on both, and each failure is
+printed on its own line. An order failure names the first flop out of place
+with its listed position and the position whose states it holds, for
+example::
+
+  FAIL  scan flush: chain 11 out of order at position 222 of 443, where u_scoreboard.slot_flags[0][1]_reg holds the states of position 223
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+``make scan-flush`` runs it on ``build/flow/6_final.v`` with the chain list
+and the synchronizer list in ``build/flow/reports``. Another netlist is given
+as ``SCAN_FLUSH_NETLIST`` (for example ``build/flow/3_scan.v``) and another
+folder of lists as ``SCAN_FLUSH_REPORTS``. A missing file, a build or run
+error of Icarus, a time-out, a response of the wrong size and a state file
+with the wrong number of lines or bits are failures.
+
+``make check-scan-cases`` breaks a copy of the netlist at run time with
+``tests/cases/scan_flush/break_chain.py`` and expects the check to fail for
+the stated reason. The swapped flops must pass on the output and fail only
+on the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Expected failure
+     - Result on ``3_scan.v`` below
+   * - ``si_tied_low``
+     - SI of the middle flop of chain 7 tied to 0
+     - chain 7 output
+     - no delay matches, position 222 holds 1 in all 16 states, which fits
+       no position
+   * - ``flop_skipped``
+     - SI of the middle flop of chain 3 taken from its predecessor's SI net
+     - chain 3 output
+     - pattern seen after 442 cycles without inversion, position 222 holds
+       the states of 221
+   * - ``flops_swapped``
+     - middle flop of chain 11 and the one after it change places (three SI
+       pins rewired)
+     - chain 11 order, output passes
+     - output passes at 443, position 222 holds the states of 223
+
+Results
+~~~~~~~
+
+.. list-table:: Scan flush on ``3_scan.v`` of the flow run at e34aea6 with the uncommitted flow changes then in the working tree
+   :header-rows: 1
+
+   * - Chains
+     - Result
+   * - 0 to 14 on ``clk``, 443 or 444 flops; 15 on ``hclk``, 56 flops
+     - every chain passes on output and order, 6,708 flops, 604 shift
+       cycles, 111 to 133 s
+
+The run time depends on the load of the machine. Run side by side on the
+same netlist, the output check alone took 117 s and the check with the order
+took 111 s, so the order check costs no measurable time. Almost all of it is
+spent in ``vvp``.
+
+On the earlier flow run at 0017f68, the output check alone passed on
+``3_scan.v`` (84 s) and on the netlist written from ``5_route.odb``. The
+final netlist has not been checked yet.
+
+The check has these limits:
+
+* The chain list is its reference. It is written by the same step that
+  stitches the chains, so an order that the step chose badly (a long detour,
+  for example) passes as long as the netlist follows the list.
+* Only shift is simulated. Capture through ``D`` with ``scan_en`` low is not
+  exercised, and shift timing rests on static timing, because the clock tree
+  is zero-delay here.
+* Only the first flop out of place in each chain is named, and only a swap
+  within one chain is kept as a bad input. A flop moved to another chain is
+  found by the same comparison but has no case of its own.
+
+Idle power
+----------
+
+The specification limits idle standard-cell power to 15% of full load, idle
+meaning no descriptors with both clocks running. ``scripts/idle_power.py``
+runs the workload run of the testbench on a gate-level netlist and computes
+both powers at TT from the activity of the two windows that the run prints
+(``FIGURE load_from_ns``, ``load_to_ns``, ``idle_from_ns`` and
+``idle_to_ns``).
+
+The bench is built with Verilator around the netlist, with the kit's
+combinational cell models renamed for each flavour, plain models of the
+sequential cells and the clock gate, and the bench's macro models. A first
+run must end with BENCH PASS and gives the windows. Verilator counts SAIF
+activity only from the start of the dump to the end of the run, so four more
+runs dump from time 0 to each window edge and the script takes the difference
+of the two dumps at the ends of each window. Every run uses the same random
+start. Both clocks must toggle through each window at their periods, within
+1%.
+
+Power is computed by OpenROAD at TT (``SIGNOFF_ROLE=typical``) on the final
+database with the func constraints and the final SPEF, or with parasitics
+estimated from placement when there is no SPEF. Each window is read in its own
+session with ``read_saif``, and at least 95% of the pins must be annotated.
+Standard-cell power is the total less the 16 fakeram instances. The check
+prints ``idle_mw``, ``load_mw`` and their ratio, and fails above 15%.
+
+``make idle-power`` runs it on ``build/flow/6_final.v`` and
+``build/flow/6_final.odb``. ``POWER_NETLIST``, ``POWER_ODB`` and
+``POWER_SPEF`` select other inputs. ``make check-power-cases`` reuses the
+activity of the last run and expects two failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Expected failure
+   * - ``windows_swapped``
+     - the idle activity given as the load window and the other way round
+     - ratio above 15%
+   * - ``idle_without_activity``
+     - every toggle count of the idle window set to 0
+       (``tests/cases/idle_power/no_activity.sed``)
+     - ``clk`` does not run through the idle window
+
+.. list-table:: Idle power on the routed database of the flow run at 0017f68 with the uncommitted changes then in the working tree (estimate)
+   :header-rows: 1
+
+   * - Window
+     - Time
+     - Standard cells
+     - Macros
+   * - Full load
+     - 2,901.5 to 21,104.1 ns (16,384 ``clk`` cycles)
+     - 15.913 mW
+     - 39.130 mW
+   * - Idle
+     - 22,600.6 to 27,044.6 ns (4,000 ``clk`` cycles)
+     - 1.688 mW
+     - 2.062 mW
+
+Idle is 10.6% of full load. All 238,050 pins were annotated in both windows.
+The figures are estimates: the netlist was written from ``5_route.odb``
+before the final stage, the parasitics were estimated from placement, and
+the macros have a typical-only model. The final netlist, database and SPEF
+have not been run yet.
+
+Four-state reset
+----------------
+
+*Serles-MTU design review* (R1 and R3) asks for a short four-state
+simulation in which no control output is unknown after reset. A root gate
+that stays closed during reset, or a lookup of an uncleared translation
+macro, shows there as an unknown that reaches the ports.
+``scripts/check_four_state.sh`` builds the RTL listed in ``design.json`` with
+Icarus Verilog 13 around ``scripts/four_state_tb.sv`` and the bench's macro
+and clock-gate models. Every flip-flop and macro word starts unknown, and
+every input is defined from time zero. Each reset is held low for four cycles
+of its clock, the minimum that *Serles-MTU interface* (Resets) allows, in two
+runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release order
+     - Resets
+   * - ``minimum``
+     - ``rst_n`` rises after four ``clk`` cycles and ``hresetn`` after four
+       ``hclk`` cycles, so the core leaves reset about 5 ns before the fabric
+   * - ``together``
+     - ``rst_n`` is held until ``hresetn`` rises
+
+From the second edge of each clock the bench judges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Rule
+   * - ``desc_ready``, ``pw_ready``, ``launch_valid``, ``pr_req_ready``,
+       ``pr_rsp_valid``, ``l2_link_up``, ``l2_req_valid``, ``walk_link_up``,
+       ``walk_req_valid``, ``walk_fill_ready``
+     - Known 50 ps before every ``clk`` edge, and low while the core run
+       level is low
+   * - ``hreadyout``, ``hresp``, ``irq``
+     - Known 50 ps before every ``hclk`` edge. While the fabric run level is
+       low ``hreadyout`` is high, ``hresp`` OKAY, ``hrdata`` zero and ``irq``
+       low
+   * - The six core root gate outputs and ``hclk_registers``
+     - Known in the high phase of their clock, and open while their run level
+       is low (R1)
+   * - ``l2_req_data``, ``walk_req_data``, ``launch_data``
+     - Known whenever their valid is high
+   * - One descriptor after the sweep, one AHB read of STATUS
+     - The descriptor is taken and its lookup of the cleared cache sends a
+       walk (R3). The read completes with known ``hrdata``
+
+The gate outputs are judged in place of the flops behind them, because Icarus
+takes a change from 0 to x on a clock as a rising edge and would reset a flop
+behind a gate that is not known to be open. Each run prints its sample counts
+and the first 20 failures, and the script fails if either run fails, if
+Icarus cannot build or run the bench, or if a run ends without a verdict.
+
+``make four-state`` runs it on the RTL of the checkout. ``make
+check-own-cases`` applies each patch in ``tests/cases/four_state`` to a copy
+of the RTL and runs the ``together`` order, which passes on the unchanged
+RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Result
+   * - ``gate_without_reset``
+     - scoreboard gate enable without ``core_reset``
+     - fails, the gate of ``clk_scoreboard`` is closed in core reset (7
+       samples)
+   * - ``launch_valid_unreset``
+     - ``head_valid`` of the scoreboard left out of the reset
+     - fails, ``launch_valid`` is unknown from ``clk`` edge 10 (792 samples)
+   * - ``no_sweep_after_reset``
+     - ``sweeping`` reset to 0
+     - fails, ``clk_translate`` is unknown from the first lookup at edge 317
+       (94 samples)
+
+On the RTL of e34aea6 the ``together`` order passes (406 ``clk`` and 179
+``hclk`` samples, 584 gate samples, no failure), and the ``minimum`` order
+fails with 573 failed samples. ``desc_ready`` is unknown in 98 of them, the
+gates of ``clk_intake``, ``clk_translate``, ``clk_miss``, ``clk_prefetch``
+and ``clk_scoreboard`` are unknown from ``clk`` edge 263, when the sweep
+ends, the descriptor is never taken and the STATUS read returns an unknown
+bit. The cause is in the register block. ``request`` and ``core_open_seen``
+of the fabric half are not cleared by the fabric reset, and they are still
+unknown when the core run level rises at ``clk`` edge 6. The core half opens
+on them, so ``core_open``, ``request_seen`` and ``command_valid`` become
+unknown at edges 7 to 10, and ``hold_descriptors``, ``invalidation_active``
+and ``invalidate_request``, which hold their own value, stay unknown. In
+silicon these flops have a value, and the run cannot show whether every
+power-up value is harmless, so the check stays failed until the RTL resolves
+it or the interface forbids this release order.
+
+Known weaknesses:
+
+* Only two release orders and one reset at power-up are run. A reset in
+  mid-traffic is covered by the bench runs core_reset and fabric_reset.
+* Data outputs with their valid low are not judged. They are unknown in
+  every sample and only counted (``FIGURE data_unknown_while_valid_low``).
+* An unknown can be four-state pessimism rather than a fault in silicon, as
+  in the ``minimum`` order above.
+* The patches are written against the RTL of e34aea6. A patch that no longer
+  applies fails the case for another reason, which ``make check-own-cases``
+  reports.
+
+SLVT share
+----------
+
+*Serles-MTU specification* (Clock tree and gating) keeps SLVT under 35% of
+the cells, and the check fails above 35%. ``scripts/check_slvt.py`` counts the standard cells of a netlist
+or database in OpenROAD by the flavour suffix of their masters (``_SL``,
+``_L``, ``_R``). Taps, fillers and decaps are left out, because their flavour
+follows the row and not timing, and macros are not standard cells. A master of
+no known flavour fails the check. ``make check-slvt`` runs it on
+``build/flow/6_final.v`` (``SLVT_NETLIST``).
+
+.. list-table:: SLVT share on ``6_final.v`` of the flow run at e34aea6 with the uncommitted flow changes then in the working tree
+   :header-rows: 1
+
+   * - Standard cells
+     - SLVT
+     - LVT
+     - RVT
+     - Share
+   * - 79,289
+     - 2,792
+     - 42,548
+     - 33,949
+     - 3.52%
+
+``make check-own-cases`` expects two failures. ``tests/cases/slvt/slvt_heavy.v``
+holds five logic cells, four of them SLVT, and gives 80.00%. A copy of the
+final netlist with every LVT cell turned into its SLVT twin
+(``tests/cases/slvt/lvt_to_slvt.sed``) gives 57.18%. Both fail.
+
+The share is by count, not by area or leakage, and the flavour is taken from
+the master name alone.
+
+Utilization
+-----------
+
+*Serles-MTU specification* (Floorplan) sets 52% starting utilization, where
+utilization is standard cells plus macros over the core area, and (Sizing)
+leaves ten points for the buffers added after synthesis, at most 62% in
+placement, which the check holds the final database to.
+``scripts/check_utilization.py`` measures both from two databases in
+OpenROAD. The starting figure comes from ``2_floorplan.odb``, after the scan
+swap and before placement, and must lie within 0.5 points of 52%. That
+tolerance is the check's own. It covers one step of the site and row grid on
+which the outline is frozen (*Serles-MTU specification*, RTL freeze). The
+final figure comes from ``6_final.odb`` and must not exceed 62%, and the two
+cores must be equal. Fillers and decaps are left out. Taps are shown beside
+each figure but not judged, as in the specification's own figure. ``make
+check-utilization`` takes ``UTIL_START_ODB`` (``build/flow/2_floorplan.odb``)
+and ``UTIL_FINAL_ODB`` (``build/flow/6_final.odb``).
+
+.. list-table:: Utilization on the flow run at e34aea6 with the uncommitted flow changes then in the working tree
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - Macros
+     - Taps
+     - Utilization
+     - With taps
+   * - ``2_floorplan.odb``
+     - 6,577.4 um2
+     - 15,449.3 um2
+     - 200.8 um2
+     - 52.25%
+     - 52.72%
+   * - ``6_final.odb``
+     - 9,379.7 um2
+     - 15,449.3 um2
+     - 200.8 um2
+     - 58.89%
+     - 59.37%
+
+Both have the core of 162.648 x 259.200 um (42,158.4 um2), and both figures
+pass. On the way, ``3_scan.odb`` gave 57.18% and ``4_hold.odb`` 58.63%.
+
+``make check-own-cases`` expects two failures. With ``6_final.odb`` given as
+the starting database (``final_as_start``) the starting figure is 58.89% and
+fails. ``tests/cases/utilization/add_buffers.py`` adds 4,000 um2 of unplaced
+``BUFx12f`` buffers to a copy of the final database (``buffers_added``), and
+the final figure of 68.38% fails.
+
+The figures are averages over the whole core. Local density at the macro pin
+edges, where the hold buffers crowd, is not judged. The CI floorplan check
+(``scripts/check_floorplan.py``) also measures utilization at the floorplan,
+with taps counted and a tolerance of one point, so the two figures differ by
+the 0.47 points of taps.
+
+Clock tree
+----------
+
+*Serles-MTU specification* (Clock tree and gating) aims at about 300 ps
+insertion delay and 30 ps skew at SS. These are aims. Neither the
+specification nor ``signoff/mtu.limits.toml`` gives them a bound (the limits
+file bounds the clock transition at 40 ps, which sign-off judges), so
+``scripts/report_clock_tree.tcl`` prints the figures and fails only when it
+cannot measure them: a clock that reaches its gates and registers through no
+buffer, a tree cell that is not placed, a SPEF that leaves a clock net
+unannotated, fewer than 16 macro clock pins, or a register pin without a
+clock arrival.
+
+The script loads the database at SS through ``flow/load.tcl`` with the func
+constraints and the tree taken as built. Parasitics come from
+``CLOCK_TREE_SPEF``, or are estimated from placement when it is empty.
+Insertion delay is the mean late rise arrival at the clock pins of the
+edge-triggered registers of each clock, clock gates not counted, and skew is
+the spread between the earliest and the latest of them. The 16 macro clock
+pins are reported on their own. The figures are given with the aging derate
+in force, as the SS timing model carries them, and again without derates.
+``make clock-tree`` runs it on ``build/flow/6_final.odb`` with
+``build/flow/6_final.spef`` (``CLOCK_TREE_DB``, ``CLOCK_TREE_SPEF``).
+
+.. list-table:: Clock tree at SS on ``6_final.odb`` with ``6_final.spef`` of the flow run at e34aea6 with the uncommitted flow changes then in the working tree
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion, aged
+     - Skew, aged
+     - Insertion, no derate
+     - Skew, no derate
+   * - ``clk``
+     - 6,674 registers
+     - 378.1 ps
+     - 122.4 ps
+     - 339.1 ps
+     - 108.5 ps
+   * - ``clk``
+     - 16 macros
+     - 416.6 ps
+     - 60.4 ps
+     - 373.9 ps
+     - 53.4 ps
+   * - ``hclk``
+     - 64 registers
+     - 134.2 ps
+     - 9.6 ps
+     - 120.3 ps
+     - 8.7 ps
+
+The ``clk`` tree has 1,489 buffers and inverters and the ``hclk`` tree 18, and
+every one of the 950 clock nets is in the SPEF. Insertion at the ``clk``
+registers is 26% over the aim, and the skew is four times the aim. On
+``4_cts.odb`` with parasitics estimated from placement the same figures were
+405.6 ps and 128.3 ps.
+
+``make check-own-cases`` expects two failures. ``2_floorplan.odb``
+(``no_tree``) fails because ``clk`` reaches its gates through no buffer, and
+``tests/cases/clock_tree/no_clock_nets.spef`` (``no_clock_nets``), which holds
+one data net, fails because none of the 950 clock nets has parasitics.
+
+Skew here is the spread over the whole domain, gated branches included, and
+not the skew between the registers of one path, so it overstates what timing
+sees. Only rising edges are measured. A database counts as having a tree as
+soon as one buffer lies on each clock, so a partly built tree passes this
+test.
+
+Clock layers
+------------
+
+*Serles-MTU specification* (Grade change) routes clock nets above the leaf
+level on M5 to M7 only, and a script must list every non-leaf clock segment
+below M5. It must list none. ``scripts/check_clock_layers.py`` reads a routed
+database or DEF in OpenROAD and follows each clock from its port through
+buffers, inverters and the ``CLK`` pin of clock gates. A net is non-leaf when
+it drives one of those cells. Every wire segment of a non-leaf net on M1 to
+M4 is listed, except one that stays within 0.5 um of one of the net's own
+pins, which is the via stack down to that pin. A non-leaf net without wires
+makes the check fail as not judged. ``make check-clock-layers`` runs it on
+``build/flow/6_final.odb`` (``CLOCK_LAYERS_DB``).
+
+On ``6_final.odb`` of the flow run at e34aea6 with the uncommitted flow
+changes then in the working tree, and on ``6_final.def`` of the same run, the
+check fails. Of 950 clock nets 223 are non-leaf, and 181 of their segments on
+76 nets lie below M5:
+
+.. list-table:: Non-leaf clock wire by layer on ``6_final.odb``
+   :header-rows: 1
+
+   * - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - 83.2 um
+     - 224.5 um
+     - 262.3 um
+     - 3,424.9 um
+     - 2,404.1 um
+     - 145.1 um
+
+Of the 181 segments, 91 start at a pin of their net and run on past the
+0.5 um allowance, 73 lie within 2 um of a pin and 17 further away. 96 are
+shorter than 1 um and 13 are 3 um or longer, 269 um in all. The most wire
+below M5 is on ``clknet_2_0__leaf_clk_regs`` (15 segments, 38 um), which
+feeds leaf buffers of the ungated branch, and the longest segment is 32.5 um
+of M4 on ``net21124``. Some leaf nets of the tree builder count as non-leaf
+because they also feed the buffers that the clock-tree stage adds toward the
+macro clock pins (``clknet_leaf_25_clk_translate``, for example).
+
+``make check-own-cases`` runs the small DEFs in ``tests/cases/clock_layers``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+     - Result
+   * - ``trunk_m6``
+     - trunk between two tree buffers on M6
+     - passes
+   * - ``trunk_m3``
+     - the same trunk on M3
+     - fails, one segment below M5
+   * - ``gate_output_m2``
+     - a clock gate's output feeding a tree buffer on M2
+     - fails, one segment below M5
+   * - ``trunk_unrouted``
+     - the trunk without wires
+     - fails, not judged
+
+Known weaknesses:
+
+* The check needs wires, so it judges a routed database only. After the
+  clock tree and at global routing it fails as not judged, and the guides
+  are not read.
+* Vias and the small patches that the router adds at wire ends are not
+  counted, and a wire below M5 within 0.5 um of a pin is allowed.
+* Tree cells are recognised by name (``BUF``, ``HB``, ``INV``, ``CKINV``,
+  ``ICG``). A cell that drives no net, such as a dummy load of the tree
+  builder, makes no net non-leaf.
+
+Running the checks
+------------------
+
+``make own-checks`` runs the four-state reset, SLVT share, utilization, clock
+tree and clock layer checks, then ``scan-flush`` and ``idle-power``, and
+fails if any of them failed. ``make check-own-cases`` runs every bad input
+above and fails if one passes or fails for another reason. On the inputs
+above, all 13 cases give the expected result, and ``own-checks`` fails on
+the four-state reset and the clock layers.
 
 Known misses
 ------------
@@ -375,3 +1044,8 @@ Known misses
   is not aimed at. Its outcome at the ports is one walk more or less.
 - Scan (``scan_en``, ``test_mode``, ``scan_out``) is held at zero and not
   tested here.
+- The replay-order check assumes that a miss takes the lowest free place of
+  its bank, which the unit document does not state (see `Replay order`_).
+- Mutant 28 of the default draw survives as an equivalent mutant, proved
+  only at 32 slots. The ``--seed 2`` draw fails the all-draw bar with 25 of
+  30 (see `Mutant survivors`_).
