@@ -5,7 +5,8 @@ The plan was reviewed by working concrete cases through it step by step, and
 each fault that could be shown with a failing case is listed here with its
 fix. Every fix is part of *Serles-MTU specification*. Rows R1 to R12 come from
 the first review, and rows S1 to S6 from a second review of the revised plan.
-A check marked open in the last column does not exist yet.
+A check marked open in the last column does not exist yet, and a listed
+miss is a check that runs and fails, with its row in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,9 @@ A check marked open in the last column does not exist yet.
      - high
      - Every gate is an instance of the clock-gate wrapper with its test pin
        on ``test_mode``, and every enable includes the unit's reset.
-     - Four-state reset simulation (open). Bench run core_reset.
+     - Four-state reset simulation (``make four-state``), which fails when
+       the core leaves reset before the fabric (listed miss). Bench run
+       core_reset.
    * - R2
      - After reset the prefetch gate is closed while the L2 returns credits,
        so they are never counted and no request leaves. An input settling
@@ -41,7 +44,9 @@ A check marked open in the last column does not exist yet.
      - high
      - The cache is swept clear over 256 cycles after every core reset.
        Lookups wait while descriptors enter the queue.
-     - Four-state reset simulation (open). Bench run core_reset.
+     - Four-state reset simulation (``make four-state``), which fails when
+       the core leaves reset before the fabric (listed miss). Bench run
+       core_reset.
    * - R4
      - ``rst_n`` falls with ``desc_valid`` and ``desc_ready`` high, and the
        descriptor is handed to logic already in reset. ``pw_ready``,
@@ -96,8 +101,9 @@ A check marked open in the last column does not exist yet.
      - medium
      - Fine gates only where one gate drives its group directly within
        40 ps. Root gates carry the idle limit. Non-leaf nets get M5 to M7.
-     - Clock-layer report after clock tree and after routing (open). Sign-off
-       electrical.
+     - Clock-layer report after routing (``make check-clock-layers``), which
+       finds 181 segments below M5 (listed miss). The same report after the
+       clock tree, before routing (open). Sign-off electrical and clocks.
    * - R11
      - Hold buffers at the 1,568 macro inputs, scan and repair add 7,000 to
        10,000 cells after the synthesis that sets ``SB_ENTRIES``.
@@ -105,14 +111,15 @@ A check marked open in the last column does not exist yet.
      - The 50,000 are counted at synthesis, ten points of utilization are
        left, and the macro clock pins move onto the register tree.
      - First-synthesis count by unit (runs, first synthesis). Utilization after
-       routing (open).
+       routing (``make check-utilization``: 58.89%).
    * - R12
      - Fed at every M9 pin, the IR check reads about 0.2% while bumps give
        well over 2.5%.
      - medium
      - The GPU lands bumps on the block's M9 straps, and the analysis is fed
        at those sites.
-     - Sign-off ir with the bump sites as sources (open).
+     - Sign-off ir with the bump sites as sources: 1.75% on ``VSS`` with the
+       checkerboard plan (4.13% with the first plan).
    * - S1
      - A replayed fetch misses because its translation was evicted by
        another fill or swept by an invalidation, and replays for ever with no
@@ -131,7 +138,7 @@ A check marked open in the last column does not exist yet.
        block acts at the second edge after a reset, and the run level's paths
        are ordinary timed paths.
      - Bench runs core_reset and fabric_reset. Four-state reset simulation
-       (open).
+       (``make four-state``, listed miss).
    * - S3
      - An invalidation completes while a fetch that hit the old translation
        waits for a credit, or its read is still inside the L2.

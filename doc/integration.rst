@@ -235,21 +235,31 @@ sites, and a copy with bumps placed differently is not covered by it.
      - Pad size
      - Sites
    * - ``VDD``
-     - 43.2 um in x and y
+     - 21.6 um checkerboard with ``VSS``
      - 16 um
-     - 24, on every second ``VDD`` strap from the west, rows from y = 21.6 um
+     - 44, on the even squares (first strap pair, first row at y = 21.6 um)
    * - ``VSS``
-     - 43.2 um in x and y
+     - 21.6 um checkerboard with ``VDD``
      - 16 um
-     - 20, on every second ``VSS`` strap from the west, rows from y = 43.2 um
+     - 44, on the odd squares
 
 The M9 straps run north to south, 1.6 um wide, with one ``VDD`` and one
-``VSS`` strap in every 21.6 um, as the power-grid step draws them. Each bump
-lands on a strap of its own rail, so along each pair of straps ``VDD`` and
-``VSS`` bumps alternate every 21.6 um. The drop analysis is fed at three
-points 6 um apart along the strap under each pad. The list of points is
-generated from the power-grid database by ``scripts/bump_sites.py`` and
+``VSS`` strap in every 21.6 um, as the power-grid step draws them. The bumps
+sit on a checkerboard of 21.6 um squares, one column for each pair of straps
+and one row every 21.6 um from y = 21.6 um to 237.6 um, with ``VDD`` and
+``VSS`` in turn along each row and swapped from one row to the next. Each
+bump lands on the strap of its own rail in its pair, so bumps of one rail
+are 30.5 um apart on the diagonal and 43.2 um apart along a row or column,
+and both rails reach every edge of the block. The drop analysis is fed at
+three points 6 um apart along the strap under each pad. The list of points
+is generated from the power-grid database by ``scripts/bump_sites.py`` and
 pasted into ``signoff/mtu.toml``.
+
+The first plan put each rail on its own 43.2 um grid, ``VSS`` rows 21.6 um
+above the ``VDD`` rows, so neither rail had a bump within 30 um of the
+north-east corner, and ``VSS`` had none in the top 47 um. The translation
+macros there read 4.13% on ``VSS`` and 2.41% on ``VDD``. The checkerboard
+reads 1.75% and 1.36% on the same database (sign-off ir).
 
 For IR analysis the 16 macros draw 60 mW, and the cells 60 to 80 mW
 (estimate), about 3 W/mm2. Idle, with clocks running and no descriptors,

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record beside this file. Slack is
-at SS with the aged derates and ideal clocks, before the clock tree, so
-every figure here is an estimate. Area is the placed standard cells and
+Each run that decided something has a record beside this file. Up to the
+first routed pass, slack is at SS with the aged derates and ideal clocks,
+before the clock tree, so those figures are estimates; the routed runs give
+the stage at which each figure was read. Area is the placed standard cells and
 macros over the core.
 
 .. list-table::
@@ -98,6 +99,22 @@ macros over the core.
      - not run
      - not run
      - 58%
+   * - *First routed pass*, run A (placement of 8b3fe4b)
+     - detailed route, stopped
+     - -51.7 (global route)
+     - -4,678
+     - +14.2 (FF, placed)
+     - 0
+     - 12,244 in the first iteration
+     - not read
+   * - *First routed pass*, run B, whole sign-off run
+     - GDS
+     - +0.3 (signoff, SS)
+     - 0
+     - +4.3 (signoff, FF)
+     - 0
+     - 0 (signoff drc, none judged)
+     - 59.37%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

@@ -2,8 +2,10 @@
 
 Usage: openroad -python scripts/bump_sites.py DATABASE
 
-The GPU lands one bump for each rail every BUMP_PITCH in x and y, VDD and
-VSS on a checkerboard, each on the M9 strap of its own rail. A pad covers
+The GPU lands the bumps of both rails on a checkerboard of BUMP_PITCH
+squares, one square for each pair of straps and each row, VDD and VSS in
+turn along a row and swapped from one row to the next. Each bump sits on an
+M9 strap of its own rail, and both rails reach every edge. A pad covers
 PAD_SIZE of its strap, and the drop analysis is fed at three points along
 the strap under each pad.
 """
@@ -13,10 +15,10 @@ import sys
 import odb
 from openroad import Design, Tech
 
-BUMP_PITCH = 43.2
+BUMP_PITCH = 21.6
 PAD_SIZE = 16.0
 FEED_OFFSETS = (-6.0, 0.0, 6.0)
-FIRST_ROW = {"VDD": 21.6, "VSS": 43.2}
+RAIL_PHASE = {"VDD": 0, "VSS": 1}
 
 
 def straps(block, net_name):
@@ -48,14 +50,15 @@ def main(path):
         if len(columns) < 2:
             raise RuntimeError(f"{net}: {len(columns)} M9 straps")
         points = []
-        # Every second strap of the rail carries a column of bumps
-        for x, y_low, y_high in columns[::2]:
-            y = FIRST_ROW[net]
-            while y + PAD_SIZE / 2 <= die_height:
+        row = 0
+        y = BUMP_PITCH
+        while y + PAD_SIZE / 2 <= die_height:
+            for x, y_low, y_high in columns[(row + RAIL_PHASE[net]) % 2::2]:
                 for offset in FEED_OFFSETS:
                     if y_low <= y + offset <= y_high:
                         points.append((x, y + offset))
-                y += BUMP_PITCH
+            row += 1
+            y += BUMP_PITCH
         if not points:
             raise RuntimeError(f"{net}: no bump site lands on a strap")
         lines.append(f"sources.{net} = [")

@@ -12,61 +12,79 @@ hardened macro (`mtu`) on ASAP7 at 900 MHz (SS, 0.63 V, 100 C, with a
 ten-year aging derate), about 50,000 cells and 16 SRAM macros, and the GPU
 carries four of them.
 
-![Placed block](doc/figures/mtu_placed.png)
+![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the placed block (`make place` in the CI run of commit 338ea40): the translation cache in
-the north band, the descriptor queue (west) and the scoreboard (east) in the
-middle band, and the payload macros in the south band, with the logic in the
-centre channel.
+The picture shows the final layout by unit (`make image-final` on the run
+below): the translation cache macros in the north band with the miss-merge
+table (orange) and the prefetcher (green) between them, the descriptor queue
+(west) and the scoreboard (purple, east) in the middle band, and the payload
+macros in the south band, with the register block at the south centre. The
+metal of the same layout is in `doc/figures/mtu_routed.png`.
 
 ## Targets and results
 
-Figures come from the CI run of commit 338ea40 (`make ci` on a fresh
-checkout, 12 minutes) unless another run is named. Slack is at SS with the aged derates
-and ideal clocks, before the clock tree, so it is an estimate.
+Unless another run is named, figures come from the first whole sign-off run,
+`signoff run signoff/mtu.toml` on the final database of the flow at commit
+b7c73ee with the routed ECO left out (`make gds FINAL_INPUT=5_route`), on the
+frozen RTL of e34aea6. The run is recorded in `runs/route_first_pass.rst`.
+Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | bench `workload` |
-| First L2 request after a hit | cycle 7 at the latest | cycle 7 | bench `latency` |
-| Synthesized cells | about 50,000 | 50,297 (`SB_ENTRIES` = 118) | `make synth` |
-| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,065 um2 | `make synth` |
-| Starting utilization | 52% | 52.18% | `make floorplan` |
-| Outline height to width | 1.6 | 1.594 (core 162.648 x 259.200 um) | `make floorplan` |
-| Setup WNS at SS, placed | within 5% of 1,111 ps (-56 ps) | -22.6 ps, 52 endpoints (TNS -497 ps), worst in the cycle-5 tag compare | `make place` |
-| Hold at SS, placed, ideal clocks | not negative | +13.8 ps | `make place` |
-| Global-route overflow after placement | 0 | 0 | `make congestion` (runs, first full-size placement) |
-| SLVT share | at most 35% | 0% at synthesis, repair not yet counted | `make synth` |
-| Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| Early sign-off (constraints, taps) | pass | PARTIAL, every item run passes | `signoff --early` |
-| Idle power, IR drop, clock transition, clock layers, routing, DRC, LVS | see the specification | not run yet | |
-
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | sign-off bench, `latency` |
+| Synthesized cells | about 50,000 | 50,549 (40,229 logic cells) | sign-off size |
+| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,088 um2 | `make synth` |
+| Outline (RTL freeze) | 52% at height to width 1.6 | core 162.648 x 259.200 um, die 166.968 x 263.520 um, 52.25% | `make floorplan`, `make check-utilization` |
+| Final utilization | at most 62% | 58.89% (sign-off: 59.37% with the macros' halo rows) | `make check-utilization` |
+| Setup, every mode and corner | not negative | +0.3 ps (func, SS) | sign-off slack |
+| Hold, every mode and corner | not negative | +4.3 ps (func, FF) | sign-off slack |
+| Clock transition | at most 40 ps | 74.2 ps at 58 of 6,722 clock pins (TT) | sign-off clocks, open |
+| Skew at port registers | at most 55.6 ps | 64.3 ps at 9 of 714 (SS) | sign-off clocks, open |
+| Data slew | at most 60 ps | 842 pins over at SS, worst 181 ps | sign-off electrical, open |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims) | 378 ps, 122 ps over the whole domain | `make clock-tree` |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 181 segments below M5 on 76 nets | `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | VDD 1.36%, VSS 1.75% with the checkerboard bump plan (2.41% and 4.13% with the first plan in the whole run) | sign-off ir, `--only ir` on the same database |
+| Power at the workload | | 105.9 mW, of which macros 92.3 mW | sign-off power |
+| Idle over full-load cell power | at most 15% | see `doc/verification.rst` | `make idle-power` |
+| SLVT share of cells | at most 35% | 3.52% | `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass (0 judged markers), pass | sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 x 443-444 on `clk`, 56 on `hclk`; flush passes in order | `make scan-flush` |
+| Four-state reset simulation | no control output unknown | fails when the core leaves reset before the fabric | `make four-state`, open |
+| Line and branch coverage | 90% | 100% and 100% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 
 ## Status
 
-The design is not signed off. It stands at placement: the full RTL, the
-testbench, the reference model, the protocol models, the constraints for
-both modes and the flow through placement are in place, and CI holds the
-function checks and the placed floorplan. Still open:
+The design is not signed off. The first whole run gives SIGNOFF FAIL with
+22 checks passing (among them slack in both modes at every corner, DRC, LVS,
+routing, equivalence and the gate-level bench) and these open, each listed
+in `signoff/pending` with its figure and cause:
 
-- clock tree, scan stitching, routing, GDS and a whole `signoff run`
-  in both modes, with its pending list;
-- the project's own checks that need a routed design: the four-state reset
-  simulation, the scan flush, idle against full-load power, the SLVT share
-  after repair, skew and insertion delay, and the clock-layer report;
-- the power grid fed at the GPU's bump sites (the integration notes leave
-  the bump pitch to the power-grid run);
-- RTL freeze and the outline that it fixes.
+- rtl: synthesis re-encodes the state machines, so 1,364 registers have no
+  partner of the same name in the RTL. The fix (synthesis without FSM
+  extraction) needs a whole new run.
+- clocks: clock transition at TT on the translate leaf that also feeds two
+  macro clock pins, and skew at nine payload port registers.
+- electrical: data slew at SS on long repair-buffered nets. The routed ECO
+  stage (`make eco`) repairs it on extracted parasitics and was not yet part
+  of this run.
+- ir: 4.13% on `VSS` at the north-east translation macros, with no bump of
+  that rail in the top 47 um. The bump plan in `doc/integration.rst` was
+  redrawn as a 21.6 um checkerboard, which passes (`--only ir` on the same
+  database, VSS 1.75%).
+- structure and crossings failed on entries of `signoff/mtu.toml` that did
+  not match the final netlist. Both pass with the corrected entries
+  (`--only structure`, `--only crossings` on the same database).
+- record: no row in `runs/signoff.csv` yet.
+- The project's own checks: the four-state reset simulation and the clock
+  layer report fail (see `doc/verification.rst`).
 
-Known weaknesses: the worst placed paths are the tag compare of the
-translation cache in cycle 5 and, in earlier runs, the core run level at the
-south centre to the north-edge valid and ready outputs, which must cross the
-die within 471 ps; the miss-merge table holds half of the cells; seven
-mutants survive (listed by `signoff --only mutants`) and need better tests;
-timing-driven global placement is off because it was too slow at this size
-(runs, placement run time at full size).
-
+Known weaknesses: clock insertion is about 380 ps against the aim of 300 and
+the hold repair needs over 4,000 buffers; the `--seed 2` mutant draw fails
+its bar with 25 of 30; the four-state failure points at a power-up order in
+which the core half can act on unreset handshake flops of the fabric half.
 
 ## Using the repository
 
@@ -87,6 +105,11 @@ stops it), the floorplan and scan check and its bad inputs, and
 |---|---|
 | `make synth` | Yosys synthesis, `build/flow/1_synth.v`, cell count by unit |
 | `make floorplan` / `make pdn` / `make place` | OpenROAD stages, one database each under `build/flow/` |
+| `make scan` / `cts` / `hold` / `global-route` / `route` / `eco` / `final` / `gds` | scan stitching, clock tree, hold repair, routing, the routed timing ECO and the final views (`FINAL_INPUT=5_route` leaves the ECO out) |
+| `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the project's own checks with their bad inputs; hours, outside CI |
+| `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, scan flush, idle power |
+| `make check-own-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
+| `make image-final` | the pictures of the final layout in `doc/figures/` |
 | `make check-floorplan` | holds the placed design and the settings to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi protocol models |
