@@ -16,6 +16,17 @@ set block [ord::get_db_block]
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Read back from SPEF. On the extractor's own networks OpenSTA found 8 slew
+# misses where the same parasitics read from a file give 842.
+write_spef $build/$::env(ECO_INPUT).spef
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $build/$::env(ECO_INPUT).spef
+  }
+} else {
+  read_spef $build/$::env(ECO_INPUT).spef
+}
 report_tns
 report_wns
 report_worst_slack -min

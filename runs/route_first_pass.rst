@@ -108,7 +108,13 @@ placement buffered for estimated wires. The flow's own extraction missed
 them: read straight from the extractor, OpenSTA found 8 slew misses on the
 same parasitics on which a SPEF read back gives 842, so the routed ECO stage
 reads its parasitics back from SPEF. Its first round resized 289 cells and
-added 1,368 buffers on 836 nets. The ``rtl`` failure comes from the state
+added 1,368 buffers on 836 nets, and setup at SS went from -6.8 to +8.8 ps
+on those parasitics. Routing the 10,488 touched nets failed: the
+incremental global route took 25 minutes on one thread, and the detailed
+route then worked on the whole die and stood at 632,747 violations at 30%
+of its first iteration, so it was stopped. The final views are therefore
+written from the detailed route (``FINAL_INPUT`` = ``5_route``), and the
+ECO stage stays open. The ``rtl`` failure comes from the state
 machines that synthesis re-encodes, which leaves 1,375 RTL registers
 without a partner of the same name.
 

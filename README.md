@@ -68,8 +68,10 @@ in `signoff/pending` with its figure and cause:
 - clocks: clock transition at TT on the translate leaf that also feeds two
   macro clock pins, and skew at nine payload port registers.
 - electrical: data slew at SS on long repair-buffered nets. The routed ECO
-  stage (`make eco`) repairs it on extracted parasitics and was not yet part
-  of this run.
+  stage (`make eco`) repairs them on extracted parasitics (1,368 buffers),
+  but its reroute of the touched nets did not converge (632,747 violations
+  at 30% of the first detailed-route iteration) and was stopped, so the
+  final views are written from the detailed route.
 - ir: 4.13% on `VSS` at the north-east translation macros, with no bump of
   that rail in the top 47 um. The bump plan in `doc/integration.rst` was
   redrawn as a 21.6 um checkerboard, which passes (`--only ir` on the same
