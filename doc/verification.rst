@@ -652,7 +652,7 @@ activity of the last run and expects two failures:
        (``tests/cases/idle_power/no_activity.sed``)
      - ``clk`` does not run through the idle window
 
-.. list-table:: Idle power on the routed database of the flow run at 0017f68 with the uncommitted changes then in the working tree (estimate)
+.. list-table:: Idle power on the final netlist, database and SPEF of the first whole sign-off run (flow at b7c73ee, ``FINAL_INPUT`` = ``5_route``)
    :header-rows: 1
 
    * - Window
@@ -661,18 +661,18 @@ activity of the last run and expects two failures:
      - Macros
    * - Full load
      - 2,901.5 to 21,104.1 ns (16,384 ``clk`` cycles)
-     - 15.913 mW
+     - 16.515 mW
      - 39.130 mW
    * - Idle
      - 22,600.6 to 27,044.6 ns (4,000 ``clk`` cycles)
-     - 1.688 mW
+     - 1.665 mW
      - 2.062 mW
 
-Idle is 10.6% of full load. All 238,050 pins were annotated in both windows.
-The figures are estimates: the netlist was written from ``5_route.odb``
-before the final stage, the parasitics were estimated from placement, and
-the macros have a typical-only model. The final netlist, database and SPEF
-have not been run yet.
+Idle is 10.1% of full load (``make idle-power``). All 240,280 pins were
+annotated in both windows. The macro figures rest on a typical-only model
+and are estimates. An earlier run on a netlist written from ``5_route.odb``
+with placement parasitics gave 10.6%. The bad inputs were seen to fail on
+that earlier run and have not been run again on the final files.
 
 Four-state reset
 ----------------

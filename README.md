@@ -46,7 +46,7 @@ Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
 | Non-leaf clock nets on M5 to M7 | none below M5 | 181 segments below M5 on 76 nets | `make check-clock-layers`, open |
 | Static IR drop per rail | at most 2.5% | VDD 1.36%, VSS 1.75% with the checkerboard bump plan (2.41% and 4.13% with the first plan in the whole run) | sign-off ir, `--only ir` on the same database |
 | Power at the workload | | 105.9 mW, of which macros 92.3 mW | sign-off power |
-| Idle over full-load cell power | at most 15% | see `doc/verification.rst` | `make idle-power` |
+| Idle over full-load cell power | at most 15% | 10.1% (1.665 of 16.515 mW, TT, workload windows on the final netlist and its SPEF) | `make idle-power` |
 | SLVT share of cells | at most 35% | 3.52% | `make check-slvt` |
 | Global-route overflow, routing DRC | 0 | 0 and 0 | flow, sign-off routing and drc |
 | DRC and LVS | no class beyond a stock block's | pass (0 judged markers), pass | sign-off drc, lvs |
@@ -56,6 +56,12 @@ Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 
 ## Status
+
+The RTL is frozen from commit e34aea6 (`doc/spec.rst`, RTL freeze): 50,549
+cells and 6,088.4 um2 of standard cells at synthesis, and an outline of
+166.968 x 263.520 um (die, 43,999.4 um2) around a core of 162.648 x
+259.200 um, 52.25% full at the start. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 The design is not signed off. The first whole run gives SIGNOFF FAIL with
 22 checks passing (among them slack in both modes at every corner, DRC, LVS,
