@@ -671,8 +671,8 @@ activity of the last run and expects two failures:
 Idle is 10.1% of full load (``make idle-power``). All 240,280 pins were
 annotated in both windows. The macro figures rest on a typical-only model
 and are estimates. An earlier run on a netlist written from ``5_route.odb``
-with placement parasitics gave 10.6%. The bad inputs were seen to fail on
-that earlier run and have not been run again on the final files.
+with placement parasitics gave 10.6%. Both bad inputs fail on the final
+files as well (``make check-power-cases``).
 
 Four-state reset
 ----------------
