@@ -118,6 +118,18 @@ ECO stage stays open. The ``rtl`` failure comes from the state
 machines that synthesis re-encodes, which leaves 1,375 RTL registers
 without a partner of the same name.
 
+A second whole run on the same database, with the corrected entries, the
+checkerboard bump plan and ``--record``, gave:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   FAIL  record       fail pending/*: nothing fails under the pending row mtu:record: remove the row
+   SIGNOFF FAIL mtu (not signed off): 25 passed; failed: record; open: rtl, clocks, electrical
+
+Its figures are the first row of ``runs/signoff.csv``, and the pending row
+for record is removed.
+
 Still open from these runs: insertion is about 400 ps against the aim of
 300, the register arrivals under one gate spread by up to 85 ps, and hold
 repair needs over 4,000 buffers, which follows from that spread.

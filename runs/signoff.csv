@@ -1,0 +1,21 @@
+name,figure,value
+mtu,bench_hit_latency_edges,6
+mtu,bench_idle_from_ns,22600.6
+mtu,bench_idle_to_ns,27044.6
+mtu,bench_load_from_ns,2901.5
+mtu,bench_load_to_ns,21104.1
+mtu,bench_long_latency_meshlets_per_kcycle,500
+mtu,bench_meshlets_per_kcycle,500
+mtu,cell_area_um2,9379.71
+mtu,core_area_um2,42158.4
+mtu,die_area_um2,43999.4
+mtu,excepted_endpoints,208
+mtu,exceptions,10
+mtu,hold_slack_ns,0.00428
+mtu,max_delays_ns,1.111
+mtu,period_ns,1.111
+mtu,power_mw,105.883
+mtu,setup_slack_ns,0.000304
+mtu,synth_cells,50549
+mtu,timed_endpoints,30693
+mtu,wire_length_um,501697

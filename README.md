@@ -23,10 +23,12 @@ metal of the same layout is in `doc/figures/mtu_routed.png`.
 
 ## Targets and results
 
-Unless another run is named, figures come from the first whole sign-off run,
-`signoff run signoff/mtu.toml` on the final database of the flow at commit
-b7c73ee with the routed ECO left out (`make gds FINAL_INPUT=5_route`), on the
-frozen RTL of e34aea6. The run is recorded in `runs/route_first_pass.rst`.
+Unless another run is named, figures come from the second whole sign-off
+run, `signoff run signoff/mtu.toml --record` (figures in `runs/signoff.csv`),
+on the final database of the flow at commit b7c73ee with the routed ECO
+left out (`make gds FINAL_INPUT=5_route`), on the frozen RTL of e34aea6.
+The first whole run judged the same database with the earlier bump plan and
+configuration. Both are recorded in `runs/route_first_pass.rst`.
 Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
@@ -44,7 +46,7 @@ Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
 | Data slew | at most 60 ps | 842 pins over at SS, worst 181 ps | sign-off electrical, open |
 | Insertion delay and skew at SS | about 300 ps and 30 ps (aims) | 378 ps, 122 ps over the whole domain | `make clock-tree` |
 | Non-leaf clock nets on M5 to M7 | none below M5 | 181 segments below M5 on 76 nets | `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | VDD 1.36%, VSS 1.75% with the checkerboard bump plan (2.41% and 4.13% with the first plan in the whole run) | sign-off ir, `--only ir` on the same database |
+| Static IR drop per rail | at most 2.5% | VDD 1.36%, VSS 1.75% with the checkerboard bump plan (2.41% and 4.13% with the first plan) | sign-off ir |
 | Power at the workload | | 105.9 mW, of which macros 92.3 mW | sign-off power |
 | Idle over full-load cell power | at most 15% | 10.1% (1.665 of 16.515 mW, TT, workload windows on the final netlist and its SPEF) | `make idle-power` |
 | SLVT share of cells | at most 35% | 3.52% | `make check-slvt` |
@@ -63,10 +65,14 @@ cells and 6,088.4 um2 of standard cells at synthesis, and an outline of
 259.200 um, 52.25% full at the start. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-The design is not signed off. The first whole run gives SIGNOFF FAIL with
-22 checks passing (among them slack in both modes at every corner, DRC, LVS,
-routing, equivalence and the gate-level bench) and these open, each listed
-in `signoff/pending` with its figure and cause:
+The design is not signed off. The first whole run gave SIGNOFF FAIL with
+22 checks passing. A second whole run on the same database, with the
+corrected `signoff/mtu.toml` and `--record`, gives 25 checks passing (among
+them slack in both modes at every corner, DRC, LVS, routing, IR,
+equivalence, crossings and the gate-level bench), rtl, clocks and
+electrical open as listed in `signoff/pending`, and record failing only
+because its pending row was still listed when the figures were first
+written to `runs/signoff.csv`. The open items:
 
 - rtl: synthesis re-encodes the state machines, so 1,364 registers have no
   partner of the same name in the RTL. The fix (synthesis without FSM
@@ -78,14 +84,11 @@ in `signoff/pending` with its figure and cause:
   but its reroute of the touched nets did not converge (632,747 violations
   at 30% of the first detailed-route iteration) and was stopped, so the
   final views are written from the detailed route.
-- ir: 4.13% on `VSS` at the north-east translation macros, with no bump of
-  that rail in the top 47 um. The bump plan in `doc/integration.rst` was
-  redrawn as a 21.6 um checkerboard, which passes (`--only ir` on the same
-  database, VSS 1.75%).
-- structure and crossings failed on entries of `signoff/mtu.toml` that did
-  not match the final netlist. Both pass with the corrected entries
-  (`--only structure`, `--only crossings` on the same database).
-- record: no row in `runs/signoff.csv` yet.
+- ir, structure and crossings failed in the first run and pass in the
+  second. The drop was 4.13% on `VSS` at the north-east translation macros,
+  with no bump of that rail in the top 47 um, and the bump plan in
+  `doc/integration.rst` is now a 21.6 um checkerboard. The other two were
+  entries of `signoff/mtu.toml` that did not match the final netlist.
 - The project's own checks: the four-state reset simulation and the clock
   layer report fail (see `doc/verification.rst`).
 
