@@ -576,7 +576,7 @@ on the order.
 Results
 ~~~~~~~
 
-.. list-table:: Scan flush on ``3_scan.v`` of the flow run at e34aea6 with the uncommitted flow changes then in the working tree
+.. list-table:: Scan flush on ``3_scan.v`` of run A in *First routed pass* (Serles-MTU runs)
    :header-rows: 1
 
    * - Chains
@@ -585,14 +585,18 @@ Results
      - every chain passes on output and order, 6,708 flops, 604 shift
        cycles, 111 to 133 s
 
+On ``6_final.v`` of the run that the whole sign-off runs judged (flow at
+b7c73ee, ``FINAL_INPUT`` = ``5_route``), with the clock tree, hold buffers
+and the placement of that run, every chain passes on output and order as
+well (``make scan-flush``).
+
 The run time depends on the load of the machine. Run side by side on the
 same netlist, the output check alone took 117 s and the check with the order
 took 111 s, so the order check costs no measurable time. Almost all of it is
 spent in ``vvp``.
 
 On the earlier flow run at 0017f68, the output check alone passed on
-``3_scan.v`` (84 s) and on the netlist written from ``5_route.odb``. The
-final netlist has not been checked yet.
+``3_scan.v`` (84 s) and on the netlist written from ``5_route.odb``.
 
 The check has these limits:
 
@@ -792,7 +796,7 @@ follows the row and not timing, and macros are not standard cells. A master of
 no known flavour fails the check. ``make check-slvt`` runs it on
 ``build/flow/6_final.v`` (``SLVT_NETLIST``).
 
-.. list-table:: SLVT share on ``6_final.v`` of the flow run at e34aea6 with the uncommitted flow changes then in the working tree
+.. list-table:: SLVT share on ``6_final.v`` of the run that the whole sign-off runs judged (flow at b7c73ee, ``FINAL_INPUT`` = ``5_route``)
    :header-rows: 1
 
    * - Standard cells
@@ -832,7 +836,7 @@ each figure but not judged, as in the specification's own figure. ``make
 check-utilization`` takes ``UTIL_START_ODB`` (``build/flow/2_floorplan.odb``)
 and ``UTIL_FINAL_ODB`` (``build/flow/6_final.odb``).
 
-.. list-table:: Utilization on the flow run at e34aea6 with the uncommitted flow changes then in the working tree
+.. list-table:: Utilization on the run that the whole sign-off runs judged (flow at b7c73ee, ``FINAL_INPUT`` = ``5_route``)
    :header-rows: 1
 
    * - Database
@@ -893,7 +897,7 @@ in force, as the SS timing model carries them, and again without derates.
 ``make clock-tree`` runs it on ``build/flow/6_final.odb`` with
 ``build/flow/6_final.spef`` (``CLOCK_TREE_DB``, ``CLOCK_TREE_SPEF``).
 
-.. list-table:: Clock tree at SS on ``6_final.odb`` with ``6_final.spef`` of the flow run at e34aea6 with the uncommitted flow changes then in the working tree
+.. list-table:: Clock tree at SS on ``6_final.odb`` with ``6_final.spef`` of the run that the whole sign-off runs judged (flow at b7c73ee, ``FINAL_INPUT`` = ``5_route``)
    :header-rows: 1
 
    * - Clock
@@ -952,9 +956,9 @@ pins, which is the via stack down to that pin. A non-leaf net without wires
 makes the check fail as not judged. ``make check-clock-layers`` runs it on
 ``build/flow/6_final.odb`` (``CLOCK_LAYERS_DB``).
 
-On ``6_final.odb`` of the flow run at e34aea6 with the uncommitted flow
-changes then in the working tree, and on ``6_final.def`` of the same run, the
-check fails. Of 950 clock nets 223 are non-leaf, and 181 of their segments on
+On ``6_final.odb`` of the run that the whole sign-off runs judged (flow at
+b7c73ee, ``FINAL_INPUT`` = ``5_route``), and on ``6_final.def`` of the same
+run, the check fails. Of 950 clock nets 223 are non-leaf, and 181 of their segments on
 76 nets lie below M5:
 
 .. list-table:: Non-leaf clock wire by layer on ``6_final.odb``
