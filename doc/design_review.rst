@@ -24,9 +24,8 @@ miss is a check that runs and fails, with its row in ``signoff/pending``.
      - high
      - Every gate is an instance of the clock-gate wrapper with its test pin
        on ``test_mode``, and every enable includes the unit's reset.
-     - Four-state reset simulation (``make four-state``), which fails when
-       the core leaves reset before the fabric (listed miss). Bench run
-       core_reset.
+     - Four-state reset simulation (``make four-state``) in both release
+       orders. Bench run core_reset.
    * - R2
      - After reset the prefetch gate is closed while the L2 returns credits,
        so they are never counted and no request leaves. An input settling
@@ -44,9 +43,8 @@ miss is a check that runs and fails, with its row in ``signoff/pending``.
      - high
      - The cache is swept clear over 256 cycles after every core reset.
        Lookups wait while descriptors enter the queue.
-     - Four-state reset simulation (``make four-state``), which fails when
-       the core leaves reset before the fabric (listed miss). Bench run
-       core_reset.
+     - Four-state reset simulation (``make four-state``) in both release
+       orders. Bench run core_reset.
    * - R4
      - ``rst_n`` falls with ``desc_valid`` and ``desc_ready`` high, and the
        descriptor is handed to logic already in reset. ``pw_ready``,
@@ -138,7 +136,7 @@ miss is a check that runs and fails, with its row in ``signoff/pending``.
        block acts at the second edge after a reset, and the run level's paths
        are ordinary timed paths.
      - Bench runs core_reset and fabric_reset. Four-state reset simulation
-       (``make four-state``, listed miss).
+       (``make four-state``).
    * - S3
      - An invalidation completes while a fetch that hit the old translation
        waits for a credit, or its read is still inside the L2.

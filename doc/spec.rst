@@ -422,7 +422,13 @@ level is synchronized into ``hclk``. While the ``hclk`` half sees it closed it
 answers accesses to core registers with ERROR, so the bus never waits on a core
 in reset. The ``clk`` half opens again only after the ``hclk`` half has shown
 that it saw the closure, which keeps a request raised just before a short reset
-from being performed after it. The handshake's data flops have no reset, and a
+from being performed after it. The ``hclk`` half shows no closure while it is
+in reset, and a closed ``clk`` half also waits for ``hresetn`` itself, which it
+synchronizes into ``clk``. At power-up the handshake flops hold unknown values
+until the fabric reset reaches them. Without the wait, a core that leaves reset
+first could open on a stale answer while a stale request is up, and then no
+access would ever complete. An open ``clk`` half stays open through a fabric
+reset. The handshake's data flops have no reset, and a
 fabric reset does not clear the request, so a started access is performed
 exactly once and a fabric reset never looks like a new request to the core.
 Two rules follow for the neighbours, given in *Serles-MTU integration notes*:
@@ -878,6 +884,24 @@ We freeze the next step down, 162.648 x 259.200 um, which is 0.5% less area
 and 0.25 points more utilization. At the taller outline the power grid fails
 its connectivity check on ``VDD`` (PSM-0069), and the lower one keeps the
 grid that every placement so far was run on.
+
+Changes after freeze
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - A closed ``clk`` half of the register block stays closed while
+       ``hresetn`` is low, and the ``hclk`` half holds ``core_open_seen``
+       high in fabric reset
+     - The four-state reset simulation failed when both resets were held for
+       their minimum and the core left reset first: ``core_open`` became
+       unknown from the fabric half's unreset handshake flops, and with it
+       ``desc_ready``, five root gates and STATUS. In silicon this is a
+       power-up hang of the AHB port (above).
 
 Unit documents
 --------------

@@ -29,8 +29,10 @@ foreach unit $::env(SYNTH_UNITS) {
   setattr -mod -set keep_hierarchy 1 "${unit}\$*"
 }
 
-synth -top $top -flatten -run :fine
-synth -top $top -run fine:check -noabc \
+# No FSM extraction: re-encoded state registers would have no partner of
+# the same name in the RTL, which the sign-off comparison of registers needs
+synth -top $top -flatten -nofsm -run :fine
+synth -top $top -nofsm -run fine:check -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 chformal -remove

@@ -384,6 +384,7 @@ module mtu #(
     .fabric_run         (fabric_run),
     .clk                (clk),
     .core_reset         (core_reset),
+    .hresetn            (hresetn),
     .core_run           (core_run),
     .hsel               (hsel),
     .haddr              (haddr),

@@ -6,6 +6,7 @@ module mtu_registers (
   input  logic        fabric_run,
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        hresetn,
   /* verilator lint_off UNUSEDSIGNAL */
   // The core half tells the fabric half itself when it takes requests
   input  logic        core_run,
@@ -82,6 +83,7 @@ module mtu_registers (
   mtu_registers_core u_core (
     .clk                (clk),
     .core_reset         (core_reset),
+    .hresetn            (hresetn),
     .core_open          (core_open),
     .core_open_seen     (core_open_seen),
     .request            (request),

@@ -141,9 +141,11 @@ module mtu_registers_ahb (
 
   // Returned to the core half, which opens only once this side has seen it
   // closed and has dropped its request. Its fall is launched an edge after the
-  // request falls, so the core sees the request go before it opens.
+  // request falls, so the core sees the request go before it opens. It is held
+  // high in fabric reset, so a closed core half waits until this side is out
+  // of reset and has seen it closed.
   always_ff @(posedge hclk) begin
-    core_open_seen <= core_open_synced | request;
+    core_open_seen <= core_open_synced | request | fabric_reset;
   end
 
   // Port outputs

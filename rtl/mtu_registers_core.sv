@@ -4,9 +4,12 @@
 // accepted meshlet has launched, switch the context, invalidate, and resume.
 // After every core reset it stays closed to requests until the fabric half has
 // seen it closed, so a request raised just before the reset is never taken.
+// While hresetn is low a closed core half stays closed: until the fabric reset
+// has reached the fabric half's flops, their answer may be a power-up value.
 module mtu_registers_core (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        hresetn,
   output logic        core_open,
   input  logic        core_open_seen,
   input  logic        request,
@@ -41,6 +44,7 @@ module mtu_registers_core (
   localparam logic [3:0] INDEX_FAULT_COUNT  = 4'd9;
 
   logic        core_open_seen_synced;
+  logic        hresetn_synced;
   logic        request_synced;
   logic        request_seen;
   logic        command_start;
@@ -72,6 +76,12 @@ module mtu_registers_core (
   logic [31:0] read_value;
 
   // Handshake
+  mtu_sync u_fabric_port_sync (
+    .clk      (clk),
+    .data_in  (hresetn),
+    .data_out (hresetn_synced)
+  );
+
   mtu_sync u_open_seen_sync (
     .clk      (clk),
     .data_in  (core_open_seen),
@@ -95,7 +105,7 @@ module mtu_registers_core (
       command_valid <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      core_open <= core_open | ~core_open_seen_synced;
+      core_open <= core_open | (~core_open_seen_synced & hresetn_synced);
       request_seen <= request_synced | ~core_open;
       command_valid <= command_start;
       acknowledge <= command_valid | (acknowledge & request_synced);
