@@ -57,7 +57,7 @@
       "+test=faults +seed=4",
       "+test=backpressure +seed=5",
       "+test=core_reset +seed=6",
-      "+test=fabric_reset +seed=7",
+      "+test=fabric_reset +seed=7 +power_up=core_first",
       "+test=registers",
       "+test=invalidate +seed=9",
       "+test=payload +seed=10",

@@ -415,7 +415,10 @@ Each clock must run for at least four of its cycles while its reset is low.
        the ``clk`` half. A handshake that had started is finished by the core
        side, so a write takes effect once or not at all.
      - The first access waits with ``hreadyout`` low until the handshake is
-       idle, and then completes normally.
+       idle, and then completes normally. When the core left reset while
+       ``hresetn`` was low and its half was closed (at power-up, for
+       example), an access to a core register gets ERROR until that half
+       has opened, a few cycles of each clock after ``hresetn`` rises.
 
 The ``clk`` half of the register block closes at a core reset, and its open
 level is synchronized into ``hclk``. While the ``hclk`` half sees it closed it

@@ -155,7 +155,7 @@ Runs
 ----
 
 The runs are listed in the bench entry of ``design.json``. Together they take
-about 2 seconds on RTL (1.9 s measured for the twelve with Verilator on one
+about 2 seconds on RTL (1.8 s measured for the twelve with Verilator on one
 thread).
 
 .. list-table::
@@ -180,17 +180,27 @@ thread).
        cycles, so both arrive while the block is idle. Then 30 single
        meshlets on pages already cached, after idle gaps of 0 to 300 cycles.
        Then 3,072 descriptors back to back at an L2 latency of 210 cycles.
+       Last, 119 descriptors one at a time, each after the previous one has
+       sent its requests, with ``launch_ready`` low and completions held for
+       3,000 cycles, then all of them launched in one burst.
      - First L2 request of each meshlet in the cycle after edge 7 of its
        handshake or earlier. At most 4,100 cycles for 2,048 launches at the
-       long latency.
+       long latency. In the fill, each meshlet after the first takes the
+       lowest free slot, 118 take a slot and the 119th gets none. The burst
+       follows the two-level round robin of the launch pick.
      - Rate and latency (the rate holds below 216 cycles of L2 latency). R2.
+       Slot count, free-slot offer and launch pick.
    * - merge
      - 900 descriptors on a window of four pages that slides over 40 pages.
        Walker latency 20 to 300 cycles with fills out of order and
        ``walk_req_ready`` high 70% of the time. L2 latency 10 to 100 out of
        order.
-     - Each page walked exactly once.
-     - Misses folded into one walk. S1, S4.
+       Then 24 single meshlets whose two pages lie in one bank and are
+       cached.
+     - Each page walked exactly once. For the single meshlets, both
+       requests are hits, and the block whose request leaves first
+       alternates from one meshlet to the next.
+     - Misses folded into one walk. S1, S4. Bank conflict order.
    * - faults
      - 400 meshlets mixing good pages, faulting pages and pages whose frames
        return read errors. Then 48 single meshlets with one block hitting
@@ -223,12 +233,19 @@ thread).
      - R1, R3, R4, R5, R6, S2. Protocol model cases: core reset with walks
        out, invalidation during the reset sweep.
    * - fabric_reset
-     - Traffic throughout. A fabric reset during the data phase of a write
-       to IRQ_ENABLE, and another after an odd number of writes.
-     - Outputs in reset. Launches continue during the reset. An access in
-       the first cycle after it. IRQ_ENABLE holds the old or the new value,
-       CONTEXT keeps its value and no context change starts.
-     - R4, R6, S2.
+     - Power-up with the core first (``+power_up=core_first``): ``rst_n``
+       is released after five ``clk`` edges, ``hclk`` starts twelve
+       ``clk`` cycles later, and ``hresetn`` is held for 16 ``hclk``
+       cycles after that. Then traffic throughout. A fabric reset during
+       the data phase of a write to IRQ_ENABLE, and another after an odd
+       number of writes.
+     - After power-up, ID in the first cycle, then core registers with at
+       most eight ERROR responses before they answer, with their reset
+       values, and a write that reads back. Outputs in reset. Launches
+       continue during the reset. An access in the first cycle after it.
+       IRQ_ENABLE holds the old or the new value, CONTEXT keeps its value
+       and no context change starts.
+     - R4, R6, S2. Power-up order of the two resets.
    * - registers
      - Every register, reset values, writes to read-only registers and
        unused bits, ERROR for each other size, unaligned addresses, unmapped
@@ -345,9 +362,11 @@ Results
 On the RTL with ``SB_ENTRIES`` at 118, all twelve runs pass, and the same
 runs pass with seeds 1 to 5 for every test and with every register started
 at zero, at one or at random (165 runs). ``signoff run signoff/mtu.toml
---only lock,design,bench,coverage,mutants -j 4`` on e34aea6 with the bench,
-model and case files of the replay-order case gives the results below. The
-second column is the same run with ``--seed 2``, which draws other mutants.
+--only lock,design,bench,coverage,mutants -j 4`` on 612347d, which holds
+the register block change, with the bench's checks for the free-slot offer,
+the slot count, bank conflicts and the core-first power-up, gives the
+results below. The second column is the same run with ``--seed 2``, which
+draws other mutants.
 
 .. list-table::
    :header-rows: 1
@@ -356,18 +375,20 @@ second column is the same run with ``--seed 2``, which draws other mutants.
      - Default draw
      - ``--seed 2``
    * - bench
-     - 16 of 16 items, RTL simulation 1.5 s
+     - 16 of 16 items
      - 16 of 16 items
    * - coverage
      - lines 879 of 879, branches 304 of 304
      - lines 879 of 879, branches 304 of 304
    * - mutants, all
-     - 29 of 30 caught (at least 85%), 1 proved equivalent, 2 set aside
-     - 25 of 30 caught, below the bar of 26, 1 proved equivalent, 1 set
-       aside (fails)
+     - 29 of 30 caught (at least 85%), 1 proved equivalent, 2 set aside.
+       Survivor 28.
+     - 27 of 30 caught (at least 85%), 1 proved equivalent, 1 set aside.
+       Survivors 2, 14, 31.
    * - mutants, control
-     - 20 of 20 caught (at least 70%), 1 proved equivalent
-     - 17 of 20 caught, 1 proved equivalent
+     - 19 of 20 caught (at least 70%), 1 proved equivalent. Survivor 94.
+     - 18 of 20 caught (at least 70%), 1 proved equivalent. Survivors 102,
+       105.
    * - figures
      - ``meshlets_per_kcycle`` 500, ``long_latency_meshlets_per_kcycle``
        500, ``hit_latency_edges`` 6
@@ -414,8 +435,8 @@ and each fails at the check named below.
      - Nothing, while the L2 keeps the interface
      - Equivalent survivor, below.
 
-Mutant 28 is the one survivor of the default draw, and we take it as
-equivalent. ``pick_valid`` rises at an edge only when a group offered a
+Mutant 28 is the one survivor of the all draw in the default draw, and we
+take it as equivalent. ``pick_valid`` rises at an edge only when a group offered a
 candidate, and a candidate is registered only from a slot that is ready and
 not being read in that cycle. That slot stays ready until its launch read
 frees it, because a completion or walk fault never reaches a slot whose count
@@ -438,33 +459,152 @@ second completion for a block that has already completed takes the slot out
 of the ready state under a pick, after which the gate closes a cycle early
 and the launch read waits. No L2 that keeps the interface does this.
 
-With ``--seed 2`` eight mutants survive, five of the all draw and three of
-the control draw, and the all draw falls below its bar. They have not been
-answered yet:
+With ``--seed 2`` eight mutants survived the bench as it stood at e34aea6,
+five of the all draw and three of the control draw, and the all draw fell
+below its bar. Three of them are now caught by checks taken from the unit
+documents, which the runs above list. As before, each was planted by hand in
+a copy of the RTL (under ``build/bench_helper``) and failed at the line
+given, and the sign-off run with ``--seed 2`` confirms 18, 23 and 101.
 
-- 2, ``entry_sent[4]`` inverted (``mtu_miss_merge.sv`` line 637). Entry 4
-  goes from REQUEST to WALK before its handshake, so ``walk_fill_ready`` can
-  rise while ``walk_req_ready`` holds the request back. The bench does not
-  judge ``walk_fill_ready`` while no walk is outstanding. The RTL itself
-  offers it in such cycles, because an entry stays in WALK until the cache
-  takes its fill (8 cycles in the merge run, 62 in model_cases, most of them
-  within four cycles of a fill), so a check needs that rule stated first.
-- 14, the reset value of entry 3's count becomes 4. An allocation writes
-  the count before it is read, so we expect it to be equivalent.
-- 18 and 31, one input of the lowest-bit search of a slot group stuck
-  (``mtu_scoreboard.sv`` line 50), once in the free-slot search and once in
-  the launch pick. Two bits can then be flagged, and the encoder ORs their
-  numbers. With slot 96 or 32 as the other bit, whose number in its group is
-  zero, the result is still a free or ready slot. The bench does not check
-  which free slot is offered.
-- 23, ``slot_valid[3]`` inverted in ``slot_free``. Slot 3 is never offered,
-  so the scoreboard runs with 117 slots. The latency run keeps the rate at
-  an L2 latency of 210 cycles, which 117 slots still carry. No run fills
-  every slot and counts them.
-- 101 and 105, reset values of ``prefer_index`` and ``started[1]`` in
-  ``mtu_translate``. Not analysed.
-- 102, ``read_first_next`` stuck in the payload's ready on a macro conflict.
-  The interface leaves free which port waits.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 38 20
+
+   * - Mutant
+     - Change
+     - Seen at the ports
+     - Result
+   * - 18 (all)
+     - ``slot_free[96]`` left out of the lowest-bit search of its group in
+       the free-slot search (``mtu_scoreboard.sv`` line 50)
+     - Slot 97 is offered while slot 96 is the lowest free slot
+     - Caught by latency. ``descriptor 96 of the fill got slot 97,
+       expected the lowest free slot 96``.
+   * - 23 (all)
+     - ``slot_valid[3]`` inverted in ``slot_free`` (line 199)
+     - Slot 3 is never offered, so 117 slots are in use
+     - Caught by latency. ``descriptor 4 of the fill got slot 4, expected
+       the lowest free slot 3``.
+   * - 31 (all)
+     - ``group_request[32]`` left out of the lowest-bit search of the launch
+       pick at bit 5 of group 2 (line 50)
+     - When group 2 wraps round with slots 32 and 37 ready and 33 to 36
+       not, slot 37 launches before slot 32
+     - Survivor, see below
+   * - 101 (control)
+     - ``prefer_index`` held at 0 (``mtu_translate.sv`` line 306)
+     - The vertex fetch wins every bank conflict
+     - Caught by merge. ``block 0 of row 2 won the bank in two conflicts
+       running``.
+   * - 2 (all)
+     - ``entry_sent[4]`` inverted (``mtu_miss_merge.sv`` line 637)
+     - ``walk_fill_ready`` can rise while ``walk_req_ready`` holds entry 4's
+       request back
+     - Survivor, not specified
+   * - 14 (all)
+     - Reset value of entry 3's count becomes 4
+     - Nothing
+     - Survivor, expected equivalent
+   * - 102 (control)
+     - ``read_first_next`` stuck in the payload's ready on a macro conflict
+     - The other port waits
+     - Survivor, allowed by the interface
+   * - 105 (control)
+     - ``started[1]`` keeps its value through a core reset (line 553)
+     - Nothing
+     - Survivor, expected equivalent
+
+The free-slot check rests on *Intake, prefetch and scoreboard pipeline*
+(Free-slot offer). The search settles on the lowest free slot two cycles
+after a park, so when descriptors arrive one at a time every offer after the
+first is the lowest free slot. The first offer of the fill was chosen before
+the earlier traffic drained, and it is not judged. Completions are held
+back for 3,000 cycles during the fill, because a pick frees its slot into
+the output queue even while ``launch_ready`` is low. The alternation of bank conflicts
+is stated in *Serles-MTU translation cache and miss-merge table* (the lookup
+pipeline), while the interface leaves free which fetch waits. Both checks
+will therefore fail on a change of those unit documents that the interface
+would allow.
+
+The five that remain survive for these reasons:
+
+- 2. The interface says nothing about when ``walk_fill_ready`` may be high.
+  The translation cache document says it is high only while a walk is
+  outstanding, but an entry counts as outstanding until the cache takes its
+  fill, which the ports cannot see. The RTL itself offers ready in cycles
+  with no walk outstanding at the port (8 such cycles in the merge run and
+  62 in model_cases, most of them within four cycles of a fill). The
+  mutant only raises ready earlier, before the request's handshake, and the
+  walker never sends a fill that it was not asked for. A check needs a port rule
+  in the interface first.
+- 14. An allocation sets the entry's count to one, and the count is read
+  only while the entry replays or retires faults, which always follows an
+  allocation. The reset value is never seen.
+- 31. We first planted it with slot 32 left out of the search at every
+  bit of group 2. The latency run's burst then fails (``launch 58 of the
+  burst from slot 33, expected slot 32 after the group's last grant 47``).
+  The drawn mutant removes slot 32 at bit 5 alone, and in a burst of every
+  slot, slots 33 to 36 are always ready beside it. Catching it needs a
+  burst in which group 2 wraps round with only slots 32 and 37 ready, and
+  the same for every other bit and group, that is fifteen sparse bursts,
+  each with its own fill. The launch pick rule supports such a check, but
+  it is not written yet.
+- 102. The interface leaves free which port sees ready low when a payload
+  write and read meet on one macro.
+- 105. ``started`` counts the lookups of the last three cycles for the
+  walker-entry reservation. With the mutant, ``started[1]`` keeps its old
+  value through a core reset and is shifted out one cycle after it.
+  Its only effect is to hold back new lookups for at most two cycles, while
+  the 256-cycle sweep after every core reset holds them back in any case,
+  with the unit's clock gate open.
+
+Register block change
+~~~~~~~~~~~~~~~~~~~~~
+
+The clk half of the register block now stays closed after a core reset
+while ``hresetn`` is low, and the hclk half holds its ``core_open_seen``
+high in fabric reset. The default draw then took a new control mutant, 94,
+which holds the clk half's synchronized ``hresetn`` at 1 in the opening
+condition of ``core_open`` (``mtu_registers_core.sv`` line 108). That is the
+logic from before the change.
+
+The mutant acts only when the clk half leaves reset while the hclk half
+still shows the power-up values of its flops, a ``core_open_seen`` of 0
+together with a ``request`` of 1. The clk half then opens, takes the
+request as already seen and never acknowledges it, so the first access to a
+core register after the fabric reset waits for ever. Once ``hclk`` has
+ticked, ``request`` implies ``core_open_seen`` at every edge, so that state
+can only exist at power-up, and only if ``hclk`` starts after the core
+reset has ended. The fabric_reset run now powers up in that order, with
+``+power_up=core_first``, and requires every AHB access after it to
+complete with the reset values. The core registers give one ERROR response
+before they answer in that run, because the clk half opens only after the
+fabric reset.
+
+From a start of zeros or of ones the run passes with the mutant as well,
+because the two flops then hold 0 and 0, or 1 and 1. We ran it from 400
+random starts (``+verilator+rand+reset+2`` with seeds 1 to 400). The RTL
+passed every one. The mutant, planted by hand, failed five (seeds 97, 172,
+207, 363 and 391), because the state also needs the two synchronizers into
+``hclk`` to hold the right values:
+
+- seed 172: ``ahb: transfer to 008 waits more than 40 cycles``, with
+  ``hreadyout`` held low,
+- seed 97: ``STATUS after power-up reads 0000000f``, where a stale request
+  was taken as a write to CONTEXT and started a context change.
+
+Sign-off runs every mutant from a start of ones, and the bench cannot set
+the flops itself. It may not reach inside ``dut``, and the mutant runs
+simulate a flattened netlist in which the RTL's hierarchical names do not
+exist. Mutant 94 therefore stays a survivor of the default draw. Should the
+fix be lost, the gate-level check, which starts every run from three random
+states, would see it only by chance, about one start in 80.
+
+*Serles-MTU interface* does not yet say what an access sees when a core
+reset ends while ``hresetn`` is low. It states the ERROR responses for a
+few cycles after a core reset alone, and after a fabric reset alone only a
+wait. The run allows up to eight ERROR responses after power-up, and that
+rule should be written into the interface.
 
 The gate-level check has so far run only on a netlist synthesized before the
 last RTL change. There, ten runs pass from all four starts, and core_reset and
@@ -757,21 +897,23 @@ RTL:
      - fails, ``clk_translate`` is unknown from the first lookup at edge 317
        (94 samples)
 
-On the RTL of e34aea6 the ``together`` order passes (406 ``clk`` and 179
-``hclk`` samples, 584 gate samples, no failure), and the ``minimum`` order
-fails with 573 failed samples. ``desc_ready`` is unknown in 98 of them, the
+On the RTL of e34aea6 the ``together`` order passed and the ``minimum`` order
+failed with 573 failed samples. ``desc_ready`` was unknown in 98 of them, the
 gates of ``clk_intake``, ``clk_translate``, ``clk_miss``, ``clk_prefetch``
-and ``clk_scoreboard`` are unknown from ``clk`` edge 263, when the sweep
-ends, the descriptor is never taken and the STATUS read returns an unknown
-bit. The cause is in the register block. ``request`` and ``core_open_seen``
-of the fabric half are not cleared by the fabric reset, and they are still
-unknown when the core run level rises at ``clk`` edge 6. The core half opens
-on them, so ``core_open``, ``request_seen`` and ``command_valid`` become
-unknown at edges 7 to 10, and ``hold_descriptors``, ``invalidation_active``
-and ``invalidate_request``, which hold their own value, stay unknown. In
-silicon these flops have a value, and the run cannot show whether every
-power-up value is harmless, so the check stays failed until the RTL resolves
-it or the interface forbids this release order.
+and ``clk_scoreboard`` were unknown from ``clk`` edge 263, when the sweep
+ends, and the STATUS read returned an unknown bit. The cause was in the
+register block. ``request`` and ``core_open_seen`` of the fabric half are not
+cleared by the fabric reset, and they were still unknown when the core run
+level rose at ``clk`` edge 6. The core half opened on them, and
+``hold_descriptors``, ``invalidation_active`` and ``invalidate_request``,
+which hold their own value, stayed unknown. In silicon a stale
+``core_open_seen`` of 0 with a stale ``request`` of 1 hangs the first AHB
+access, so we changed the RTL (*Serles-MTU specification*, Changes after
+freeze). A closed core half now also waits for ``hresetn``, synchronized
+into ``clk``, and the fabric half holds ``core_open_seen`` high in reset.
+With that change both orders pass (402 ``clk``, 177 ``hclk`` and 578 gate
+samples in the ``minimum`` order, no failure), and the three cases above
+still fail for their stated reasons.
 
 Known weaknesses:
 
@@ -779,8 +921,8 @@ Known weaknesses:
   mid-traffic is covered by the bench runs core_reset and fabric_reset.
 * Data outputs with their valid low are not judged. They are unknown in
   every sample and only counted (``FIGURE data_unknown_while_valid_low``).
-* An unknown can be four-state pessimism rather than a fault in silicon, as
-  in the ``minimum`` order above.
+* An unknown can be four-state pessimism rather than a fault in silicon. The
+  ``minimum`` order failure above was a real one.
 * The patches are written against the RTL of e34aea6. A patch that no longer
   applies fails the case for another reason, which ``make check-own-cases``
   reports.

@@ -6,6 +6,7 @@ module mtu_tb;
   localparam int MAX_ROWS = 1024;
   localparam logic [31:0] BLOCK_ID = 32'h4D54_5531;
   localparam logic [63:0] SLOT_FIELD = 64'h0000_7F80_0000_0000;
+  localparam int SLOTS = 118;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -25,6 +26,7 @@ module mtu_tb;
 
   // Run options
   string  test;
+  string  power_order = "fabric_first";
   int     seed = 1;
   int     max_errors = 1;
   real    period_ns = 1.111;
@@ -312,7 +314,12 @@ module mtu_tb;
     end
   end
 
+  // hclk starts late in the core-first power-up
+  bit hclk_start = 0;
+
   initial begin
+    string order;
+    if ($value$plusargs("power_up=%s", order) && order == "core_first") wait (hclk_start == 1);
     #0.437;
     forever begin
       #1.15 hsample = 1;
@@ -404,6 +411,10 @@ module mtu_tb;
   int     group_grant [16];
   int     order_slots [$];
   bit     order_record = 0;
+
+  // Bank conflicts: the kind of each L2 request while recorded
+  int     kind_order [$];
+  bit     kind_record = 0;
 
   // Replay order: the row parked in each place of bank 0 and the last place
   // served, where 31 stands for a pointer that lets place 0 come first (one
@@ -542,6 +553,7 @@ module mtu_tb;
     id = shape_live[kind][int'({word[5:0], word[37:34]})];
     requests_seen++;
     if (kind == 1) index_requests_seen++;
+    if (kind_record) kind_order.push_back(kind);
     last_request_cycle = cycle;
     if (id < 0) begin
       fail($sformatf("L2 request %h matches no meshlet in flight", word));
@@ -1035,6 +1047,10 @@ module mtu_tb;
   // Resets
 
   task automatic power_up();
+    if (power_order == "core_first") begin
+      power_up_core_first();
+      return;
+    end
     repeat (20) @(posedge clk);
     #0.3 hresetn = 1;
     repeat (3) @(posedge clk);
@@ -1042,6 +1058,50 @@ module mtu_tb;
     wait_link(100);
 
     // The fabric side learns of the core run level through a synchronizer
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // The core reset is released just after its minimum of four clk cycles,
+  // and hclk starts only later, so the hclk half of the register block still
+  // holds its power-up values while the clk half leaves reset. The fabric
+  // reset is then held for 16 hclk cycles.
+  task automatic power_up_core_first();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    int tries;
+    repeat (5) @(posedge clk);
+    #0.41 rst_n = 1;
+    repeat (12) @(posedge clk);
+    hclk_start = 1;
+    repeat (16) @(posedge hclk);
+    #0.3 hresetn = 1;
+    wait (fabric_run == 1);
+
+    // First cycle after the fabric reset
+    ahb(0, ID, 3'd2, '0, value, error, waits);
+    if (error || value != BLOCK_ID || waits != 0) fail($sformatf("ID after power-up: error %b value %h waits %0d", error, value, waits));
+    tries = 0;
+    forever begin
+      ahb(0, CONTEXT, 3'd2, '0, value, error, waits);
+      if (!error) break;
+      tries++;
+      if (tries > 8) begin
+        fail("core registers still give ERROR long after power-up");
+        break;
+      end
+    end
+    if (!error && value != 32'h0) fail($sformatf("CONTEXT reads %h after power-up", value));
+
+    // Reset values, and a write that must take effect once
+    reg_expect(STATUS, 32'h0, 32'h6, "STATUS after power-up");
+    reg_expect(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after power-up");
+    reg_expect(IRQ_STATUS, 32'h0, '1, "IRQ_STATUS after power-up");
+    reg_expect(LAUNCH_COUNT, 32'h0, '1, "LAUNCH_COUNT after power-up");
+    reg_write(IRQ_ENABLE, 32'h6);
+    reg_expect(IRQ_ENABLE, 32'h6, '1, "IRQ_ENABLE written after power-up");
+    reg_write(IRQ_ENABLE, 32'h0);
+    wait_link(400);
     repeat (4) @(posedge hclk);
   endtask
 
@@ -1148,7 +1208,14 @@ module mtu_tb;
     int     count_before;
     int     gap;
     longint handshake;
-    watchdog_cycles = 30000;
+    int     grants_before [16];
+    int     first;
+    int     id;
+    int     lowest;
+    int     ready_count;
+    longint start;
+    bit     slot_used [SLOTS];
+    watchdog_cycles = 45000;
     l2_latency_min = 150;
     l2_latency_max = 150;
     first_credit_delay = 100;
@@ -1198,9 +1265,69 @@ module mtu_tb;
     end
     drain(4000);
     check_counters(1);
+
+    // Every slot in use. Descriptors come one at a time while the mesh stage
+    // holds the launch port and the L2 holds its completions, so no slot is
+    // freed. Once the free-slot search has settled, each offer is the lowest
+    // free slot, and the descriptor after the last slot gets none.
+    l2_latency_min = 3000;
+    l2_latency_max = 3000;
+    grants_before = group_grant;
+    launch_hold = 1;
+    first = accepted;
+    for (int slot = 0; slot < SLOTS; slot++) slot_used[slot] = 0;
+    for (int position = 0; position <= SLOTS; position++) begin
+      send(3104 + position, 1);
+      wait_accepted(first + position + 1, 400);
+      id = first + position;
+      start = cycle;
+      while (inst_slot[id] < 0 && cycle - start < 300) @(posedge drive);
+      if (position == SLOTS) begin
+        if (inst_slot[id] >= 0) fail($sformatf("descriptor %0d of the fill got slot %0d with %0d slots in use", position, inst_slot[id], SLOTS));
+        break;
+      end
+      if (inst_slot[id] < 0 || inst_slot[id] >= SLOTS) begin
+        fail($sformatf("descriptor %0d of the fill got no slot (%0d) with %0d slots in use", position, inst_slot[id], position));
+        break;
+      end
+      lowest = -1;
+      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+        if (!slot_used[slot]) lowest = slot;
+      end
+      if (position > 0 && inst_slot[id] != lowest) fail($sformatf("descriptor %0d of the fill got slot %0d, expected the lowest free slot %0d", position, inst_slot[id], lowest));
+      if (slot_used[inst_slot[id]]) fail($sformatf("slot %0d offered twice in the fill", inst_slot[id]));
+      slot_used[inst_slot[id]] = 1;
+      cycles(4);
+    end
+
+    // Then the launch pick over all of them
+    l2_latency_min = 60;
+    l2_latency_max = 60;
+    start = cycle;
+    while (cycle < start + 6000) begin
+      ready_count = 0;
+      for (int index = first; index < accepted; index++) begin
+        if (inst_live[index] && inst_requested[index][0] && inst_requested[index][1] && resolved(index)) ready_count++;
+      end
+      if (ready_count == live_count) break;
+      @(posedge drive);
+    end
+    if (ready_count != SLOTS + 1 || live_count != SLOTS + 1) fail($sformatf("%0d of %0d held meshlets have both blocks read", ready_count, live_count));
+    cycles(20);
+    order_slots.delete();
+    order_record = 1;
+    launch_hold = 0;
+    drain(4000);
+    order_record = 0;
+    if (order_slots.size() != SLOTS + 1) fail($sformatf("%0d launches in the burst of %0d", order_slots.size(), SLOTS + 1));
+    check_pick_order(grants_before);
+    check_counters(1);
   endtask
 
   task automatic run_merge();
+    int  conflict_rows [$];
+    int  count_before;
+    int  previous_kind;
     watchdog_cycles = 60000;
     l2_latency_min = 10;
     l2_latency_max = 100;
@@ -1221,6 +1348,31 @@ module mtu_tb;
       if (u_walker.walks_of(page_mem[line][73:38]) != 1) begin
         fail($sformatf("page %h walked %0d times", page_mem[line][73:38], u_walker.walks_of(page_mem[line][73:38])));
       end
+    end
+
+    // Bank conflicts. Both pages of each row below lie in one bank and are
+    // cached by now, so the two fetches of the meshlet want that bank in the
+    // same cycle and the first L2 request shows which one went first. The
+    // two kinds take turns from one conflict to the next.
+    for (int row = 0; row < rows && conflict_rows.size() < 24; row++) begin
+      if (desc_mem[1 + row][0] == desc_mem[1 + row][46]) conflict_rows.push_back(row);
+    end
+    previous_kind = -1;
+    foreach (conflict_rows[position]) begin
+      count_before = requests_seen;
+      kind_order.delete();
+      kind_record = 1;
+      send(conflict_rows[position], 1);
+      wait_accepted(accepted + 1, 400);
+      while (requests_seen < count_before + 2 && cycle - last_accept_cycle < 200) @(posedge drive);
+      kind_record = 0;
+      if (kind_order.size() != 2) fail($sformatf("row %0d sent %0d L2 requests", conflict_rows[position], kind_order.size()));
+      else if (last_request_cycle - last_accept_cycle > 9) fail($sformatf("row %0d missed on pages that are cached", conflict_rows[position]));
+      else begin
+        if (kind_order[0] == previous_kind) fail($sformatf("block %0d of row %0d won the bank in two conflicts running", previous_kind, conflict_rows[position]));
+        previous_kind = kind_order[0];
+      end
+      drain(2000);
     end
     check_counters(1);
   endtask
@@ -2134,6 +2286,7 @@ module mtu_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", max_errors));
+    void'($value$plusargs("power_up=%s", power_order));
     debug = $test$plusargs("debug");
     random_state = 32'h6A09E667 ^ seed;
     if (random_state == 0) random_state = 1;
