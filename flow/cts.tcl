@@ -134,6 +134,10 @@ proc distance {iterm net} {
   return 1e12
 }
 
+set macro_buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+if {$macro_buffer_master eq "NULL"} {
+  error "CTS_MACRO_BUFFER $::env(CTS_MACRO_BUFFER) is not in the libraries"
+}
 foreach entry $macro_clocks {
   lassign $entry pin source
   if {[lindex $source 0] eq "inst"} {
@@ -153,9 +157,37 @@ foreach entry $macro_clocks {
       set best_span $span
     }
   }
-  $pin connect $best
-  puts [format "Macro clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] \
-          [$best getName] [ord::dbu_to_microns $best_span]]
+  # The macro gets a buffer of its own beside its clock pin, as a sibling of
+  # the leaf buffer that drives that leaf net, so that the leaf keeps its
+  # load and slew and the macro is clocked at the depth of its registers
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver $iterm
+    }
+  }
+  set parent ""
+  if {$leaf_driver ne "" && [regexp {^(BUF|HB)} [[[$leaf_driver getInst] getMaster] getName]]} {
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  }
+  if {$parent eq "" || $parent eq "NULL"} {
+    $pin connect $best
+    puts [format "Macro clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] \
+            [$best getName] [ord::dbu_to_microns $best_span]]
+    continue
+  }
+  set macro_name [string map {. _} [[$pin getInst] getName]]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_name]
+  set buffer_net [odb::dbNet_create $block clknet_macro_$macro_name]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "Macro clock: %s on its own buffer from %s (parent of %s)" [[$pin getInst] getName] \
+          [$parent getName] [$best getName]]
 }
 
 # Long clock wires, to the macros and from the root gates to their trees,

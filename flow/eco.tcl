@@ -52,7 +52,21 @@ switch -- $::env(ECO_REPAIR) {
   hold  { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) }
   default { error "ECO_REPAIR is $::env(ECO_REPAIR): give setup or hold" }
 }
+# Only new and resized cells are legalized: the others are locked, so that
+# their wires stay valid, and placed again afterwards
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net on a new, moved or resized cell loses its wires and is routed again

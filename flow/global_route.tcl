@@ -21,10 +21,24 @@ report_tns
 report_wns
 report_checks -path_delay max -group_path_count 20 -format end > $reports/global_route_setup_end_before_repair.rpt
 
-# Setup repair on the global routes. Wires read 30 to 50 ps slower here than
-# on placement estimates, mostly on the long input and clock-gate enable paths.
+# Repair on the global routes. Wires read 30 to 50 ps slower here than on
+# placement estimates, mostly on the long input and clock-gate enable paths.
 # The test inputs' case analysis is lifted as in placement.
+
+# Slew and capacitance get a margin first. On the extracted routes of the
+# first full run, 842 pins at SS read over the 60 ps limit that the global
+# route estimates had kept, most by up to a third. That pass uses placement
+# parasitics, because on global-route parasitics every new buffer reroutes
+# its nets at once and a margin took over half an hour; the nets it changes
+# are routed once at the end.
 unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_margin.rpt
+
+estimate_parasitics -global_routing
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
