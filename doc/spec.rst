@@ -905,6 +905,13 @@ Changes after freeze
        unknown from the fabric half's unreset handshake flops, and with it
        ``desc_ready``, five root gates and STATUS. In silicon this is a
        power-up hang of the AHB port (above).
+   * - The kind bit of each fetch word (bit 46, 0 for the vertex block and
+       1 for the index block) is a constant beside the intake's fetch
+       registers instead of a register bit
+     - The sign-off comparison of registers found ``index_fetch_data[46]``
+       without a partner: synthesis ties the unreset constant-1 flop high,
+       while the comparison starts unreset registers at 0. The function is
+       unchanged.
 
 Unit documents
 --------------

@@ -29,6 +29,12 @@ foreach unit $::env(SYNTH_UNITS) {
   setattr -mod -set keep_hierarchy 1 "${unit}\$*"
 }
 
+# Map unpacked arrays to flip-flops word by word ahead of synth, whose
+# memory_dff and opt_mem_widen would fold them into read ports and wider
+# words that no longer carry the RTL's element names
+memory_collect
+memory_map
+
 # No FSM extraction: re-encoded state registers would have no partner of
 # the same name in the RTL, which the sign-off comparison of registers needs
 synth -top $top -flatten -nofsm -run :fine

@@ -69,6 +69,12 @@ import mtu_pkg::*;
   logic busy;
   logic room;
 
+  // Fetch words, split round their constant kind bit
+  logic [SLOT_BITS-1:0]            vertex_fetch_slot;
+  logic [SLOT_BITS-1:0]            index_fetch_slot;
+  logic [FETCH_BITS-SLOT_BITS-2:0] vertex_fetch_block;
+  logic [FETCH_BITS-SLOT_BITS-2:0] index_fetch_block;
+
   // A descriptor offered while the gate is closed is seen on the free-running
   // clock first, and that flop opens the gate.
   always_ff @(posedge clk) begin
@@ -176,13 +182,21 @@ import mtu_pkg::*;
 
   // The park word holds until the next allocation, at least two cycles, and the
   // scoreboard relies on that when it writes the word a cycle late.
+  // The kind bit of each fetch is a constant beside the registers, because
+  // these registers have no reset and a constant 1 in one of them reads as a
+  // register that differs from the RTL before the first allocation.
   always_ff @(posedge clk_gated) begin
     if (allocate) begin
-      vertex_fetch_data <= {slot_id, 1'b0, queue_data[35:0], queue_data[41:36], queue_data[45:42]};
-      index_fetch_data  <= {slot_id, 1'b1, queue_data[81:46], queue_data[87:82], queue_data[91:88]};
-      park_word         <= {queue_data[127:92], queue_data[91:82], queue_data[45:0]};
+      vertex_fetch_slot  <= slot_id;
+      vertex_fetch_block <= {queue_data[35:0], queue_data[41:36], queue_data[45:42]};
+      index_fetch_slot   <= slot_id;
+      index_fetch_block  <= {queue_data[81:46], queue_data[87:82], queue_data[91:88]};
+      park_word          <= {queue_data[127:92], queue_data[91:82], queue_data[45:0]};
     end
   end
+
+  assign vertex_fetch_data = {vertex_fetch_slot, 1'b0, vertex_fetch_block};
+  assign index_fetch_data = {index_fetch_slot, 1'b1, index_fetch_block};
 
   // Ready and empty
   // The ready holds the gate open itself, so no handshake meets a closed gate.
