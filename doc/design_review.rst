@@ -100,7 +100,7 @@ miss is a check that runs and fails, with its row in ``signoff/pending``.
      - Fine gates only where one gate drives its group directly within
        40 ps. Root gates carry the idle limit. Non-leaf nets get M5 to M7.
      - Clock-layer report after routing (``make check-clock-layers``), which
-       finds 181 segments below M5 (listed miss). The same report after the
+       finds 193 segments below M5 on run C (listed miss). The same report after the
        clock tree, before routing (open). Sign-off electrical and clocks.
    * - R11
      - Hold buffers at the 1,568 macro inputs, scan and repair add 7,000 to

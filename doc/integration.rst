@@ -154,7 +154,10 @@ any time, with three rules:
 
 After a core reset, accesses to core registers get ERROR for a few cycles of
 each clock beyond the reset itself, while the two halves of the register
-block agree that the core is open again. ID answers throughout. The neighbours
+block agree that the core is open again. ID answers throughout. A core half
+that is closed also waits for ``hresetn`` to rise, so after a power-up in
+which ``rst_n`` rose first, the first accesses after the fabric reset can get
+ERROR in the same way. The neighbours
 must also keep the rules below, on which the block relies after a core reset
 alone.
 

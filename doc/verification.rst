@@ -725,10 +725,12 @@ Results
      - every chain passes on output and order, 6,708 flops, 604 shift
        cycles, 111 to 133 s
 
-On ``6_final.v`` of the run that the whole sign-off runs judged (flow at
-b7c73ee, ``FINAL_INPUT`` = ``5_route``), with the clock tree, hold buffers
-and the placement of that run, every chain passes on output and order as
-well (``make scan-flush``).
+On ``6_final.v`` of run B in *First routed pass* (flow at b7c73ee,
+``FINAL_INPUT`` = ``5_route``), with the clock tree, hold buffers and the
+placement of that run, every chain passes on output and order as well. On
+``6_final.v`` of run C of *Second routed pass* (Serles-MTU runs), the chains hold 442 or 443 flops on ``clk``
+and 56 on ``hclk`` (6,692 scan flops), and every chain passes on output and
+order (``make scan-flush``).
 
 The run time depends on the load of the machine. Run side by side on the
 same netlist, the output check alone took 117 s and the check with the order
@@ -796,7 +798,7 @@ activity of the last run and expects two failures:
        (``tests/cases/idle_power/no_activity.sed``)
      - ``clk`` does not run through the idle window
 
-.. list-table:: Idle power on the final netlist, database and SPEF of the first whole sign-off run (flow at b7c73ee, ``FINAL_INPUT`` = ``5_route``)
+.. list-table:: Idle power on the final netlist, database and SPEF of run C of *Second routed pass* (run B of *First routed pass* in brackets)
    :header-rows: 1
 
    * - Window
@@ -805,15 +807,15 @@ activity of the last run and expects two failures:
      - Macros
    * - Full load
      - 2,901.5 to 21,104.1 ns (16,384 ``clk`` cycles)
-     - 16.515 mW
-     - 39.130 mW
+     - 16.648 mW (16.515)
+     - 39.130 mW (39.130)
    * - Idle
      - 22,600.6 to 27,044.6 ns (4,000 ``clk`` cycles)
-     - 1.665 mW
-     - 2.062 mW
+     - 1.628 mW (1.665)
+     - 2.062 mW (2.062)
 
-Idle is 10.1% of full load (``make idle-power``). All 240,280 pins were
-annotated in both windows. The macro figures rest on a typical-only model
+Idle is 9.8% of full load on run C and was 10.1% on run B (``make
+idle-power``). All 246,449 pins of run C were annotated in both windows. The macro figures rest on a typical-only model
 and are estimates. An earlier run on a netlist written from ``5_route.odb``
 with placement parasitics gave 10.6%. Both bad inputs fail on the final
 files as well (``make check-power-cases``).
@@ -938,19 +940,27 @@ follows the row and not timing, and macros are not standard cells. A master of
 no known flavour fails the check. ``make check-slvt`` runs it on
 ``build/flow/6_final.v`` (``SLVT_NETLIST``).
 
-.. list-table:: SLVT share on ``6_final.v`` of the run that the whole sign-off runs judged (flow at b7c73ee, ``FINAL_INPUT`` = ``5_route``)
+.. list-table:: SLVT share on ``6_final.v``
    :header-rows: 1
 
-   * - Standard cells
+   * - Run
+     - Standard cells
      - SLVT
      - LVT
      - RVT
      - Share
-   * - 79,289
+   * - run B, *First routed pass*
+     - 79,289
      - 2,792
      - 42,548
      - 33,949
      - 3.52%
+   * - run C, *Second routed pass*
+     - 82,383
+     - 2,978
+     - 45,523
+     - 33,882
+     - 3.61%
 
 ``make check-own-cases`` expects two failures. ``tests/cases/slvt/slvt_heavy.v``
 holds five logic cells, four of them SLVT, and gives 80.00%. A copy of the
@@ -978,7 +988,7 @@ each figure but not judged, as in the specification's own figure. ``make
 check-utilization`` takes ``UTIL_START_ODB`` (``build/flow/2_floorplan.odb``)
 and ``UTIL_FINAL_ODB`` (``build/flow/6_final.odb``).
 
-.. list-table:: Utilization on the run that the whole sign-off runs judged (flow at b7c73ee, ``FINAL_INPUT`` = ``5_route``)
+.. list-table:: Utilization on run C of *Second routed pass* (run B of *First routed pass* in brackets)
    :header-rows: 1
 
    * - Database
@@ -988,17 +998,17 @@ and ``UTIL_FINAL_ODB`` (``build/flow/6_final.odb``).
      - Utilization
      - With taps
    * - ``2_floorplan.odb``
-     - 6,577.4 um2
+     - 6,562.3 um2 (6,577.4)
      - 15,449.3 um2
      - 200.8 um2
-     - 52.25%
-     - 52.72%
+     - 52.21% (52.25%)
+     - 52.69% (52.72%)
    * - ``6_final.odb``
-     - 9,379.7 um2
+     - 9,595.5 um2 (9,379.7)
      - 15,449.3 um2
      - 200.8 um2
-     - 58.89%
-     - 59.37%
+     - 59.41% (58.89%)
+     - 59.88% (59.37%)
 
 Both have the core of 162.648 x 259.200 um (42,158.4 um2), and both figures
 pass. On the way, ``3_scan.odb`` gave 57.18% and ``4_hold.odb`` 58.63%.
@@ -1039,7 +1049,7 @@ in force, as the SS timing model carries them, and again without derates.
 ``make clock-tree`` runs it on ``build/flow/6_final.odb`` with
 ``build/flow/6_final.spef`` (``CLOCK_TREE_DB``, ``CLOCK_TREE_SPEF``).
 
-.. list-table:: Clock tree at SS on ``6_final.odb`` with ``6_final.spef`` of the run that the whole sign-off runs judged (flow at b7c73ee, ``FINAL_INPUT`` = ``5_route``)
+.. list-table:: Clock tree at SS on ``6_final.odb`` with ``6_final.spef`` of run C of *Second routed pass* (run B of *First routed pass* in brackets)
    :header-rows: 1
 
    * - Clock
@@ -1049,27 +1059,29 @@ in force, as the SS timing model carries them, and again without derates.
      - Insertion, no derate
      - Skew, no derate
    * - ``clk``
-     - 6,674 registers
-     - 378.1 ps
-     - 122.4 ps
-     - 339.1 ps
-     - 108.5 ps
+     - 6,660 registers
+     - 378.9 ps (378.1)
+     - 138.6 ps (122.4)
+     - 339.9 ps (339.1)
+     - 124.3 ps (108.5)
    * - ``clk``
      - 16 macros
-     - 416.6 ps
-     - 60.4 ps
-     - 373.9 ps
-     - 53.4 ps
+     - 433.2 ps (416.6)
+     - 70.5 ps (60.4)
+     - 388.4 ps (373.9)
+     - 63.7 ps (53.4)
    * - ``hclk``
      - 64 registers
-     - 134.2 ps
-     - 9.6 ps
-     - 120.3 ps
-     - 8.7 ps
+     - 134.9 ps (134.2)
+     - 7.9 ps (9.6)
+     - 120.9 ps (120.3)
+     - 7.1 ps (8.7)
 
-The ``clk`` tree has 1,489 buffers and inverters and the ``hclk`` tree 18, and
-every one of the 950 clock nets is in the SPEF. Insertion at the ``clk``
-registers is 26% over the aim, and the skew is four times the aim. On
+In run C the ``clk`` tree has 1,519 buffers and inverters and the ``hclk``
+tree 18, and every one of the 960 clock nets is in the SPEF. Insertion at
+the ``clk`` registers is 26% over the aim, and the skew is over four times
+the aim. The macros are clocked 54 ps after the registers on average, since
+their own ``BUFx4f`` buffers are slow on a 25 fF clock pin. On run B's
 ``4_cts.odb`` with parasitics estimated from placement the same figures were
 405.6 ps and 128.3 ps.
 
@@ -1098,21 +1110,31 @@ pins, which is the via stack down to that pin. A non-leaf net without wires
 makes the check fail as not judged. ``make check-clock-layers`` runs it on
 ``build/flow/6_final.odb`` (``CLOCK_LAYERS_DB``).
 
-On ``6_final.odb`` of the run that the whole sign-off runs judged (flow at
-b7c73ee, ``FINAL_INPUT`` = ``5_route``), and on ``6_final.def`` of the same
-run, the check fails. Of 950 clock nets 223 are non-leaf, and 181 of their segments on
-76 nets lie below M5:
+On ``6_final.odb`` of run C of *Second routed pass* (Serles-MTU runs), the check fails with 193
+segments below M5. Of 960 clock nets 223 are non-leaf. On ``6_final.odb`` of
+run B in *First routed pass*, and on ``6_final.def`` of the same run, it
+failed with 181 segments on 76 nets, which the rest of this section breaks
+down:
 
 .. list-table:: Non-leaf clock wire by layer on ``6_final.odb``
    :header-rows: 1
 
-   * - M2
+   * - Run
+     - M2
      - M3
      - M4
      - M5
      - M6
      - M7
-   * - 83.2 um
+   * - C
+     - 81.8 um
+     - 183.6 um
+     - 266.5 um
+     - 3,501.4 um
+     - 2,623.6 um
+     - 150.1 um
+   * - B
+     - 83.2 um
      - 224.5 um
      - 262.3 um
      - 3,424.9 um
@@ -1124,9 +1146,12 @@ Of the 181 segments, 91 start at a pin of their net and run on past the
 shorter than 1 um and 13 are 3 um or longer, 269 um in all. The most wire
 below M5 is on ``clknet_2_0__leaf_clk_regs`` (15 segments, 38 um), which
 feeds leaf buffers of the ungated branch, and the longest segment is 32.5 um
-of M4 on ``net21124``. Some leaf nets of the tree builder count as non-leaf
-because they also feed the buffers that the clock-tree stage adds toward the
-macro clock pins (``clknet_leaf_25_clk_translate``, for example).
+of M4 on ``net21124``. Some leaf nets of the tree builder counted as non-leaf
+because they also fed the buffers that the clock-tree stage added toward the
+macro clock pins (``clknet_leaf_25_clk_translate``, for example). Run C gives
+each macro a buffer of its own, and its count is still 193, so most of the
+segments come from the pin access of ordinary tree buffers, which the
+detailed router reaches through M2 to M4 over a few micrometres.
 
 ``make check-own-cases`` runs the small DEFs in ``tests/cases/clock_layers``:
 
@@ -1167,8 +1192,8 @@ Running the checks
 tree and clock layer checks, then ``scan-flush`` and ``idle-power``, and
 fails if any of them failed. ``make check-own-cases`` runs every bad input
 above and fails if one passes or fails for another reason. On the inputs
-above, all 13 cases give the expected result, and ``own-checks`` fails on
-the four-state reset and the clock layers.
+above, all 13 cases gave the expected result, and on run C ``own-checks``
+fails on the clock layers alone.
 
 Known misses
 ------------

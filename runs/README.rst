@@ -115,6 +115,30 @@ macros over the core.
      - 0
      - 0 (signoff drc, none judged)
      - 59.37%
+   * - *Second routed pass*, run C, whole sign-off run
+     - GDS
+     - +1.6 (signoff, SS)
+     - 0
+     - +2.1 (signoff, FF)
+     - 0
+     - 0 (signoff drc, none judged)
+     - 59.88%
+   * - *Second routed pass*, run D
+     - detailed route, killed (memory)
+     - 0.0 (global route)
+     - 0
+     - not read
+     - 0
+     - 2,907 after the second iteration
+     - not read
+   * - *Second routed pass*, run E (synthesis of 4b4e2e8)
+     - global route
+     - 0.0
+     - 0
+     - +1.3 (SS, global route)
+     - 0
+     - not run
+     - not read
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

@@ -6,16 +6,16 @@ mtu,bench_load_from_ns,2901.5
 mtu,bench_load_to_ns,21104.1
 mtu,bench_long_latency_meshlets_per_kcycle,500
 mtu,bench_meshlets_per_kcycle,500
-mtu,cell_area_um2,9379.71
+mtu,cell_area_um2,9595.46
 mtu,core_area_um2,42158.4
 mtu,die_area_um2,43999.4
-mtu,excepted_endpoints,208
+mtu,excepted_endpoints,216
 mtu,exceptions,10
-mtu,hold_slack_ns,0.00428
+mtu,hold_slack_ns,0.002055
 mtu,max_delays_ns,1.111
 mtu,period_ns,1.111
-mtu,power_mw,105.883
-mtu,setup_slack_ns,0.000304
-mtu,synth_cells,50549
-mtu,timed_endpoints,30693
-mtu,wire_length_um,501697
+mtu,power_mw,105.96
+mtu,setup_slack_ns,0.001621
+mtu,synth_cells,50444
+mtu,timed_endpoints,30633
+mtu,wire_length_um,491934

@@ -14,88 +14,90 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on the run
+The picture shows the final layout by unit (`make image-final` on run C
 below): the translation cache macros in the north band with the miss-merge
-table (orange) and the prefetcher (green) between them, the descriptor queue
-(west) and the scoreboard (purple, east) in the middle band, and the payload
-macros in the south band, with the register block at the south centre. The
-metal of the same layout is in `doc/figures/mtu_routed.png`.
+table (orange), which reaches down into the middle band, the prefetcher
+(green) and the translation logic (red) between them, the
+descriptor queue (blue, west) and the scoreboard (purple, east) in the middle
+band, and the payload macros (brown) in the south band, with the register
+block (pink) at the south centre. The metal of the same layout is in
+`doc/figures/mtu_routed.png`.
 
 ## Targets and results
 
-Unless another run is named, figures come from the second whole sign-off
-run, `signoff run signoff/mtu.toml --record` (figures in `runs/signoff.csv`),
-on the final database of the flow at commit b7c73ee with the routed ECO
-left out (`make gds FINAL_INPUT=5_route`), on the frozen RTL of e34aea6.
-The first whole run judged the same database with the earlier bump plan and
-configuration. Both are recorded in `runs/route_first_pass.rst`.
-Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
+Unless another run is named, figures come from the recorded whole sign-off
+run of run C, `signoff run signoff/mtu.toml -D flow=flow_c --record`
+(figures in `runs/signoff.csv`), described in `runs/route_second_pass.rst`.
+Run C is the flow of commit 749d2cd with `CTS_MACRO_BUFFER` at
+`BUFx4f_ASAP7_75t_L` (`make gds FINAL_INPUT=5_route
+CTS_MACRO_BUFFER=BUFx4f_ASAP7_75t_L` at that commit), on the RTL of 612347d.
+The two later commits change synthesis and one register of the intake, and
+no whole run of them has reached GDS yet. Slack is with extracted
+parasitics, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | sign-off bench, `workload` |
 | First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | sign-off bench, `latency` |
-| Synthesized cells | about 50,000 | 50,549 (40,229 logic cells) | sign-off size |
-| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,088 um2 | `make synth` |
-| Outline (RTL freeze) | 52% at height to width 1.6 | core 162.648 x 259.200 um, die 166.968 x 263.520 um, 52.25% | `make floorplan`, `make check-utilization` |
-| Final utilization | at most 62% | 58.89% (sign-off: 59.37% with the macros' halo rows) | `make check-utilization` |
-| Setup, every mode and corner | not negative | +0.3 ps (func, SS) | sign-off slack |
-| Hold, every mode and corner | not negative | +4.3 ps (func, FF) | sign-off slack |
-| Clock transition | at most 40 ps | 74.2 ps at 58 of 6,722 clock pins (TT) | sign-off clocks, open |
-| Skew at port registers | at most 55.6 ps | 64.3 ps at 9 of 714 (SS) | sign-off clocks, open |
-| Data slew | at most 60 ps | 842 pins over at SS, worst 181 ps | sign-off electrical, open |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims) | 378 ps, 122 ps over the whole domain | `make clock-tree` |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 181 segments below M5 on 76 nets | `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | VDD 1.36%, VSS 1.75% with the checkerboard bump plan (2.41% and 4.13% with the first plan) | sign-off ir |
-| Power at the workload | | 105.9 mW, of which macros 92.3 mW | sign-off power |
-| Idle over full-load cell power | at most 15% | 10.1% (1.665 of 16.515 mW, TT, workload windows on the final netlist and its SPEF) | `make idle-power` |
-| SLVT share of cells | at most 35% | 3.52% | `make check-slvt` |
+| Synthesized cells | about 50,000 | 50,444 (40,135 logic cells); 50,266 at 4b4e2e8 | sign-off size |
+| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,074.5 um2 | `make synth` |
+| Outline (RTL freeze) | 52% at height to width 1.6 | core 162.648 x 259.200 um, die 166.968 x 263.520 um, 52.21% | `make floorplan`, `make check-utilization` |
+| Final utilization | at most 62% | 59.41% (sign-off: 59.88% with taps) | `make check-utilization` |
+| Setup, every mode and corner | not negative | +1.6 ps (func, SS) | sign-off slack |
+| Hold, every mode and corner | not negative | +2.1 ps (func, FF) | sign-off slack |
+| Clock transition | at most 40 ps | 39.5 ps (TT) | sign-off clocks |
+| Skew at port registers | at most 55.6 ps | 57.7 ps at 10 of 715 (SS) | sign-off clocks, open |
+| Data slew | at most 60 ps | 120 pins over at SS, worst 99.7 ps | sign-off electrical, open |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims) | 378.9 ps, 138.6 ps over the whole domain | `make clock-tree` |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 193 segments below M5 | `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.74% on the worse rail | sign-off ir |
+| Power at the workload | | 106.0 mW, of which macros 92.3 mW | sign-off power |
+| Idle over full-load cell power | at most 15% | 9.8% (1.628 of 16.648 mW, TT, workload windows on run C's final netlist and SPEF) | `make idle-power` |
+| SLVT share of cells | at most 35% | 3.61% | `make check-slvt` |
 | Global-route overflow, routing DRC | 0 | 0 and 0 | flow, sign-off routing and drc |
 | DRC and LVS | no class beyond a stock block's | pass (0 judged markers), pass | sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 x 443-444 on `clk`, 56 on `hclk`; flush passes in order | `make scan-flush` |
-| Four-state reset simulation | no control output unknown | fails when the core leaves reset before the fabric | `make four-state`, open |
+| Scan chains | 16, balanced, one clock each | 15 x 442-443 on `clk`, 56 on `hclk`; flush passes in order | `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | `make four-state` |
 | Line and branch coverage | 90% | 100% and 100% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (27 of 30 and 18 of 20 with `--seed 2`) | sign-off mutants |
 
 ## Status
 
-The RTL is frozen from commit e34aea6 (`doc/spec.rst`, RTL freeze): 50,549
-cells and 6,088.4 um2 of standard cells at synthesis, and an outline of
-166.968 x 263.520 um (die, 43,999.4 um2) around a core of 162.648 x
-259.200 um, 52.25% full at the start. Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL is frozen from commit e34aea6 (`doc/spec.rst`, RTL freeze), with an
+outline of 166.968 x 263.520 um (die, 43,999.4 um2) around a core of
+162.648 x 259.200 um. Two changes followed, each with its reason in
+`doc/spec.rst` (Changes after freeze): the register block's core half waits
+for `hresetn` after a core reset (612347d), which the four-state reset
+simulation found, and the fetch words' kind bits are constants (4b4e2e8),
+which the sign-off register comparison found.
 
-The design is not signed off. The first whole run gave SIGNOFF FAIL with
-22 checks passing. A second whole run on the same database, with the
-corrected `signoff/mtu.toml` and `--record`, gives 25 checks passing (among
-them slack in both modes at every corner, DRC, LVS, routing, IR,
-equivalence, crossings and the gate-level bench), rtl, clocks and
-electrical open as listed in `signoff/pending`, and record failing only
-because its pending row was still listed when the figures were first
-written to `runs/signoff.csv`. The open items:
+The design is not signed off. The recorded whole run of run C gives
+SIGNOFF OPEN with 25 checks passing (among them slack in both modes at
+every corner, DRC, LVS, routing, IR, equivalence, crossings, power and the
+gate-level bench), and rtl, clocks and electrical open. The open items are
+listed in `signoff/pending`:
 
-- rtl: synthesis re-encodes the state machines, so 1,364 registers have no
-  partner of the same name in the RTL. The fix (synthesis without FSM
-  extraction) needs a whole new run.
-- clocks: clock transition at TT on the translate leaf that also feeds two
-  macro clock pins, and skew at nine payload port registers.
-- electrical: data slew at SS on long repair-buffered nets. The routed ECO
-  stage (`make eco`) repairs them on extracted parasitics (1,368 buffers),
-  but its reroute of the touched nets did not converge (632,747 violations
-  at 30% of the first detailed-route iteration) and was stopped, so the
-  final views are written from the detailed route.
-- ir, structure and crossings failed in the first run and pass in the
-  second. The drop was 4.13% on `VSS` at the north-east translation macros,
-  with no bump of that rail in the top 47 um, and the bump plan in
-  `doc/integration.rst` is now a 21.6 um checkerboard. The other two were
-  entries of `signoff/mtu.toml` that did not match the final netlist.
-- The project's own checks: the four-state reset simulation and the clock
-  layer report fail (see `doc/verification.rst`).
+- rtl: 1,324 of 5,764 registers differ in the register comparison.
+  Synthesis without FSM extraction did not fix it. Synthesis widened the
+  unpacked arrays as memories, so their flops carry other element names.
+  Commit 4b4e2e8 maps the arrays first. A probe of that synthesis left 2 of
+  6,769 registers, both from a constant register bit that the same commit
+  takes out of the RTL, and passed macros. A whole run of it is the next
+  step.
+- clocks: skew at ten payload port registers is 57.7 ps against 55.6 ps.
+- electrical: 120 slew misses at SS, from 842 in run B. 32 of them are the
+  macro clock buffers of run C (`BUFx4f`) and the macro clock pins they
+  drive, which the settings now give `BUFx12f`, and 12 are translate macro
+  address pins. The routed ECO stage still does not reroute cleanly.
+- The clock layer report fails with 193 segments below M5, mostly pin
+  access of tree buffers.
 
-Known weaknesses: clock insertion is about 380 ps against the aim of 300 and
-the hold repair needs over 4,000 buffers; the `--seed 2` mutant draw fails
-its bar with 25 of 30; the four-state failure points at a power-up order in
-which the core half can act on unreset handshake flops of the fabric half.
+Known weaknesses: clock insertion is about 380 ps against the aim of 300,
+skew over the whole domain 139 ps, and hold repair needs about 4,100
+buffers; mutant 94 (the new `hresetn` wait) survives because sign-off starts
+every mutant from all ones, though the bench catches it from random starts;
+the run with `BUFx12f` macro clock buffers (run D) was killed for lack of
+memory, so that fix has not been seen at sign-off.
 
 ## Using the repository
 
