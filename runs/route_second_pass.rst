@@ -95,7 +95,9 @@ The first whole sign-off run of run C, without ``--record``:
 Clocks also failed on the pending row for clock slew at TT, under which
 nothing fails any more, and record failed because ``runs/signoff.csv`` held
 run B. The rerun with that row removed and ``--record`` (its figures are
-now ``runs/signoff.csv``) gave:
+now ``runs/signoff.csv``) read the RTL and bench of 4b4e2e8, which differs
+from the RTL of run C only in the constant kind bits of the fetch words, and
+gave:
 
 .. code-block:: text
 

@@ -31,8 +31,10 @@ run of run C, `signoff run signoff/mtu.toml -D flow=flow_c --record`
 Run C is the flow of commit 749d2cd with `CTS_MACRO_BUFFER` at
 `BUFx4f_ASAP7_75t_L` (`make gds FINAL_INPUT=5_route
 CTS_MACRO_BUFFER=BUFx4f_ASAP7_75t_L` at that commit), on the RTL of 612347d.
-The two later commits change synthesis and one register of the intake, and
-no whole run of them has reached GDS yet. Slack is with extracted
+The recorded run read the RTL and bench of 4b4e2e8, whose only RTL change
+from 612347d takes the fetch words' constant kind bits out of the intake's
+registers without changing the function. Synthesis at 4b4e2e8 also differs,
+and no whole run of it has reached GDS yet. Slack is with extracted
 parasitics, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
