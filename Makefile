@@ -73,8 +73,8 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/load.tcl 
 
 # Scan stitching, clock tree, hold, routing and the final database
 export SCAN_CHAINS_BY_CLOCK SCAN_PORT_BUFFER
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_CLOCK_PIN CTS_MACRO_BUFFER CTS_SETUP_MARGIN CTS_MAX_WIRE_LENGTH CTS_ROOT_GATES CTS_TRUNK_BUFFER CTS_TRUNK_PITCH HOLD_MARGIN HOLD_SETUP_MARGIN
-export ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN FILL_MASTERS
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_CLOCK_PIN CTS_MACRO_BUFFER CTS_SETUP_MARGIN CTS_MAX_WIRE_LENGTH CTS_ROOT_GATES CTS_TRUNK_BUFFER CTS_TRUNK_PITCH CTS_PORT_SKEW CTS_PORT_DELAY_BUFFER CTS_PORT_DELAY_STAGES CTS_PORT_REHANG_DISTANCE HOLD_MARGIN HOLD_SETUP_MARGIN
+export ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_REROUTE FILL_MASTERS
 
 scan: $(FLOW_BUILD)/3_scan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -88,7 +88,7 @@ gds: $(FLOW_BUILD)/6_final.gds
 $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb flow/scan_stitch.tcl | libs
 	$(OPENROAD) -log $(LOGS)/3_scan.log flow/scan_stitch.tcl
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb flow/cts.tcl flow/load.tcl | libs
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb flow/cts.tcl flow/port_balance.tcl flow/load.tcl | libs
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/4_hold.odb: $(FLOW_BUILD)/4_cts.odb flow/hold.tcl flow/load.tcl | libs
@@ -100,7 +100,8 @@ $(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_hold.odb flow/global_route.tcl flow/
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb flow/detail_route.tcl | libs
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/detail_route.tcl
 
-# Timing ECO on the routed database: setup at SS, then hold at FF with SS beside it
+# Timing ECO on the routed database, with SS and FF loaded in both rounds:
+# slew, setup and hold with the slow derates, then hold with the fast ones
 $(FLOW_BUILD)/5_eco_setup.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/load.tcl | libs
 	ECO_INPUT=5_route ECO_OUTPUT=5_eco_setup ECO_REPAIR=setup \
 	  $(OPENROAD) -log $(LOGS)/5_eco_setup.log flow/eco.tcl

@@ -199,6 +199,21 @@ repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Port registers near the mean of their clock's port registers; a moved
+# branch may need repeaters again
+source flow/port_balance.tcl
+foreach pass {1 2} {
+  port_balance_pass $port_pins "pass $pass"
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+  estimate_parasitics -placement
+  port_report $port_pins "after pass $pass and clock net repair"
+}
+port_rehang $port_pins "after the passes"
+port_branch_rehang $port_pins "after the register moves"
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+estimate_parasitics -placement
+port_report $port_pins "after the register moves and clock net repair"
 detailed_placement
 
 report_clock_skew > $reports/cts_skew_before_repair.rpt

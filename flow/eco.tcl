@@ -1,5 +1,13 @@
 # Timing ECO on the routed database of mtu: repair on extracted parasitics,
-# then route only the nets whose pins were touched
+# then route the nets again (ECO_REROUTE)
+#
+# Both the slow and the fast corner are loaded in every round, so that a
+# setup or slew repair at SS sees hold at FF and the reverse. The derates
+# are those of the round's SIGNOFF_ROLE: early delays take the same derates
+# in both roles, and the slow role's late cell derate (1.1235 for 1.05) on
+# the fast corner's capture clocks makes hold there pessimistic, not
+# optimistic.
+set ::env(FLOW_CORNERS) "slow fast"
 source flow/load.tcl
 read_db $build/$::env(ECO_INPUT).odb
 set_parasitics
@@ -48,6 +56,10 @@ switch -- $::env(ECO_REPAIR) {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    # The first run of the synthesis of 4b4e2e8 (run E) missed hold by
+    # 10.5 ps at SS from scan_in[10] and by 1.6 ps at FF between two scan
+    # flops on extracted parasitics; the same round mends them
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   hold  { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) }
   default { error "ECO_REPAIR is $::env(ECO_REPAIR): give setup or hold" }
@@ -91,8 +103,30 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
+
+# With ECO_REROUTE = all, every signal net is routed again on the new
+# global routes. The incremental global route gives the detailed router a
+# guide for every net, and with the untouched wires kept it restarted from
+# the first iteration on the whole block (862,237 violations at 40% of
+# iteration 0 on run B) instead of routing only the touched nets.
+if {$::env(ECO_REROUTE) eq "all"} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "ECO: wires of all $count routed signal nets removed, routed again"
+} elseif {$::env(ECO_REROUTE) ne "touched"} {
+  error "ECO_REROUTE is $::env(ECO_REROUTE): give all or touched"
+}
 global_route -end_incremental -congestion_report_file $reports/eco_$::env(ECO_REPAIR)_congestion.rpt
-if {[dict size $touched]} {
+if {[dict size $touched] || $::env(ECO_REROUTE) eq "all"} {
   detailed_route -output_drc $reports/eco_$::env(ECO_REPAIR)_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -verbose 1
 }

@@ -73,6 +73,12 @@ CTS_MAX_WIRE_LENGTH := 40
 CTS_ROOT_GATES     := u_clock_reset.u_gate_*.u_icg
 CTS_TRUNK_BUFFER   := BUFx12f_ASAP7_75t_L
 CTS_TRUNK_PITCH    := 40
+# Port registers within this many ps of their clock's mean on placement
+# parasitics (flow/port_balance.tcl); early ones get up to this many buffers
+CTS_PORT_SKEW          := 30
+CTS_PORT_DELAY_BUFFER  := BUFx4f_ASAP7_75t_L
+CTS_PORT_DELAY_STAGES  := 2
+CTS_PORT_REHANG_DISTANCE := 20
 HOLD_MARGIN        := 15
 HOLD_SETUP_MARGIN  := 30
 
@@ -87,6 +93,9 @@ ROUTE_CAP_MARGIN       := 20
 ECO_SETUP_MARGIN       := 5
 ECO_HOLD_MARGIN        := 5
 ECO_SLEW_MARGIN        := 10
+# all: every signal net is routed again after the repair; touched: only the
+# nets of new, moved or resized cells (does not converge, see flow/eco.tcl)
+ECO_REROUTE            := all
 
 # Fill and GDS
 # Fillers and decaps in every flavour, since the filler placer matches each
