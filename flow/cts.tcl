@@ -211,6 +211,8 @@ foreach pass {1 2} {
 }
 port_rehang $port_pins "after the passes"
 port_branch_rehang $port_pins "after the register moves"
+puts "Port balance: [remove_unloaded_clock_buffers] clock buffers without loads removed"
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 estimate_parasitics -placement
 port_report $port_pins "after the register moves and clock net repair"

@@ -517,3 +517,38 @@ proc port_branch_rehang {port_pins label} {
 proc driver_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+
+# Clock buffers left with no load once all their registers have moved (run
+# H kept two leaf buffers that drove nothing, clkbuf_leaf_88_clk_payload
+# and clkbuf_leaf_8_clk_intake), removed with their nets, up the tree
+proc remove_unloaded_clock_buffers {} {
+  global block
+  set removed 0
+  while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![is_clock_buffer $inst]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend found [list $inst $net]
+      }
+    }
+    if {![llength $found]} {
+      break
+    }
+    foreach entry $found {
+      lassign $entry inst net
+      puts "Port balance: [$inst getName] drives nothing after the moves, removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
