@@ -110,9 +110,10 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_setup.odb flow/eco.tcl flow/load.tc
 	ECO_INPUT=5_eco_setup ECO_OUTPUT=5_eco ECO_REPAIR=hold SIGNOFF_ROLE=fast FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(LOGS)/5_eco_hold.log flow/eco.tcl
 
-# The final views start from the routed database; FINAL_INPUT=5_eco takes the
-# routed ECO first, which does not yet route cleanly (runs, first routed pass)
-FINAL_INPUT ?= 5_route
+# The final views start from the first round of the routed ECO (run H of the
+# third routed pass); FINAL_INPUT=5_route leaves the ECO out, and 5_eco adds
+# the hold round at FF, which no run has tried yet
+FINAL_INPUT ?= 5_eco_setup
 export FINAL_INPUT
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb flow/final.tcl | libs

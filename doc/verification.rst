@@ -961,6 +961,12 @@ no known flavour fails the check. ``make check-slvt`` runs it on
      - 45,523
      - 33,882
      - 3.61%
+   * - run H, *Third routed pass*
+     - 83,144
+     - 3,043
+     - 44,910
+     - 35,191
+     - 3.66%
 
 ``make check-own-cases`` expects two failures. ``tests/cases/slvt/slvt_heavy.v``
 holds five logic cells, four of them SLVT, and gives 80.00%. A copy of the
@@ -1011,7 +1017,9 @@ and ``UTIL_FINAL_ODB`` (``build/flow/6_final.odb``).
      - 59.88% (59.37%)
 
 Both have the core of 162.648 x 259.200 um (42,158.4 um2), and both figures
-pass. On the way, ``3_scan.odb`` gave 57.18% and ``4_hold.odb`` 58.63%.
+pass. Run H of *Third routed pass* (synthesis of 4b4e2e8) gives 52.16%
+(52.63% with taps) at ``2_floorplan.odb`` and 59.71% (60.19%) at
+``6_final.odb``, and passes too. On the way, ``3_scan.odb`` gave 57.18% and ``4_hold.odb`` 58.63%.
 
 ``make check-own-cases`` expects two failures. With ``6_final.odb`` given as
 the starting database (``final_as_start``) the starting figure is 58.89% and
@@ -1085,6 +1093,14 @@ their own ``BUFx4f`` buffers are slow on a 25 fF clock pin. On run B's
 ``4_cts.odb`` with parasitics estimated from placement the same figures were
 405.6 ps and 128.3 ps.
 
+On run H of *Third routed pass* the script fails: it cannot measure the
+tree, because two leaf nets (driven by ``clkbuf_leaf_88_clk_payload`` and
+``clkbuf_leaf_8_clk_intake``) have no parasitics in ``6_final.spef``. The
+port balancing of that run moved every register off those two leaves, so
+their buffers drive nothing and their nets have no wire. The clock tree
+stage removes such buffers from aeb3bab on, after run H was built, so run H
+has no figures from this script.
+
 ``make check-own-cases`` expects two failures. ``2_floorplan.odb``
 (``no_tree``) fails because ``clk`` reaches its gates through no buffer, and
 ``tests/cases/clock_tree/no_clock_nets.spef`` (``no_clock_nets``), which holds
@@ -1110,7 +1126,11 @@ pins, which is the via stack down to that pin. A non-leaf net without wires
 makes the check fail as not judged. ``make check-clock-layers`` runs it on
 ``build/flow/6_final.odb`` (``CLOCK_LAYERS_DB``).
 
-On ``6_final.odb`` of run C of *Second routed pass* (Serles-MTU runs), the check fails with 193
+On ``6_final.odb`` of run H of *Third routed pass* the check fails with 348
+segments below M5 (326 on the same run before its ECO, which routes the
+whole block again). The port balancing of that run added delay buffers and
+moved branches, which made more non-leaf nets (291 of 1,023). On
+``6_final.odb`` of run C of *Second routed pass* (Serles-MTU runs), the check fails with 193
 segments below M5. Of 960 clock nets 223 are non-leaf. On ``6_final.odb`` of
 run B in *First routed pass*, and on ``6_final.def`` of the same run, it
 failed with 181 segments on 76 nets, which the rest of this section breaks
@@ -1126,6 +1146,13 @@ down:
      - M5
      - M6
      - M7
+   * - H
+     - 160.0 um
+     - 403.0 um
+     - 258.5 um
+     - 3,791.4 um
+     - 2,641.6 um
+     - 170.5 um
    * - C
      - 81.8 um
      - 183.6 um
@@ -1192,8 +1219,9 @@ Running the checks
 tree and clock layer checks, then ``scan-flush`` and ``idle-power``, and
 fails if any of them failed. ``make check-own-cases`` runs every bad input
 above and fails if one passes or fails for another reason. On the inputs
-above, all 13 cases gave the expected result, and on run C ``own-checks``
-fails on the clock layers alone.
+above, all 13 cases gave the expected result. On run C ``own-checks``
+fails on the clock layers alone, and on run H of *Third routed pass* on the
+clock layers and on the clock tree, which it cannot measure.
 
 Known misses
 ------------

@@ -139,6 +139,22 @@ macros over the core.
      - 0
      - not run
      - not read
+   * - *Third routed pass*, run E to GDS, sign-off run stopped before drc
+     - GDS
+     - +4.9 (signoff, SS)
+     - 0
+     - -10.5 (signoff, SS)
+     - 0
+     - 0 (detailed route)
+     - not read
+   * - *Third routed pass*, run H, whole sign-off run
+     - GDS
+     - -8.7 (signoff, SS)
+     - -32.2
+     - +8.6 (signoff, FF)
+     - 0
+     - 0 (detailed route and ECO route)
+     - 59.71%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

@@ -14,7 +14,7 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run C
+The picture shows the final layout by unit (`make image-final` on run H
 below): the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down into the middle band, the prefetcher
 (green) and the translation logic (red) between them, the
@@ -26,39 +26,34 @@ block (pink) at the south centre. The metal of the same layout is in
 ## Targets and results
 
 Unless another run is named, figures come from the recorded whole sign-off
-run of run C, `signoff run signoff/mtu.toml -D flow=flow_c --record`
-(figures in `runs/signoff.csv`), described in `runs/route_second_pass.rst`.
-Run C is the flow of commit 749d2cd with `CTS_MACRO_BUFFER` at
-`BUFx4f_ASAP7_75t_L` (`make gds FINAL_INPUT=5_route
-CTS_MACRO_BUFFER=BUFx4f_ASAP7_75t_L` at that commit), on the RTL of 612347d.
-The recorded run read the RTL and bench of 4b4e2e8, whose only RTL change
-from 612347d takes the fetch words' constant kind bits out of the intake's
-registers without changing the function. Synthesis at 4b4e2e8 also differs,
-and no whole run of it has reached GDS yet. Slack is with extracted
-parasitics, the aging derate at SS and 5% OCV.
+run of run H, `signoff run signoff/mtu.toml -D flow=flow_h -j 8 --record`
+(figures in `runs/signoff.csv`), described in `runs/route_third_pass.rst`.
+Run H is the flow of commit 565d934 on the RTL and synthesis of 4b4e2e8,
+with the routed ECO (`make gds FINAL_INPUT=5_eco_setup` at that commit).
+Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | sign-off bench, `workload` |
 | First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | sign-off bench, `latency` |
-| Synthesized cells | about 50,000 | 50,444 (40,135 logic cells); 50,266 at 4b4e2e8 | sign-off size |
-| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,074.5 um2 | `make synth` |
+| Synthesized cells | about 50,000 | 50,266 (39,940 logic cells) | sign-off size |
+| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | `make synth` (run E, same synthesis) |
 | Outline (RTL freeze) | 52% at height to width 1.6 | core 162.648 x 259.200 um, die 166.968 x 263.520 um, 52.21% | `make floorplan`, `make check-utilization` |
-| Final utilization | at most 62% | 59.41% (sign-off: 59.88% with taps) | `make check-utilization` |
-| Setup, every mode and corner | not negative | +1.6 ps (func, SS) | sign-off slack |
-| Hold, every mode and corner | not negative | +2.1 ps (func, FF) | sign-off slack |
-| Clock transition | at most 40 ps | 39.5 ps (TT) | sign-off clocks |
-| Skew at port registers | at most 55.6 ps | 57.7 ps at 10 of 715 (SS) | sign-off clocks, open |
-| Data slew | at most 60 ps | 120 pins over at SS, worst 99.7 ps | sign-off electrical, open |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims) | 378.9 ps, 138.6 ps over the whole domain | `make clock-tree` |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 193 segments below M5 | `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.74% on the worse rail | sign-off ir |
-| Power at the workload | | 106.0 mW, of which macros 92.3 mW | sign-off power |
-| Idle over full-load cell power | at most 15% | 9.8% (1.628 of 16.648 mW, TT, workload windows on run C's final netlist and SPEF) | `make idle-power` |
-| SLVT share of cells | at most 35% | 3.61% | `make check-slvt` |
+| Final utilization | at most 62% | 59.71% (sign-off: 60.19% with taps) | `make check-utilization` |
+| Setup, every mode and corner | not negative | -8.7 ps (func, SS), 8 endpoints | sign-off slack, failed |
+| Hold, every mode and corner | not negative | +8.6 ps (func, FF) | sign-off slack |
+| Clock transition | at most 40 ps | 58.5 ps (TT) at 45 moved port-register clock pins | sign-off clocks, open |
+| Skew at port registers | at most 55.6 ps | 45.1 ps (SS) | sign-off clocks |
+| Data slew | at most 60 ps | 207 pins over at SS, worst 204.7 ps | sign-off electrical, open |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims) | not measured on run H (two empty leaf nets); sign-off figures 336.2 ps and 154.1 ps | `make clock-tree`, failed |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 348 segments below M5 | `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on the worse rail | sign-off ir |
+| Power at the workload | | 106.7 mW, of which macros 92.3 mW | sign-off power |
+| Idle over full-load cell power | at most 15% | 10.1% (TT, workload windows on run H's final netlist and SPEF) | `make idle-power` |
+| SLVT share of cells | at most 35% | 3.66% | `make check-slvt` |
 | Global-route overflow, routing DRC | 0 | 0 and 0 | flow, sign-off routing and drc |
 | DRC and LVS | no class beyond a stock block's | pass (0 judged markers), pass | sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 x 442-443 on `clk`, 56 on `hclk`; flush passes in order | `make scan-flush` |
+| Scan chains | 16, balanced, one clock each | 15 x 442-443 on `clk`, 56 on `hclk` (6,688 flops); flush passes in order | `make scan-flush` |
 | Four-state reset simulation | no control output unknown | passes in both release orders | `make four-state` |
 | Line and branch coverage | 90% | 100% and 100% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (27 of 30 and 18 of 20 with `--seed 2`) | sign-off mutants |
@@ -73,33 +68,34 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-The design is not signed off. The recorded whole run of run C gives
-SIGNOFF OPEN with 25 checks passing (among them slack in both modes at
-every corner, DRC, LVS, routing, IR, equivalence, crossings, power and the
-gate-level bench), and rtl, clocks and electrical open. The open items are
-listed in `signoff/pending`:
+The design is not signed off. The recorded whole run of run H gives
+SIGNOFF FAIL with 25 checks passing (among them rtl, hold at every corner,
+port skew, DRC, LVS, routing, IR, equivalence, crossings, power and the
+gate-level bench). Failed: slack, setup at SS -8.7 ps on 8 endpoints from
+`u_prefetch.cpl_tag[1]_reg`, which the routed ECO's whole-block reroute
+made (+7.7 ps before it). Open, with rows in `signoff/pending`:
 
-- rtl: 1,324 of 5,764 registers differ in the register comparison.
-  Synthesis without FSM extraction did not fix it. Synthesis widened the
-  unpacked arrays as memories, so their flops carry other element names.
-  Commit 4b4e2e8 maps the arrays first. A probe of that synthesis left 2 of
-  6,769 registers, both from a constant register bit that the same commit
-  takes out of the RTL, and passed macros. A whole run of it is the next
-  step.
-- clocks: skew at ten payload port registers is 57.7 ps against 55.6 ps.
-- electrical: 120 slew misses at SS, from 842 in run B. 32 of them are the
-  macro clock buffers of run C (`BUFx4f`) and the macro clock pins they
-  drive, which the settings now give `BUFx12f`, and 12 are translate macro
-  address pins. The routed ECO stage still does not reroute cleanly.
-- The clock layer report fails with 193 segments below M5, mostly pin
-  access of tree buffers.
+- clocks: clock slew 58.5 ps at TT on 45 intake port-register clock pins
+  that the port balancing moved onto leaves up to 50 um away; the
+  register move has no slew bound yet.
+- electrical: 207 slew misses at SS, worst 204.7 ps. The routed ECO
+  repairs on its own extraction but sizes its new buffers without wire
+  parasitics, then routes the whole block again, which makes new detours;
+  it was 217 before the ECO.
+- own checks: the clock layer report (348 segments below M5), and the
+  clock tree report, which cannot measure run H because its port
+  balancing left two leaf buffers without loads (fixed in the flow at
+  aeb3bab, after run H).
 
-Known weaknesses: clock insertion is about 380 ps against the aim of 300,
-skew over the whole domain 139 ps, and hold repair needs about 4,100
-buffers; mutant 94 (the new `hresetn` wait) survives because sign-off starts
-every mutant from all ones, though the bench catches it from random starts;
-the run with `BUFx12f` macro clock buffers (run D) was killed for lack of
-memory, so that fix has not been seen at sign-off.
+Port skew, which failed on run C (57.7 ps) and on run E (97.0 ps), passes
+at 45.1 ps after the port balancing (`flow/port_balance.tcl`). The rtl
+check passes with the synthesis of 4b4e2e8.
+
+Known weaknesses: the routed ECO is not yet a net gain (hold fixed, setup
+and the worst slew worse); runs vary: run E, the same flow as run C on
+the new synthesis, missed port skew by 41 ps; hold repair needs about 4,300
+buffers; mutant 94 survives at sign-off because sign-off starts mutants
+from all ones.
 
 ## Using the repository
 
