@@ -26,15 +26,16 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Read back from SPEF. On the extractor's own networks OpenSTA found 8 slew
-# misses where the same parasitics read from a file give 842.
-write_spef $build/$::env(ECO_INPUT).spef
-if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+# misses where the same parasitics read from a file give 842, and after
+# routing it kept the figures from before the routing (run H: +5.06 ps of
+# setup where sign-off read -8.7 ps; read back, -8.71 ps).
+proc read_back {spef} {
+  write_spef $spef
   foreach corner $::env(FLOW_CORNERS) {
-    read_spef -corner $corner $build/$::env(ECO_INPUT).spef
+    read_spef -corner $corner $spef
   }
-} else {
-  read_spef $build/$::env(ECO_INPUT).spef
 }
+read_back $build/$::env(ECO_INPUT).spef
 report_tns
 report_wns
 report_worst_slack -min
@@ -105,10 +106,15 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to route again"
 
 # With ECO_REROUTE = all, every signal net is routed again on the new
-# global routes. The incremental global route gives the detailed router a
-# guide for every net, and with the untouched wires kept it restarted from
-# the first iteration on the whole block (862,237 violations at 40% of
-# iteration 0 on run B) instead of routing only the touched nets.
+# global routes. With the untouched wires kept (touched), the detailed
+# router of this installation does not converge: on run B, with a guide for
+# every net from the first global route, the track assignment laid new
+# wires for every net over the kept ones (862,237 violations during the
+# first iteration); on a second round on run H (H2) with the guides of the
+# kept nets cleared, it routed only the 2,526 touched nets' guides but
+# still read 2.4 million violations at the end of the first iteration,
+# reported 252 kept nets as disconnected (checkConnectivity) and crashed.
+# Kept wires read back from the database are not usable to it here.
 if {$::env(ECO_REROUTE) eq "all"} {
   set count 0
   foreach net [$block getNets] {
@@ -133,6 +139,7 @@ if {[dict size $touched] || $::env(ECO_REROUTE) eq "all"} {
 write_db $build/$::env(ECO_OUTPUT).odb
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_back $build/$::env(ECO_OUTPUT).spef
 report_tns
 report_wns
 report_worst_slack -min

@@ -325,11 +325,19 @@ proc tree_leaf_nets {root} {
 # Late port registers that stay late after the branch moves join a nearby
 # leaf net of their own gate's tree whose registers are clocked nearer the
 # mean, within CTS_PORT_REHANG_DISTANCE of its driver (or two and a half
-# times that where no leaf is so near); a register that does not come nearer
-# the mean goes back
+# times that where no leaf is so near) and with room under
+# CTS_PORT_REHANG_FANOUT; a register that does not come nearer the mean, or
+# whose clock slew goes over CTS_PORT_REHANG_SLEW, goes back
 proc port_rehang {port_pins label} {
   global block port_skew_target
   set reach [ord::microns_to_dbu $::env(CTS_PORT_REHANG_DISTANCE)]
+  # Run H hung 41 intake registers on one leaf (46 loads): 58.5 ps of
+  # clock slew at TT against 40. A leaf takes registers up to
+  # CTS_PORT_REHANG_FANOUT loads, and a moved register whose clock slew
+  # reads over CTS_PORT_REHANG_SLEW (ps, placement estimates) goes back.
+  set fanout $::env(CTS_PORT_REHANG_FANOUT)
+  set slew_limit $::env(CTS_PORT_REHANG_SLEW)
+  set loads [dict create]
   set kept 0
   set undone 0
   dict for {clock pairs} [port_arrivals $port_pins] {
@@ -371,6 +379,12 @@ proc port_rehang {port_pins label} {
           if {$leaf eq $from || [inst_distance $driver [$iterm getInst]] > $limit} {
             continue
           }
+          if {![dict exists $loads [$leaf getName]]} {
+            dict set loads [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}]
+          }
+          if {[dict get $loads [$leaf getName]] >= $fanout} {
+            continue
+          }
           if {$best eq "" || abs($latest - $mean) < abs($best_arrival - $mean)} {
             set best $leaf
             set best_arrival $latest
@@ -383,6 +397,10 @@ proc port_rehang {port_pins label} {
       if {$best ne "" && abs($best_arrival - $mean) + 10 < abs($arrival - $mean)} {
         $iterm disconnect
         $iterm connect $best
+        dict incr loads [$best getName]
+        if {[dict exists $loads [$from getName]]} {
+          dict incr loads [$from getName] -1
+        }
         lappend trial [list $pin $iterm $from $best $arrival]
       }
     }
@@ -394,13 +412,18 @@ proc port_rehang {port_pins label} {
     foreach entry $trial {
       lassign $entry pin iterm from to before
       set now [clock_arrival $pin]
-      if {abs($now - $mean) < abs($before - $mean)} {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {abs($now - $mean) < abs($before - $mean) && $slew <= $slew_limit} {
         puts [format "Port rehang %s: %s from %s to %s, %.1f to %.1f ps against a mean of %.1f" \
                 $label [get_full_name $pin] [$from getName] [$to getName] $before $now $mean]
         incr kept
       } else {
         $iterm disconnect
         $iterm connect $from
+        dict incr loads [$to getName] -1
+        if {[dict exists $loads [$from getName]]} {
+          dict incr loads [$from getName]
+        }
         incr undone
         incr reverted
       }

@@ -79,14 +79,22 @@ CTS_PORT_SKEW          := 30
 CTS_PORT_DELAY_BUFFER  := BUFx4f_ASAP7_75t_L
 CTS_PORT_DELAY_STAGES  := 2
 CTS_PORT_REHANG_DISTANCE := 20
+CTS_PORT_REHANG_FANOUT := 24
+CTS_PORT_REHANG_SLEW   := 40
 HOLD_MARGIN        := 15
+# Hold margin of the second, slow-role session
+HOLD_SLOW_MARGIN   := 5
 HOLD_SETUP_MARGIN  := 30
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT := M2:0.5 M3:0.4 M4:0.3 M5:0.25 M6:0.25 M7:0.25
 ROUTE_ITERATIONS       := 64
 ROUTE_SETUP_MARGIN     := 10
-ROUTE_SLEW_MARGIN      := 20
+# Run H kept 20 and read 217 slew misses at SS after detailed routing, the
+# middle one 25% over the limit, most on nets that detour in u_miss_merge.
+# A margin of 35 took the repair from 3,915 to 12,100 buffers at run I, which
+# would pass the 62% utilization limit
+ROUTE_SLEW_MARGIN      := 27
 ROUTE_CAP_MARGIN       := 20
 
 # Timing ECO on the routed database
