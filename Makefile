@@ -26,7 +26,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS
 
 OPENROAD := /usr/bin/time -f '%e s elapsed, %M kB' openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place scan cts hold global-route route eco final gds signoff congestion early flow-ci check-floorplan check-cases model image image-final clean-flow libs print-env ci
+.PHONY: all synth floorplan pdn place scan cts hold global-route route eco eco-vt final gds signoff congestion early flow-ci check-floorplan check-cases model image image-final clean-flow libs print-env ci
 
 all: place
 
@@ -82,6 +82,7 @@ hold: $(FLOW_BUILD)/4_hold.odb
 global-route: $(FLOW_BUILD)/5_global.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
+eco-vt: $(FLOW_BUILD)/5_eco_vt.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -113,10 +114,19 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_setup.odb flow/eco.tcl flow/load.tc
 	ECO_INPUT=5_eco_setup ECO_OUTPUT=5_eco ECO_REPAIR=hold SIGNOFF_ROLE=fast FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(LOGS)/5_eco_hold.log flow/eco.tcl
 
-# The final views start from the first round of the routed ECO (run H of the
-# third routed pass); FINAL_INPUT=5_route leaves the ECO out, and 5_eco adds
-# the hold round at FF, which no run has tried yet
-FINAL_INPUT ?= 5_eco_setup
+# Threshold-voltage ECO on the routed database: masters swapped to SLVT in
+# place, no routing
+VT_INPUT ?= 5_route
+export VT_INPUT VT_SETUP_MARGIN VT_CLOCK_SLEW
+
+$(FLOW_BUILD)/5_eco_vt.odb: $(FLOW_BUILD)/$(VT_INPUT).odb flow/eco_vt.tcl flow/load.tcl | libs
+	VT_OUTPUT=5_eco_vt $(OPENROAD) -log $(LOGS)/5_eco_vt.log flow/eco_vt.tcl
+
+# The final views start from the threshold-voltage ECO on the detailed
+# route (run I of the fourth routed pass). FINAL_INPUT=5_route leaves it
+# out; 5_eco_setup is the routed ECO that routes the whole block again (run
+# H), and 5_eco adds its hold round at FF, which no run has tried yet.
+FINAL_INPUT ?= 5_eco_vt
 export FINAL_INPUT
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb flow/final.tcl | libs

@@ -105,6 +105,11 @@ ECO_SLEW_MARGIN        := 10
 # nets of new, moved or resized cells (does not converge, see flow/eco.tcl)
 ECO_REROUTE            := all
 
+# Threshold-voltage ECO: cells of setup paths under this margin (ps) at SS
+# go to SLVT, as do the drivers of slew misses
+VT_SETUP_MARGIN        := 10
+VT_CLOCK_SLEW          := 45
+
 # Fill and GDS
 # Fillers and decaps in every flavour, since the filler placer matches each
 # gap to the threshold voltage of its neighbours

@@ -1,0 +1,224 @@
+# Threshold-voltage ECO on the routed database of mtu: no cell moves and no
+# wire changes, only masters swapped for the SLVT flavour of the same cell.
+#
+# The kit's LVT, RVT and SLVT cells share their footprint and pin shapes, so
+# the routes stay valid and only the GDS is written again. A routed ECO that
+# adds cells has to route the whole block again here (see flow/eco.tcl),
+# which makes about as many slew misses on new detours as it mends. This
+# stage takes the drivers of slew misses, the leaf drivers of clock pins
+# over VT_CLOCK_SLEW, and the cells of paths under
+# VT_SETUP_MARGIN (ps) at SS to SLVT, and undoes any swap on a cell of a
+# path that then misses hold at SS or FF. Both corners are loaded, with the
+# slow role's derates, which make hold at FF pessimistic. Read back from
+# SPEF, the extraction gave run H's sign-off setup figure to the picosecond
+# and run I's within 2.1 ps (-3.0 against -5.0 ps).
+set ::env(FLOW_CORNERS) "slow fast"
+source flow/load.tcl
+read_db $build/$::env(VT_INPUT).odb
+set_parasitics
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set_cut_resistance
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/$::env(VT_INPUT).spef
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $build/$::env(VT_INPUT).spef
+}
+
+set db [ord::get_db]
+
+# The SLVT master with the same footprint and pins, or an empty string
+proc slvt_twin {name} {
+  global db
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem flavour]} {
+    return ""
+  }
+  set master [$db findMaster $name]
+  set twin [$db findMaster ${stem}SL]
+  if {$master eq "NULL" || $twin eq "NULL" || [$twin getWidth] != [$master getWidth]
+      || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$twin findMTerm [$mterm getName]] eq "NULL"} {
+      return ""
+    }
+  }
+  return ${stem}SL
+}
+
+# Swaps go through the timing network (replace_cell), which changes the
+# database's master as well
+set swapped [dict create]
+proc swap_to_slvt {cell reason} {
+  global swapped
+  set name [get_full_name $cell]
+  if {[dict exists $swapped $name]} {
+    return 0
+  }
+  set master [get_property $cell ref_name]
+  set twin [slvt_twin $master]
+  if {$twin eq ""} {
+    return 0
+  }
+  dict set swapped $name [list $master $reason]
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  return 1
+}
+
+proc cell_of_pin {pin} {
+  return [get_cells -quiet -of_objects $pin]
+}
+
+# Pins over the slew limit at the loaded corners, from the checker's report
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+proc driver_cell {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return ""
+  }
+  if {[get_property $pin direction] eq "output"} {
+    return [cell_of_pin $pin]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "output"} {
+      return [cell_of_pin $other]
+    }
+  }
+  return ""
+}
+
+report_worst_slack -max
+report_worst_slack -min
+set before [slew_violators $reports/eco_vt_slew_before.rpt]
+puts "VT ECO: [llength $before] pins over the slew limit before"
+
+# Slew: drivers of the pins over the limit, three rounds
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach pin [slew_violators $reports/eco_vt_slew_round$round.rpt] {
+    set cell [driver_cell $pin]
+    if {$cell ne ""} {
+      incr count [swap_to_slvt $cell slew]
+    }
+  }
+  puts "VT ECO: slew round $round, $count drivers to SLVT"
+  if {!$count} {
+    break
+  }
+}
+
+# Clock: the leaf drivers of register clock pins over VT_CLOCK_SLEW (ps) at
+# SS. Sign-off's 40 ps clock slew is read at TT; on run I one pin read
+# 40.8 ps there and 50.4 ps at SS, the next 41.4 ps at SS.
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $::env(VT_CLOCK_SLEW)} {
+    set cell [driver_cell [get_full_name $pin]]
+    if {$cell ne ""} {
+      incr count [swap_to_slvt $cell clock]
+    }
+  }
+}
+puts "VT ECO: $count clock drivers to SLVT"
+
+# Setup: every cell of the paths under the margin at SS, three rounds
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $::env(VT_SETUP_MARGIN)] {
+    foreach point [get_property $path points] {
+      set cell [cell_of_pin [get_property $point pin]]
+      if {$cell ne ""} {
+        incr count [swap_to_slvt $cell setup]
+      }
+    }
+  }
+  puts "VT ECO: setup round $round, $count cells to SLVT"
+  if {!$count} {
+    break
+  }
+}
+
+# Hold: a swapped cell on a path that misses hold goes back
+set undone 0
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set cell [cell_of_pin [get_property $point pin]]
+    if {$cell ne "" && [dict exists $swapped [get_full_name $cell]]} {
+      lassign [dict get $swapped [get_full_name $cell]] master reason
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      dict unset swapped [get_full_name $cell]
+      incr undone
+    }
+  }
+}
+puts "VT ECO: $undone swaps undone for hold"
+
+foreach {kind} {slew clock setup} {
+  set n 0
+  dict for {name entry} $swapped {
+    if {[lindex $entry 1] eq $kind} {
+      incr n
+    }
+  }
+  puts "VT ECO: $n cells to SLVT for $kind"
+}
+set stream [open $reports/eco_vt_swaps.txt w]
+dict for {name entry} $swapped {
+  lassign $entry master reason
+  puts $stream "$name\t$master\t[get_property [get_cells $name] ref_name]\t$reason"
+}
+close $stream
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+set after [slew_violators $reports/eco_vt_slew_after.rpt]
+puts "VT ECO: [llength $after] pins over the slew limit after"
+report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_vt_setup_end.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_vt_hold_end.rpt
+
+# The extractor rewrites the wires it orders (run I: the database written
+# from this session lost nine M2 shapes in the GDS, which sign-off's lvs
+# found), so the swaps go into a fresh copy of the routed database
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $build/$::env(VT_INPUT).odb
+set fresh_block [[$fresh getChip] getBlock]
+set applied 0
+dict for {name entry} $swapped {
+  set inst [$fresh_block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "VT ECO: $name is not in $::env(VT_INPUT).odb"
+  }
+  set twin [$fresh findMaster [get_property [get_cells $name] ref_name]]
+  if {[[$inst getMaster] getName] ne [lindex $entry 0] || $twin eq "NULL"} {
+    error "VT ECO: $name is [[$inst getMaster] getName] in $::env(VT_INPUT).odb, not [lindex $entry 0]"
+  }
+  if {![$inst swapMaster $twin]} {
+    error "VT ECO: $name could not take [$twin getName]"
+  }
+  incr applied
+}
+puts "VT ECO: $applied swaps written to $::env(VT_OUTPUT).odb"
+odb::write_db $fresh $build/$::env(VT_OUTPUT).odb
