@@ -967,6 +967,12 @@ no known flavour fails the check. ``make check-slvt`` runs it on
      - 44,910
      - 35,191
      - 3.66%
+   * - run J, *Fourth routed pass* (run I with the threshold-voltage ECO)
+     - 86,309
+     - 3,114
+     - 48,056
+     - 35,139
+     - 3.61%
 
 ``make check-own-cases`` expects two failures. ``tests/cases/slvt/slvt_heavy.v``
 holds five logic cells, four of them SLVT, and gives 80.00%. A copy of the
@@ -1101,6 +1107,14 @@ their buffers drive nothing and their nets have no wire. The clock tree
 stage removes such buffers from aeb3bab on, after run H was built, so run H
 has no figures from this script.
 
+On run J of *Fourth routed pass* (Serles-MTU runs) the script measures,
+at SS on ``6_final.spef``: insertion 372.4 ps and skew 174.5 ps at the
+``clk`` registers, 422.3 ps and 149.2 ps at the macros, and 134.4 ps and
+7.9 ps at the ``hclk`` registers. Insertion is 24% over the aim and the
+skew nearly six times it: the port balancing holds the port registers
+within sign-off's 55.6 ps (45.8 ps on run I) by moving them inside their
+gates' trees, and the gated trees are not balanced against each other.
+
 ``make check-own-cases`` expects two failures. ``2_floorplan.odb``
 (``no_tree``) fails because ``clk`` reaches its gates through no buffer, and
 ``tests/cases/clock_tree/no_clock_nets.spef`` (``no_clock_nets``), which holds
@@ -1126,7 +1140,9 @@ pins, which is the via stack down to that pin. A non-leaf net without wires
 makes the check fail as not judged. ``make check-clock-layers`` runs it on
 ``build/flow/6_final.odb`` (``CLOCK_LAYERS_DB``).
 
-On ``6_final.odb`` of run H of *Third routed pass* the check fails with 348
+On ``6_final.odb`` of run J of *Fourth routed pass* the check fails with
+365 segments below M5, as on run I before its threshold-voltage ECO, which
+changes no wire. On ``6_final.odb`` of run H of *Third routed pass* the check fails with 348
 segments below M5 (326 on the same run before its ECO, which routes the
 whole block again). The port balancing of that run added delay buffers and
 moved branches, which made more non-leaf nets (291 of 1,023). On
@@ -1220,8 +1236,10 @@ tree and clock layer checks, then ``scan-flush`` and ``idle-power``, and
 fails if any of them failed. ``make check-own-cases`` runs every bad input
 above and fails if one passes or fails for another reason. On the inputs
 above, all 13 cases gave the expected result. On run C ``own-checks``
-fails on the clock layers alone, and on run H of *Third routed pass* on the
-clock layers and on the clock tree, which it cannot measure.
+fails on the clock layers alone, on run H of *Third routed pass* on the
+clock layers and on the clock tree, which it cannot measure, and on run J of
+*Fourth routed pass* on the clock layers alone (idle power there: 10.0%,
+1.761 mW idle against 17.670 mW at full load, TT).
 
 Known misses
 ------------

@@ -155,6 +155,30 @@ macros over the core.
      - 0
      - 0 (detailed route and ECO route)
      - 59.71%
+   * - *Fourth routed pass*, run H2, second routed ECO round on run H
+     - detailed route, crashed
+     - -8.7 (own extraction, SS, before)
+     - not read
+     - not read
+     - not read
+     - 2,440,475 after the first iteration
+     - not read
+   * - *Fourth routed pass*, run I, whole sign-off run, no ECO
+     - GDS
+     - -5.0 (signoff, SS)
+     - -5.0
+     - +6.2 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.29%
+   * - *Fourth routed pass*, run J (run I with the threshold-voltage ECO), whole sign-off run
+     - GDS
+     - +16.8 (signoff, SS)
+     - 0
+     - +6.2 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.29%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

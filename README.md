@@ -14,7 +14,7 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run H
+The picture shows the final layout by unit (`make image-final` on run J
 below): the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down into the middle band, the prefetcher
 (green) and the translation logic (red) between them, the
@@ -26,10 +26,11 @@ block (pink) at the south centre. The metal of the same layout is in
 ## Targets and results
 
 Unless another run is named, figures come from the recorded whole sign-off
-run of run H, `signoff run signoff/mtu.toml -D flow=flow_h -j 8 --record`
-(figures in `runs/signoff.csv`), described in `runs/route_third_pass.rst`.
-Run H is the flow of commit 565d934 on the RTL and synthesis of 4b4e2e8,
-with the routed ECO (`make gds FINAL_INPUT=5_eco_setup` at that commit).
+run of run J, `signoff run signoff/mtu.toml -D flow=flow_i -j 14 --record`
+(figures in `runs/signoff.csv`), described in `runs/route_fourth_pass.rst`.
+Run J is the flow of commit 8651b85 on the RTL and synthesis of 4b4e2e8,
+from run H's scanned placement: run I (`FINAL_INPUT=5_route`) with the
+threshold-voltage ECO on its routed database (`make gds` at that commit).
 Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
@@ -38,25 +39,25 @@ Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
 | First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | sign-off bench, `latency` |
 | Synthesized cells | about 50,000 | 50,266 (39,940 logic cells) | sign-off size |
 | Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | `make synth` (run E, same synthesis) |
-| Outline (RTL freeze) | 52% at height to width 1.6 | core 162.648 x 259.200 um, die 166.968 x 263.520 um, 52.21% | `make floorplan`, `make check-utilization` |
-| Final utilization | at most 62% | 59.71% (sign-off: 60.19% with taps) | `make check-utilization` |
-| Setup, every mode and corner | not negative | -8.7 ps (func, SS), 8 endpoints | sign-off slack, failed |
-| Hold, every mode and corner | not negative | +8.6 ps (func, FF) | sign-off slack |
-| Clock transition | at most 40 ps | 58.5 ps (TT) at 45 moved port-register clock pins | sign-off clocks, open |
-| Skew at port registers | at most 55.6 ps | 45.1 ps (SS) | sign-off clocks |
-| Data slew | at most 60 ps | 207 pins over at SS, worst 204.7 ps | sign-off electrical, open |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims) | not measured on run H (two empty leaf nets); sign-off figures 336.2 ps and 154.1 ps | `make clock-tree`, failed |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 348 segments below M5 | `make check-clock-layers`, open |
+| Outline (RTL freeze) | 52% at height to width 1.6 | core 162.648 x 259.200 um, die 166.968 x 263.520 um, 52.16% | `make floorplan`, `make check-utilization` |
+| Final utilization | at most 62% | 60.29% (60.77% with taps) | `make check-utilization` |
+| Setup, every mode and corner | not negative | +16.8 ps (func, SS) | sign-off slack |
+| Hold, every mode and corner | not negative | +6.2 ps (func, FF) | sign-off slack |
+| Clock transition | at most 40 ps | 38.8 ps (TT), 0 of 6,704 pins over | sign-off clocks |
+| Skew at port registers | at most 55.6 ps | 45.8 ps (SS) | sign-off clocks |
+| Data slew | at most 60 ps | 80 pins over at SS (5 at TT, 3 at FF), worst 107.8 ps | sign-off electrical, open |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims) | 372.4 ps and 174.5 ps at the `clk` registers | `make clock-tree` |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 365 segments below M5 | `make check-clock-layers`, open |
 | Static IR drop per rail | at most 2.5% | 1.75% on the worse rail | sign-off ir |
-| Power at the workload | | 106.7 mW, of which macros 92.3 mW | sign-off power |
-| Idle over full-load cell power | at most 15% | 10.1% (TT, workload windows on run H's final netlist and SPEF) | `make idle-power` |
-| SLVT share of cells | at most 35% | 3.66% | `make check-slvt` |
+| Power at the workload | | 106.8 mW, of which macros 92.3 mW | sign-off power |
+| Idle over full-load cell power | at most 15% | 10.0% (TT, workload windows on run J's final netlist and SPEF) | `make idle-power` |
+| SLVT share of cells | at most 35% | 3.61% | `make check-slvt` |
 | Global-route overflow, routing DRC | 0 | 0 and 0 | flow, sign-off routing and drc |
 | DRC and LVS | no class beyond a stock block's | pass (0 judged markers), pass | sign-off drc, lvs |
 | Scan chains | 16, balanced, one clock each | 15 x 442-443 on `clk`, 56 on `hclk` (6,688 flops); flush passes in order | `make scan-flush` |
 | Four-state reset simulation | no control output unknown | passes in both release orders | `make four-state` |
 | Line and branch coverage | 90% | 100% and 100% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (27 of 30 and 18 of 20 with `--seed 2`) | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
 
 ## Status
 
@@ -68,34 +69,37 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-The design is not signed off. The recorded whole run of run H gives
-SIGNOFF FAIL with 25 checks passing (among them rtl, hold at every corner,
-port skew, DRC, LVS, routing, IR, equivalence, crossings, power and the
-gate-level bench). Failed: slack, setup at SS -8.7 ps on 8 endpoints from
-`u_prefetch.cpl_tag[1]_reg`, which the routed ECO's whole-block reroute
-made (+7.7 ps before it). Open, with rows in `signoff/pending`:
+The design is not signed off. The recorded whole run of run J gives
+SIGNOFF OPEN with 27 checks passing and only electrical open. Slack passes at every mode and corner (setup +16.8 ps at SS,
+hold +6.2 ps at FF), the clock transition and port skew pass (38.8 ps at TT,
+45.8 ps at SS), and so do rtl, DRC, LVS, routing, IR, equivalence,
+crossings, power and the gate-level bench. Open, with rows in
+`signoff/pending`:
 
-- clocks: clock slew 58.5 ps at TT on 45 intake port-register clock pins
-  that the port balancing moved onto leaves up to 50 um away; the
-  register move has no slew bound yet.
-- electrical: 207 slew misses at SS, worst 204.7 ps. The routed ECO
-  repairs on its own extraction but sizes its new buffers without wire
-  parasitics, then routes the whole block again, which makes new detours;
-  it was 217 before the ECO.
-- own checks: the clock layer report (348 segments below M5), and the
-  clock tree report, which cannot measure run H because its port
-  balancing left two leaf buffers without loads (fixed in the flow at
-  aeb3bab, after run H).
+- electrical: 80 slew misses at SS (5 at TT, 3 at FF), worst 107.8 ps, on
+  nets that the detailed router detours. The threshold-voltage ECO
+  (`flow/eco_vt.tcl`) took the misses from 189 to 80 by moving their
+  drivers to SLVT in place; the drivers left are SLVT already or have no
+  twin of the same footprint. A routed ECO that adds buffers routes the
+  whole block again here and makes as many misses as it mends.
+- own checks: the clock layer report (365 segments below M5).
 
-Port skew, which failed on run C (57.7 ps) and on run E (97.0 ps), passes
-at 45.1 ps after the port balancing (`flow/port_balance.tcl`). The rtl
-check passes with the synthesis of 4b4e2e8.
+The clock tree changes of this pass (register rehang bounded by fanout and
+clock slew, hold repaired again in the slow role) took the clock slew miss
+of run H (45 pins, 58.5 ps) and its hold at SS to passes without a routed
+ECO; setup, which run I missed by 5.0 ps on one input path, passes after
+the threshold-voltage ECO.
 
-Known weaknesses: the routed ECO is not yet a net gain (hold fixed, setup
-and the worst slew worse); runs vary: run E, the same flow as run C on
-the new synthesis, missed port skew by 41 ps; hold repair needs about 4,300
-buffers; mutant 94 survives at sign-off because sign-off starts mutants
-from all ones.
+Known weaknesses: the detailed router makes slew misses on nets that detour
+(80 left at SS), and a routed ECO that adds cells has to route the whole
+block again, since this installation's detailed router cannot use the
+routes it reads back (runs B and H2); the threshold-voltage ECO mends only
+what an SLVT twin of the same footprint can; the clock tree is 24% over the
+insertion aim and its skew is nearly six times the aim, held at the port
+registers by moving them inside their gates' trees; runs vary (run E, the
+same flow as run C on the new synthesis, missed port skew by 41 ps); hold
+repair needs about 4,300 buffers; mutant 94 survives at sign-off because
+sign-off starts mutants from all ones.
 
 ## Using the repository
 
@@ -116,7 +120,7 @@ stops it), the floorplan and scan check and its bad inputs, and
 |---|---|
 | `make synth` | Yosys synthesis, `build/flow/1_synth.v`, cell count by unit |
 | `make floorplan` / `make pdn` / `make place` | OpenROAD stages, one database each under `build/flow/` |
-| `make scan` / `cts` / `hold` / `global-route` / `route` / `eco` / `final` / `gds` | scan stitching, clock tree, hold repair, routing, the routed timing ECO and the final views (`FINAL_INPUT=5_route` leaves the ECO out) |
+| `make scan` / `cts` / `hold` / `global-route` / `route` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, routing, the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `FINAL_INPUT=5_route` leaves the ECO out, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
 | `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the project's own checks with their bad inputs; hours, outside CI |
 | `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, scan flush, idle power |
 | `make check-own-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
