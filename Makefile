@@ -73,7 +73,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/load.tcl 
 
 # Scan stitching, clock tree, hold, routing and the final database
 export SCAN_CHAINS_BY_CLOCK SCAN_PORT_BUFFER
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_CLOCK_PIN CTS_MACRO_BUFFER CTS_SETUP_MARGIN CTS_MAX_WIRE_LENGTH CTS_ROOT_GATES CTS_TRUNK_BUFFER CTS_TRUNK_PITCH CTS_PORT_SKEW CTS_PORT_DELAY_BUFFER CTS_PORT_DELAY_STAGES CTS_PORT_REHANG_DISTANCE CTS_PORT_REHANG_FANOUT CTS_PORT_REHANG_SLEW HOLD_MARGIN HOLD_SETUP_MARGIN
+export CTS_MACRO_LEVELS CTS_TREE_PADDING CTS_BALANCE_ALL CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS CTS_BALANCE_STEP CTS_ARGS CTS_SINK_BUFFER CTS_SPLIT_MIXED CTS_PORT_BALANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_CLOCK_PIN CTS_MACRO_BUFFER CTS_SETUP_MARGIN CTS_MAX_WIRE_LENGTH CTS_ROOT_GATES CTS_TRUNK_BUFFER CTS_TRUNK_PITCH CTS_PORT_SKEW CTS_PORT_DELAY_BUFFER CTS_PORT_DELAY_STAGES CTS_PORT_REHANG_DISTANCE CTS_PORT_REHANG_FANOUT CTS_PORT_REHANG_SLEW HOLD_MARGIN HOLD_SETUP_MARGIN
 export ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_REROUTE FILL_MASTERS
 
 scan: $(FLOW_BUILD)/3_scan.odb
@@ -89,16 +89,16 @@ gds: $(FLOW_BUILD)/6_final.gds
 $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_place.odb flow/scan_stitch.tcl | libs
 	$(OPENROAD) -log $(LOGS)/3_scan.log flow/scan_stitch.tcl
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb flow/cts.tcl flow/port_balance.tcl flow/load.tcl | libs
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb flow/cts.tcl flow/port_balance.tcl flow/clock_padding.tcl flow/load.tcl | libs
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/4_hold.odb: $(FLOW_BUILD)/4_cts.odb flow/hold.tcl flow/load.tcl | libs
+$(FLOW_BUILD)/4_hold.odb: $(FLOW_BUILD)/4_cts.odb flow/hold.tcl flow/clock_padding.tcl flow/load.tcl | libs
 	HOLD_INPUT=4_cts HOLD_OUTPUT=4_hold_fast HOLD_MARGIN=$(HOLD_MARGIN) SIGNOFF_ROLE=fast FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(LOGS)/4_hold_fast.log flow/hold.tcl
 	HOLD_INPUT=4_hold_fast HOLD_OUTPUT=4_hold HOLD_MARGIN=$(HOLD_SLOW_MARGIN) SIGNOFF_ROLE=slow FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(LOGS)/4_hold.log flow/hold.tcl
 
-$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_hold.odb flow/global_route.tcl flow/load.tcl | libs
+$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_hold.odb flow/global_route.tcl flow/clock_padding.tcl flow/load.tcl | libs
 	$(OPENROAD) -log $(LOGS)/5_global.log flow/global_route.tcl
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb flow/detail_route.tcl | libs

@@ -1,5 +1,6 @@
 # Clock tree of mtu, at the slow corner
 source flow/load.tcl
+source flow/clock_padding.tcl
 read_db $build/3_scan.odb
 set_parasitics
 read_constraints $::env(FLOW_SDC)
@@ -45,7 +46,7 @@ foreach inst [$block getInsts] {
 puts "Macro clock pins held off the tree: [llength $macro_clocks]"
 
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable
+  -sink_clustering_enable {*}$::env(CTS_ARGS)
 
 # Trunks from the root gates. The gates sit at the south centre and the
 # tree of each gate starts at the centre of its registers, up to 250 um away.
@@ -101,6 +102,15 @@ foreach gate [$block getInsts] {
 }
 
 # Each macro joins the nearest leaf net below its own gate
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc clock_loads {net} {
   set leaves {}
   set below {}
@@ -149,31 +159,36 @@ foreach entry $macro_clocks {
   if {![llength $leaves]} {
     set leaves [list $root]
   }
+  # The macro's own buffer hangs CTS_MACRO_LEVELS levels above a leaf net,
+  # so the macro is clocked that many buffers ahead of the registers that
+  # feed it. The fakeram inputs need about 50 ps of hold, which the earlier
+  # clock pays for in place of hold buffers. The level is chosen nearest the
+  # macro, since a long wire from it would take repeaters.
   set best ""
   foreach leaf $leaves {
-    set span [distance $pin $leaf]
+    set net $leaf
+    for {set level 0} {$level < $::env(CTS_MACRO_LEVELS)} {incr level} {
+      set driver [net_driver_inst $net]
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]
+          || [[$driver findITerm A] getNet] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$level == 0} {
+      continue
+    }
+    set span [distance $pin $net]
     if {$best eq "" || $span < $best_span} {
       set best $leaf
+      set parent $net
       set best_span $span
     }
   }
-  # The macro gets a buffer of its own beside its clock pin, as a sibling of
-  # the leaf buffer that drives that leaf net, so that the leaf keeps its
-  # load and slew and the macro is clocked at the depth of its registers
-  set leaf_driver ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver $iterm
-    }
-  }
-  set parent ""
-  if {$leaf_driver ne "" && [regexp {^(BUF|HB)} [[[$leaf_driver getInst] getMaster] getName]]} {
-    set parent [[[$leaf_driver getInst] findITerm A] getNet]
-  }
-  if {$parent eq "" || $parent eq "NULL"} {
+  if {$best eq ""} {
+    set best [lindex $leaves 0]
     $pin connect $best
-    puts [format "Macro clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] \
-            [$best getName] [ord::dbu_to_microns $best_span]]
+    puts [format "Macro clock: %s on %s" [[$pin getInst] getName] [$best getName]]
     continue
   }
   set macro_name [string map {. _} [[$pin getInst] getName]]
@@ -200,22 +215,241 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Clock nets that drive tree cells and register pins alike. The global
+# router takes a net with a register clock pin for a leaf and routes it on
+# any layer, so the register pins of such a net get a buffer of their own.
+# Dummy loads from the builder drive nothing and count as sinks
+proc is_tree_input {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+  }
+  if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL"}]
+}
+
+proc mixed_clock_nets {} {
+  set mixed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set tree 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_tree_input $iterm]} {
+        incr tree
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$tree && [llength $sinks]} {
+      lappend mixed [list $net $sinks]
+    }
+  }
+  return $mixed
+}
+
+proc split_mixed_nets {label} {
+  set mixed [mixed_clock_nets]
+  puts "Clock nets with tree cells and sinks $label: [llength $mixed]"
+  set sink_master [get_lib_cells $::env(CTS_SINK_BUFFER)]
+  foreach entry $mixed {
+    lassign $entry net sinks
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($x / [llength $sinks])}]] \
+                    [ord::dbu_to_microns [expr {round($y / [llength $sinks])}]]]
+    set pins [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set name clkbuf_split_[incr ::split_count]
+    insert_buffer -buffer_cell $sink_master -load_pins $pins -location $location \
+      -buffer_name $name -net_name ${name}_net
+    [[lindex $sinks 0] getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+}
+
+set split_count 0
+if {$::env(CTS_SPLIT_MIXED)} {
+  split_mixed_nets "after the tree"
+}
+
+# Gate trees balanced against each other. The builder balances each tree
+# below its gate, and the trunks added afterwards differ by up to six
+# stages, so the early trees get delay buffers at their top, beside the root.
+proc tree_arrivals {net} {
+  set times {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_input $iterm] && ![string match ICG* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend times $arrival
+      }
+    }
+  }
+  return $times
+}
+
+
+# Tree tops: each gate's output net, and below each port the tree buffer
+# whose registers are reached through no gate
+proc subtree_has_gate {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_tree_input $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+      }
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  return 0
+}
+
+proc tree_tops {} {
+  set block [ord::get_db_block]
+  set tops {}
+  foreach port {clk hclk} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_tree_input $iterm]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          lappend tops [list $port gate $inst [[$inst findITerm GCLK] getNet]]
+        } elseif {[subtree_has_gate [[$inst findITerm Y] getNet]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        } else {
+          lappend tops [list $port root $inst [[$inst findITerm Y] getNet]]
+        }
+      }
+    }
+  }
+  return $tops
+}
+
+set balance_master [get_lib_cells $::env(CTS_BALANCE_BUFFER)]
+set balance_count 0
+for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  foreach top [tree_tops] {
+    lassign $top port kind inst net
+    set times [tree_arrivals $net]
+    if {![llength $times]} {
+      continue
+    }
+    lappend means [list $port $kind $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+  }
+  set moved 0
+  foreach port {clk hclk} {
+    set target -1e9
+    foreach entry $means {
+      if {[lindex $entry 0] eq $port} {
+        set target [expr {max($target, [lindex $entry 3])}]
+      }
+    }
+    foreach entry $means {
+      lassign $entry entry_port kind inst mean count
+      if {$entry_port ne $port} {
+        continue
+      }
+      if {$round == 1 || $target - $mean > $::env(CTS_BALANCE_STEP)} {
+        puts [format "Balance round %d: %s %s, %d sinks, mean %.1f ps, %.1f ps early" $round $port \
+                [$inst getName] $count $mean [expr {$target - $mean}]]
+      }
+      if {$target - $mean <= $::env(CTS_BALANCE_STEP)} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set name clkbuf_balance_[incr balance_count]
+      if {$kind eq "gate"} {
+        set net [[$inst findITerm GCLK] getNet]
+        insert_buffer -buffer_cell $balance_master -net [get_nets [$net getName]] -location $location \
+          -buffer_name $name -net_name ${name}_net
+        [[$inst findITerm GCLK] getNet] setSigType CLOCK
+      } else {
+        set input [$inst findITerm A]
+        insert_buffer -buffer_cell $balance_master -load_pins [get_pins [$inst getName]/A] -location $location \
+          -buffer_name $name -net_name ${name}_net
+        [$input getNet] setSigType CLOCK
+      }
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+puts "Balance: $balance_count delay buffers at the tree tops"
+estimate_parasitics -placement
+
 # Port registers near the mean of their clock's port registers; a moved
-# branch may need repeaters again
+# branch may need repeaters again. CTS_PORT_BALANCE 0 only reports them.
 source flow/port_balance.tcl
-foreach pass {1 2} {
-  port_balance_pass $port_pins "pass $pass"
+if {$::env(CTS_BALANCE_ALL)} {
+  set port_pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[llength [get_property $pin clocks]] == 1} {
+      lappend port_pins $pin
+    }
+  }
+  port_report $port_pins "all registers before balancing"
+}
+if {$::env(CTS_PORT_BALANCE)} {
+  foreach pass {1 2} {
+    port_balance_pass $port_pins "pass $pass"
+    repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+    estimate_parasitics -placement
+    port_report $port_pins "after pass $pass and clock net repair"
+  }
+  port_rehang $port_pins "after the passes"
+  port_branch_rehang $port_pins "after the register moves"
+  puts "Port balance: [remove_unloaded_clock_buffers] clock buffers without loads removed"
+  estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
   estimate_parasitics -placement
-  port_report $port_pins "after pass $pass and clock net repair"
 }
-port_rehang $port_pins "after the passes"
-port_branch_rehang $port_pins "after the register moves"
-puts "Port balance: [remove_unloaded_clock_buffers] clock buffers without loads removed"
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
-estimate_parasitics -placement
+
+if {$::env(CTS_SPLIT_MIXED)} {
+  split_mixed_nets "after port balancing"
+}
 port_report $port_pins "after the register moves and clock net repair"
+pad_clock_tree
 detailed_placement
 
 report_clock_skew > $reports/cts_skew_before_repair.rpt

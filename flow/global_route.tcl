@@ -1,11 +1,13 @@
 # Global routing of mtu, with setup repair at the slow corner
 source flow/load.tcl
+source flow/clock_padding.tcl
 read_db $build/4_hold.odb
 set_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_dont_use $dont_use
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+pad_clock_tree
 
 foreach entry $::env(ROUTE_LAYER_ADJUSTMENT) {
   lassign [split $entry :] layer adjustment
@@ -55,10 +57,13 @@ check_placement -verbose
 write_guides $build/5_route.guide
 write_db $build/5_global.odb
 
-estimate_parasitics -global_routing
+# The estimates as a SPEF, to set against the extraction after routing
+# (scripts/correlate_parasitics.py)
+estimate_parasitics -global_routing -spef_file $build/5_global.spef
 report_tns
 report_wns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -format end > $reports/global_route_setup_end.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} \
   > $reports/global_route_setup_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/global_route_electrical.rpt

@@ -7,6 +7,7 @@
 # (scan_in[1], l2_cpl_error), since the clock insertion at SS, about 380 ps,
 # takes the larger late derate on the capture side.
 source flow/load.tcl
+source flow/clock_padding.tcl
 read_db $build/$::env(HOLD_INPUT).odb
 set_parasitics
 set ::clock_tree_built 1
@@ -17,6 +18,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
+pad_clock_tree
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose

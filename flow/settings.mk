@@ -68,11 +68,21 @@ CTS_ROOT_BUFFER    := BUFx12f_ASAP7_75t_L
 CTS_BUFFERS        := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MACRO_CLOCK_PIN := clk
 CTS_MACRO_BUFFER   := BUFx12f_ASAP7_75t_L
+CTS_MACRO_LEVELS   := 3
 CTS_SETUP_MARGIN   := 20
 CTS_MAX_WIRE_LENGTH := 40
 CTS_ROOT_GATES     := u_clock_reset.u_gate_*.u_icg
 CTS_TRUNK_BUFFER   := BUFx12f_ASAP7_75t_L
 CTS_TRUNK_PITCH    := 40
+CTS_ARGS           :=
+CTS_SINK_BUFFER    := BUFx4f_ASAP7_75t_L
+CTS_SPLIT_MIXED    := 1
+CTS_PORT_BALANCE   := 1
+CTS_BALANCE_BUFFER := BUFx4f_ASAP7_75t_L
+CTS_BALANCE_ROUNDS := 20
+CTS_BALANCE_STEP   := 10
+CTS_BALANCE_ALL    := 0
+CTS_TREE_PADDING   := 1
 # Port registers within this many ps of their clock's mean on placement
 # parasitics (flow/port_balance.tcl); early ones get up to this many buffers
 CTS_PORT_SKEW          := 30
