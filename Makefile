@@ -79,7 +79,7 @@ export ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_SLEW_MAR
 scan: $(FLOW_BUILD)/3_scan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 hold: $(FLOW_BUILD)/4_hold.odb
-global-route: $(FLOW_BUILD)/5_global.odb
+global-route: $(FLOW_BUILD)/5_global_repair.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 eco-vt: $(FLOW_BUILD)/5_eco_vt.odb
@@ -101,7 +101,10 @@ $(FLOW_BUILD)/4_hold.odb: $(FLOW_BUILD)/4_cts.odb flow/hold.tcl flow/clock_paddi
 $(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_hold.odb flow/global_route.tcl flow/clock_padding.tcl flow/load.tcl | libs
 	$(OPENROAD) -log $(LOGS)/5_global.log flow/global_route.tcl
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb flow/detail_route.tcl | libs
+$(FLOW_BUILD)/5_global_repair.odb: $(FLOW_BUILD)/5_global.odb flow/global_repair.tcl flow/clock_padding.tcl flow/load.tcl | libs
+	$(OPENROAD) -log $(LOGS)/5_global_repair.log flow/global_repair.tcl
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global_repair.odb flow/detail_route.tcl | libs
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/detail_route.tcl
 
 # Timing ECO on the routed database, with SS and FF loaded in both rounds:

@@ -54,12 +54,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_timing.rpt
 check_placement -verbose
 
-write_guides $build/5_route.guide
 write_db $build/5_global.odb
 
-# The estimates as a SPEF, to set against the extraction after routing
-# (scripts/correlate_parasitics.py)
-estimate_parasitics -global_routing -spef_file $build/5_global.spef
+estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
