@@ -4,7 +4,10 @@ Serles-MTU design review
 The plan was reviewed by working concrete cases through it step by step, and
 each fault that could be shown with a failing case is listed here with its
 fix. Every fix is part of *Serles-MTU specification*. Rows R1 to R12 come from
-the first review, and rows S1 to S6 from a second review of the revised plan.
+the first review, rows S1 to S6 from a second review of the revised plan, and
+rows C1 to C6 from a review of the changed clock structure (balanced gate
+trees and macros clocked ahead of their registers, *Serles-MTU
+specification*, Clock tree and gating).
 A check marked open in the last column does not exist yet, and a listed
 miss is a check that runs and fails, with its row in ``signoff/pending``.
 
@@ -169,3 +172,56 @@ miss is a check that runs and fails, with its row in ``signoff/pending``.
      - A CONTEXT write holds ``desc_ready`` low until every accepted meshlet
        has launched, then switches, sweeps and resumes.
      - Bench runs registers and invalidate.
+   * - C1
+     - The fakeram inputs need 50 ps of hold at every corner, while the
+       macros' head start shrinks at FF. With the macro buffer one level
+       above a leaf, the head start is about 14 ps at FF after derating, and
+       a macro input misses hold by about 12 ps without hold buffers.
+     - medium
+     - The macro buffer hangs three levels above a leaf
+       (``CTS_MACRO_LEVELS`` 3), about two stages ahead of its registers,
+       and hold repair covers what is left. Write paths into the macros
+       lose the same time at SS.
+     - Sign-off hold at FF and setup at SS on run K. Hold buffers by variant
+       in the clock tree record (4,803 to 3,274).
+   * - C2
+     - Port registers are aligned to the mean of the port registers at SS on
+       placement estimates, while port skew is judged at every corner on the
+       routed tree.
+     - medium
+     - None in this pass. The alignment target (30 ps) leaves 25 ps to the
+       55.6 ps limit for the difference.
+     - Sign-off port skew at every corner on run K.
+   * - C3
+     - A port delay buffer on a leaf makes the leaf drive a tree cell and
+       register pins. The split that follows puts a buffer ahead of the
+       other registers of that leaf and moves them about 35 ps later, after
+       they were aligned.
+     - medium
+     - None in this pass (6 such nets on run K). The split has to run before
+       the port alignment, and the alignment has to take its buffers from
+       the leaf driver's input net.
+     - Sign-off port skew and ``make check-clock-layers`` on run K.
+   * - C4
+     - Mean balancing pads in whole ``BUFx4f`` stages of about 23 ps, so two
+       trees whose gap falls between 10 and 13.5 ps modulo a stage never
+       come within the 10 ps window.
+     - low
+     - The padding stops after ``CTS_BALANCE_ROUNDS`` rounds, and a tree left
+       up to one stage early is accepted.
+     - Clock tree record, tree means after padding.
+   * - C5
+     - The spread inside each tree (about 140 ps at SS) is kept, so the skew
+       aims of 30 ps (specification) and 50 ps are not met, and extreme
+       leaves cost setup at SS and hold buffers at FF.
+     - medium
+     - None in this pass. A step that works on each tree's earliest and
+       latest leaves is needed.
+     - ``make clock-tree``, listed as open in README.
+   * - C6
+     - A fakeram clock pin is 25 fF, and a ``BUFx4f`` driving it gives an
+       86 ps transition at SS.
+     - low
+     - The macro buffer is a ``BUFx12f`` (``CTS_MACRO_BUFFER``) placed at the
+       macro's clock pin.
+     - Sign-off clock transition at every corner on run K.

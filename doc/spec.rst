@@ -476,10 +476,18 @@ descriptors, only the root buffers, the root gates, the ungated branch and
 the enable logic toggle, which is what holds idle standard-cell power to 15%
 of full load.
 
-We aim at about 300 ps insertion delay and 30 ps skew at SS. The macros' clock
-pins are moved onto the register tree after clock tree synthesis, which cuts
-the hold buffers at their inputs. Flip-flops and clock buffers are LVT, RVT
-serves paths with slack, and SLVT stays under 35% of cells. Clock nets above
+We aim at about 300 ps insertion delay and 30 ps skew at SS. Each root gate
+drives a trunk of strong buffers from the clock root to the centre of its
+registers, and the gate trees are balanced against each other and against
+the ungated tree by delay buffers beside the root, on the mean register
+arrival of each tree. The macros' clock pins are moved onto the register
+tree of their own gate after clock tree synthesis, two buffer levels above
+the registers' leaves, so that a macro is clocked about two buffers ahead of
+the registers that feed it. The fakeram inputs need about 50 ps of hold, and
+the earlier clock pays for most of it in place of hold buffers. Paths into a
+macro lose the same amount of setup, and its read paths gain it. Flip-flops
+and clock buffers are LVT, RVT serves paths with slack, and SLVT stays under
+35% of cells. Clock nets above
 the leaf level are routed on M5 to M7 only (see `Grade change`_).
 
 Floorplan

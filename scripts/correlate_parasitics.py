@@ -11,15 +11,25 @@ import statistics
 import sys
 
 
+UNITS = {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9, "OHM": 1.0, "KOHM": 1e3}
+
+
 def read_spef(path):
     names = {}
     nets = {}
     section = None
     net = None
+    scale = {}
     with open(path) as spef:
         for line in spef:
             line = line.strip()
             if not line or line.startswith("//"):
+                continue
+            if line.startswith(("*C_UNIT", "*R_UNIT")):
+                fields = line.split()
+                if fields[2].upper() not in UNITS:
+                    raise RuntimeError(f"{path}: unknown unit in {line}")
+                scale[fields[0]] = float(fields[1]) * UNITS[fields[2].upper()]
                 continue
             if line.startswith("*NAME_MAP"):
                 section = "names"
@@ -32,7 +42,9 @@ def read_spef(path):
             if line.startswith("*D_NET"):
                 fields = line.split()
                 net = names.get(fields[1], fields[1]).replace("\\", "")
-                nets[net] = [float(fields[2]), 0.0, 0]
+                if len(scale) != 2:
+                    raise RuntimeError(f"{path}: no *C_UNIT or *R_UNIT before the first net")
+                nets[net] = [float(fields[2]) * scale["*C_UNIT"] * 1e15, 0.0, 0]
                 section = None
                 continue
             if line.startswith("*RES"):
@@ -49,7 +61,7 @@ def read_spef(path):
                 fields = line.split()
                 if len(fields) != 4:
                     raise RuntimeError(f"{path}: unparsed resistor line: {line}")
-                nets[net][1] += float(fields[3])
+                nets[net][1] += float(fields[3]) * scale["*R_UNIT"]
                 nets[net][2] += 1
     if not nets:
         raise RuntimeError(f"{path}: no nets")
