@@ -179,6 +179,22 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.29%
+   * - *Clock tree balanced across the root gates*, variants a to p
+     - hold
+     - 0 at the clock tree stage (placement)
+     - 0
+     - not read
+     - not run
+     - not run
+     - 3,274 hold buffers (variant p)
+   * - *Fifth routed pass*, run K, whole sign-off run
+     - GDS
+     - +11.6 (signoff, SS)
+     - 0
+     - +3.5 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.17%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

@@ -14,7 +14,7 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run J
+The picture shows the final layout by unit (`make image-final` on run K
 below): the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down into the middle band, the prefetcher
 (green) and the translation logic (red) between them, the
@@ -26,38 +26,39 @@ block (pink) at the south centre. The metal of the same layout is in
 ## Targets and results
 
 Unless another run is named, figures come from the recorded whole sign-off
-run of run J, `signoff run signoff/mtu.toml -D flow=flow_i -j 14 --record`
-(figures in `runs/signoff.csv`), described in `runs/route_fourth_pass.rst`.
-Run J is the flow of commit 8651b85 on the RTL and synthesis of 4b4e2e8,
-from run H's scanned placement: run I (`FINAL_INPUT=5_route`) with the
-threshold-voltage ECO on its routed database (`make gds` at that commit).
-Slack is with extracted parasitics, the aging derate at SS and 5% OCV.
+run of run K, `signoff run signoff/mtu.toml -D flow=flow_k -j 14 --record`
+(figures in `runs/signoff.csv`), described in `runs/route_fifth_pass.rst`
+and `runs/clock_tree_balance.rst`. Run K is the flow of commit 8115ebd on
+the RTL and synthesis of 4b4e2e8, built from synthesis to GDS with `make`
+in stages (`make gds` at that commit). It is not a clean-checkout
+`make signoff` run. Slack is with extracted parasitics, the aging derate at
+SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | sign-off bench, `workload` |
-| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | sign-off bench, `latency` |
-| Synthesized cells | about 50,000 | 50,266 (39,940 logic cells) | sign-off size |
-| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | `make synth` (run E, same synthesis) |
-| Outline (RTL freeze) | 52% at height to width 1.6 | core 162.648 x 259.200 um, die 166.968 x 263.520 um, 52.16% | `make floorplan`, `make check-utilization` |
-| Final utilization | at most 62% | 60.29% (60.77% with taps) | `make check-utilization` |
-| Setup, every mode and corner | not negative | +16.8 ps (func, SS) | sign-off slack |
-| Hold, every mode and corner | not negative | +6.2 ps (func, FF) | sign-off slack |
-| Clock transition | at most 40 ps | 38.8 ps (TT), 0 of 6,704 pins over | sign-off clocks |
-| Skew at port registers | at most 55.6 ps | 45.8 ps (SS) | sign-off clocks |
-| Data slew | at most 60 ps | 80 pins over at SS (5 at TT, 3 at FF), worst 107.8 ps | sign-off electrical, open |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims) | 372.4 ps and 174.5 ps at the `clk` registers | `make clock-tree` |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 365 segments below M5 | `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.75% on the worse rail | sign-off ir |
-| Power at the workload | | 106.8 mW, of which macros 92.3 mW | sign-off power |
-| Idle over full-load cell power | at most 15% | 10.0% (TT, workload windows on run J's final netlist and SPEF) | `make idle-power` |
-| SLVT share of cells | at most 35% | 3.61% | `make check-slvt` |
-| Global-route overflow, routing DRC | 0 | 0 and 0 | flow, sign-off routing and drc |
-| DRC and LVS | no class beyond a stock block's | pass (0 judged markers), pass | sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 x 442-443 on `clk`, 56 on `hclk` (6,688 flops); flush passes in order | `make scan-flush` |
-| Four-state reset simulation | no control output unknown | passes in both release orders | `make four-state` |
-| Line and branch coverage | 90% | 100% and 100% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | K, sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | K, sign-off bench, `latency` |
+| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | K, sign-off size |
+| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` |
+| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | K, sign-off goals, `make check-utilization` |
+| Final utilization | at most 62% | 60.17% (60.65% with taps) | K, `make check-utilization` |
+| Setup, every mode and corner | not negative | +11.6 ps (func, SS aged) | K, sign-off slack |
+| Hold, every mode and corner | not negative | +2.7 ps (func, SS), +3.5 ps (func, FF) | K, sign-off slack |
+| Clock transition | at most 40 ps | 35.4 ps (TT), 0 of 6,704 pins over | K, sign-off clocks |
+| Skew at port registers | at most 55.6 ps | 40.1 ps (SS) | K, sign-off clocks |
+| Data slew | at most 60 ps | 40 pins over at SS (1 at TT, 1 at FF), worst 91.6 ps | K, sign-off electrical, open |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 417.2 ps and 145.3 ps at the `clk` registers | K, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 179 segments below M5 | K, `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on `VSS`, 1.37% on `VDD` (estimate: typical-only SRAM models) | K, sign-off ir |
+| Power at the workload | | 106.6 mW (estimate: typical-only SRAM models) | K, sign-off power |
+| Idle over full-load cell power | at most 15% | 9.9% (TT, workload windows on run K's final netlist and SPEF) | K, `make idle-power` |
+| SLVT share of cells | at most 35% | 3.84% | K, `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | K, flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass, pass | K, sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | K, `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | K, `make four-state` |
+| Line and branch coverage | 90% | 100% and 100% | K, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | K, sign-off mutants |
 
 ## Status
 
@@ -69,37 +70,31 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-The design is not signed off. The recorded whole run of run J gives
-SIGNOFF OPEN with 27 checks passing and only electrical open. Slack passes at every mode and corner (setup +16.8 ps at SS,
-hold +6.2 ps at FF), the clock transition and port skew pass (38.8 ps at TT,
-45.8 ps at SS), and so do rtl, DRC, LVS, routing, IR, equivalence,
-crossings, power and the gate-level bench. Open, with rows in
-`signoff/pending`:
+**The design is not signed off.** The recorded whole run of run K gives
+SIGNOFF OPEN with 27 checks passing and only electrical open. Slack passes
+at every mode and corner, the clock transition and port skew pass, and so
+do rtl, DRC, LVS, routing, IR, equivalence, crossings, power, mutants and
+the gate-level bench. Open, with rows in `signoff/pending`:
 
-- electrical: 80 slew misses at SS (5 at TT, 3 at FF), worst 107.8 ps, on
-  nets that the detailed router detours. The threshold-voltage ECO
-  (`flow/eco_vt.tcl`) took the misses from 189 to 80 by moving their
-  drivers to SLVT in place; the drivers left are SLVT already or have no
-  twin of the same footprint. A routed ECO that adds buffers routes the
-  whole block again here and makes as many misses as it mends.
-- own checks: the clock layer report (365 segments below M5).
+- electrical: 40 slew misses at SS (1 at TT, 1 at FF), worst 91.6 ps, all
+  but three within 8 ps of the limit. The worst nets detour in global
+  routing already (a 19 um connection routed as about 60 um of M2 and M3 in
+  the north band), which the repair on those routes does not mend. The
+  threshold-voltage ECO took 49 drivers to SLVT in place.
+- own checks: the clock layer report, 179 segments below M5 (365 on run
+  J), short jogs from the tree cells' M1 pins to the M5 tracks.
+- clock tree aims: skew 145.3 ps and insertion 417.2 ps at SS against 50
+  and 350 ps. The gate trees are balanced on their means; the spread inside
+  each tree is left (`runs/clock_tree_balance.rst`).
 
-The clock tree changes of this pass (register rehang bounded by fanout and
-clock slew, hold repaired again in the slow role) took the clock slew miss
-of run H (45 pins, 58.5 ps) and its hold at SS to passes without a routed
-ECO; setup, which run I missed by 5.0 ps on one input path, passes after
-the threshold-voltage ECO.
-
-Known weaknesses: the detailed router makes slew misses on nets that detour
-(80 left at SS), and a routed ECO that adds cells has to route the whole
-block again, since this installation's detailed router cannot use the
-routes it reads back (runs B and H2); the threshold-voltage ECO mends only
-what an SLVT twin of the same footprint can; the clock tree is 24% over the
-insertion aim and its skew is nearly six times the aim, held at the port
-registers by moving them inside their gates' trees; runs vary (run E, the
-same flow as run C on the new synthesis, missed port skew by 41 ps); hold
-repair needs about 4,300 buffers; mutant 94 survives at sign-off because
-sign-off starts mutants from all ones.
+Known weaknesses: a routed ECO that adds cells has to route the whole block
+again, since this installation's detailed router cannot use the routes it
+reads back (runs B and H2); the threshold-voltage ECO mends only what an
+SLVT twin of the same footprint can; hold repair needs about 3,300 buffers
+(4,800 with run J's tree), most at the fakeram inputs, which need 50 ps of
+hold; six clock leaves split after the port balancing delay their other
+registers by about 35 ps (`doc/design_review.rst`, C3); mutant 94 survives
+at sign-off because sign-off starts mutants from all ones.
 
 ## Using the repository
 
