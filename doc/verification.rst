@@ -973,6 +973,12 @@ no known flavour fails the check. ``make check-slvt`` runs it on
      - 48,056
      - 35,139
      - 3.61%
+   * - run K, *Fifth routed pass*
+     - 85,772
+     - 3,295
+     - 48,455
+     - 34,022
+     - 3.84%
 
 ``make check-own-cases`` expects two failures. ``tests/cases/slvt/slvt_heavy.v``
 holds five logic cells, four of them SLVT, and gives 80.00%. A copy of the
@@ -1115,6 +1121,13 @@ skew nearly six times it: the port balancing holds the port registers
 within sign-off's 55.6 ps (45.8 ps on run I) by moving them inside their
 gates' trees, and the gated trees are not balanced against each other.
 
+On run K of *Fifth routed pass*, with the gate trees balanced on their
+means (*Clock tree balanced across the root gates*), the script measures
+insertion 417.2 ps and skew 145.3 ps at the ``clk`` registers, 406.4 ps and
+111.7 ps at the macros, and 134.0 ps and 8.0 ps at the ``hclk`` registers.
+The balancing pads every tree up to the latest one, so insertion rose, and
+the skew left is the spread inside each tree.
+
 ``make check-own-cases`` expects two failures. ``2_floorplan.odb``
 (``no_tree``) fails because ``clk`` reaches its gates through no buffer, and
 ``tests/cases/clock_tree/no_clock_nets.spef`` (``no_clock_nets``), which holds
@@ -1140,7 +1153,11 @@ pins, which is the via stack down to that pin. A non-leaf net without wires
 makes the check fail as not judged. ``make check-clock-layers`` runs it on
 ``build/flow/6_final.odb`` (``CLOCK_LAYERS_DB``).
 
-On ``6_final.odb`` of run J of *Fourth routed pass* the check fails with
+On ``6_final.odb`` of run K of *Fifth routed pass* the check fails with 179
+segments below M5, once no clock net drives both tree cells and register
+pins. Their median length is 0.72 um and 28 are over 2 um: jogs of the
+detailed router from the tree cells' M1 pins to the M5 tracks, just past
+the 0.5 um allowance. On ``6_final.odb`` of run J of *Fourth routed pass* the check fails with
 365 segments below M5, as on run I before its threshold-voltage ECO, which
 changes no wire. On ``6_final.odb`` of run H of *Third routed pass* the check fails with 348
 segments below M5 (326 on the same run before its ECO, which routes the
@@ -1239,7 +1256,9 @@ above, all 13 cases gave the expected result. On run C ``own-checks``
 fails on the clock layers alone, on run H of *Third routed pass* on the
 clock layers and on the clock tree, which it cannot measure, and on run J of
 *Fourth routed pass* on the clock layers alone (idle power there: 10.0%,
-1.761 mW idle against 17.670 mW at full load, TT).
+1.761 mW idle against 17.670 mW at full load, TT). On run K of *Fifth routed pass* it fails on the
+clock layers alone (idle power 9.9%, 1.720 mW against 17.439 mW, TT), and
+every bad input gives the expected result.
 
 Known misses
 ------------

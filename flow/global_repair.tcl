@@ -21,14 +21,19 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports/global_repair_electrical_before.rpt
 
 # The new routes differ from the old ones, so setup is repaired again, with
-# the slew buffers kept
-unset_case_analysis [get_ports {scan_en test_mode}]
-global_route -start_incremental
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_global_repair.rpt
+# the slew buffers kept. ROUTE_REPAIR_ROUNDS and ROUTE_REPAIR_SLEW_MARGIN
+# repeat the repair with a margin on the slew limit (run L).
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -max_utilization $::env(ROUTE_MAX_UTILIZATION)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_global_repair_$round.rpt
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -violators > $reports/global_repair_electrical_$round.rpt
+}
 check_placement -verbose
 
 write_guides $build/5_route.guide

@@ -106,6 +106,12 @@ ROUTE_SETUP_MARGIN     := 10
 # would pass the 62% utilization limit
 ROUTE_SLEW_MARGIN      := 27
 ROUTE_CAP_MARGIN       := 20
+# Repair on the final global routes. Two rounds with a 20% slew margin, the
+# 90th percentile of extracted over estimated wire capacitance on run K,
+# left more misses on the estimates than one round without (run L)
+ROUTE_REPAIR_ROUNDS    := 1
+ROUTE_REPAIR_SLEW_MARGIN := 0
+ROUTE_MAX_UTILIZATION  := 61.5
 
 # Timing ECO on the routed database
 ECO_SETUP_MARGIN       := 5

@@ -96,6 +96,53 @@ hold; six clock leaves split after the port balancing delay their other
 registers by about 35 ps (`doc/design_review.rst`, C3); mutant 94 survives
 at sign-off because sign-off starts mutants from all ones.
 
+## Hand-off views and reports
+
+The GPU top takes the block four times. `make views` builds every view
+from the final database into `build/flow/views/` and `make check-views`
+checks them against the design they came from; `make reports` writes the
+aged timing, clock tree and clock layer reports into
+`build/flow/reports/handoff/` from the final database and the sign-off
+run's extraction (`SIGNOFF_OUT`, default `build/signoff/mtu`). Nothing of
+either is committed. `doc/integration.rst` tells the top's team how to place
+and connect the block and what each view holds.
+
+| View | File | Built by |
+|---|---|---|
+| GDS with fill, as sign-off judged it | `mtu.gds` | copy of `6_final.gds` |
+| Netlist, without and with supply pins | `mtu.v`, `mtu_pg.v` | final step |
+| SPEF (the kit has one extraction corner) | `mtu.spef` | `flow/views_spef.tcl` |
+| SDC by mode, values resolved, exceptions with reasons | `mtu_func.sdc`, `mtu_shift.sdc` | `flow/views_sdc.tcl` |
+| LEF abstract: outline, pins on M4 and M5, M9 supply straps | `mtu.lef` | `flow/views_lef.tcl` |
+| Liberty: SS aged, TT and FF unaged, one session a corner | `mtu_SS.lib`, `mtu_TT.lib`, `mtu_FF.lib` | `flow/views_derate.tcl`, `flow/views_model.tcl` |
+
+`make check-views` compares the LEF's size and pins with the final
+database, reads each model with OpenSTA and Yosys and compares its ports,
+and holds each model's port-to-register setup within 5 ps and its
+clock-to-output within 15 ps of the flat block's own timing at SS. The
+models add the top's load to the last driver and not to the wire behind it,
+which reads long output wires up to 12 ps early (`pr_rsp_data` on run K).
+`make check-views-cases` and `make check-reports-cases` show both checks
+failing on bad views and a cut report. On run K the views check passes, and
+the excerpt of its reports is in `runs/route_fifth_pass_handoff.txt`.
+
+## Release
+
+Release 1.0 is not made. The block does not sign off (SIGNOFF OPEN on
+run K, with 40 data slew misses at SS), the clock layer report is not
+clean, and the figures above come from a run built stage by stage, not from
+one clean-checkout `make signoff`. The views of run K are a pre-release for
+the top's floorplanning and timing budgets. Every miss, with its best figure
+and cause:
+
+| Miss | Best figure | Cause |
+|---|---|---|
+| Data slew at SS, TT, FF | 40 / 1 / 1 pins, worst 91.6 ps (run K) | nets that detour in global routing in the north and middle bands; the repair on the global routes neither buffers nor sizes them away (`runs/route_fifth_pass.rst`) |
+| Clock layers | 179 segments below M5 (run K) | the detailed router's jogs from tree cells' M1 pins to the M5 tracks, median 0.72 um |
+| Clock transition at SS | 10 pins over 40 ps, worst 45.6 ps (run K) | `clk_scoreboard` leaf buffer inputs; sign-off judges TT (35.4 ps) |
+| Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K) | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
+
 ## Using the repository
 
 The tools come installed on the team's machines: Yosys with `read_slang`,
@@ -115,11 +162,13 @@ stops it), the floorplan and scan check and its bad inputs, and
 |---|---|
 | `make synth` | Yosys synthesis, `build/flow/1_synth.v`, cell count by unit |
 | `make floorplan` / `make pdn` / `make place` | OpenROAD stages, one database each under `build/flow/` |
-| `make scan` / `cts` / `hold` / `global-route` / `route` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, routing, the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `FINAL_INPUT=5_route` leaves the ECO out, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
+| `make scan` / `cts` / `hold` / `global-route` / `route` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, global routing with a second slew and setup repair on fresh routes, detailed routing, the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `FINAL_INPUT=5_route` leaves the ECO out, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
 | `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the project's own checks with their bad inputs; hours, outside CI |
 | `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, scan flush, idle power |
 | `make check-own-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
 | `make image-final` | the pictures of the final layout in `doc/figures/` |
+| `make views`, `make check-views`, `make check-views-cases` | the hand-off views of the final database and their check |
+| `make reports`, `make report-excerpt`, `make check-reports-cases` | the aged timing, clock tree and clock layer reports, with the sign-off extraction |
 | `make check-floorplan` | holds the placed design and the settings to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi protocol models |
