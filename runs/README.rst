@@ -195,6 +195,14 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.17%
+   * - *Fifth routed pass*, run L (two repair rounds with a 20% margin), sign-off electrical, slack and clocks
+     - GDS
+     - +10.8 (signoff, SS)
+     - 0
+     - +4.1 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.31%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

@@ -140,3 +140,56 @@ wire's own RC sets the slew. 84 nets with more than 1 fF estimated read over
 1.5 times their estimate after extraction. The cause to work on next is the
 routing congestion in the north and middle bands around the miss-merge
 table, before global routing, not a larger margin.
+
+Run L: two rounds with the correlated margin
+--------------------------------------------
+
+Run L took run K's database from the global route stage and repaired the
+final global routes in two rounds, each with a 20% slew margin (the tail of
+the correlation above) under a utilization cap of 61.5%
+(``ROUTE_REPAIR_ROUNDS`` 2, ``ROUTE_REPAIR_SLEW_MARGIN`` 20). The first
+round buffered 354 nets (621 buffers), the second 124 (186), and the setup
+repair after the second round stopped at -9.1 ps on the estimates (RSZ-0062).
+48 report lines stayed over the real limit after each round, most on nets
+between two repair buffers, such as ``wire17999`` (``BUFx2``) driving
+``wire17998`` 23 um away in the north band at x = 58 um, which the repair
+neither splits nor sizes. After detailed routing (38 minutes) the
+threshold-voltage ECO took 183 cells to SLVT, 149 of them for setup.
+
+.. list-table:: Run K against run L, sign-off ``--only electrical,slack,clocks`` for run L
+   :header-rows: 1
+
+   * - Figure
+     - Run K
+     - Run L
+   * - Slew misses SS / TT / FF
+     - 40 / 1 / 1, worst 91.6 ps
+     - 29 / 2 / 0, worst 89.9 ps (``wire17998/A``)
+   * - Setup, func SS aged
+     - +11.6 ps
+     - +10.8 ps
+   * - Hold, func SS and FF
+     - +2.7 and +3.5 ps
+     - +1.0 and +4.1 ps
+   * - Port skew, ``clk``, SS
+     - 40.1 ps
+     - 47.7 ps
+   * - Clock transition, TT
+     - 35.4 ps
+     - 36.3 ps
+   * - Final utilization
+     - 60.17%
+     - 60.31%
+   * - Clock layer segments below M5
+     - 179
+     - 185
+
+Run L was judged by those three groups only, not by a whole sign-off run.
+The margin took 11 misses off at SS for 0.14 points of utilization, and the
+misses that stay are the same kind of net as on run K. It is not the flow's
+default: the gain is small, port skew came 7.6 ps nearer its limit, and the
+clean-checkout run of this pass was already under way on run K's settings.
+Three attempts at the data slew (the threshold-voltage ECO from run J, the
+repair on fresh global routes from run K, the correlated margin of run L)
+have not closed it; its cause, detours of global routing in the crowded
+north and middle bands, is the next work.

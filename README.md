@@ -137,7 +137,7 @@ and cause:
 
 | Miss | Best figure | Cause |
 |---|---|---|
-| Data slew at SS, TT, FF | 40 / 1 / 1 pins, worst 91.6 ps (run K) | nets that detour in global routing in the north and middle bands; the repair on the global routes neither buffers nor sizes them away (`runs/route_fifth_pass.rst`) |
+| Data slew at SS, TT, FF | 40 / 1 / 1 pins, worst 91.6 ps (run K); 29 / 2 / 0, worst 89.9 ps with two repair rounds at a 20% margin (run L, sign-off electrical only) | nets that detour in global routing in the north and middle bands; the repair on the global routes neither buffers nor sizes them away (`runs/route_fifth_pass.rst`) |
 | Clock layers | 179 segments below M5 (run K) | the detailed router's jogs from tree cells' M1 pins to the M5 tracks, median 0.72 um |
 | Clock transition at SS | 10 pins over 40 ps, worst 45.6 ps (run K) | `clk_scoreboard` leaf buffer inputs; sign-off judges TT (35.4 ps) |
 | Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K) | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
