@@ -122,8 +122,14 @@ final global routes, and all but three are within 8 ps of the limit. The
 threshold-voltage ECO took 94 cells to SLVT (49 drivers of slew misses, 45
 cells of setup paths) and left 40 pins over on its own extraction.
 
-The clock layer report fell from 365 to 179 segments once no clock net
-drives both tree cells and register pins. The segments left are short: the
+The global router applies ``set_routing_layers -clock M5-M7`` in two
+parts: the top layer to every clock net, which changes nothing here since
+signals stop at M7 too, and the bottom layer only to nets that it takes for
+non-leaf, that is clock nets with no register clock pin on them. Leaf nets
+are therefore free to use M2 to M7, and a net that drives tree cells and
+registers alike counts as a leaf there while our check counts it as
+non-leaf. The clock layer report fell from 365 to 179 segments once no clock
+net drives both tree cells and register pins. The segments left are short: the
 median is 0.72 um, 28 are over 2 um and one is 30 um, 122 of them on M4.
 They are the detailed router's jogs from the tree cells' M1 pins to the
 vertical M5 tracks, over the 0.5 um allowance, on 80 nets of every kind
