@@ -83,8 +83,12 @@ the gate-level bench. Open, with rows in `signoff/pending`:
   threshold-voltage ECO took 49 drivers to SLVT in place.
 - own checks: the clock layer report, 179 segments below M5 (365 on run
   J), short jogs from the tree cells' M1 pins to the M5 tracks.
+- clock transition at SS: 10 clock pins over the constraints' 40 ps, worst
+  45.6 ps at `clk_scoreboard` leaf buffer inputs (`make reports`); sign-off
+  judges the clock transition at TT, where it passes.
 - clock tree aims: skew 145.3 ps and insertion 417.2 ps at SS against 50
-  and 350 ps. The gate trees are balanced on their means; the spread inside
+  and 350 ps, and 3,274 hold buffers against the aim of fewer than half of
+  run J's. The gate trees are balanced on their means; the spread inside
   each tree is left (`runs/clock_tree_balance.rst`).
 
 Known weaknesses: a routed ECO that adds cells has to route the whole block
