@@ -207,9 +207,10 @@ miss is a check that runs and fails, with its row in ``signoff/pending``.
        trees whose gap falls between 10 and 13.5 ps modulo a stage never
        come within the 10 ps window.
      - low
-     - The padding stops after ``CTS_BALANCE_ROUNDS`` rounds, and a tree left
-       up to one stage early is accepted.
-     - Clock tree record, tree means after padding.
+     - A tree is padded only while it is more than ``CTS_BALANCE_STEP``
+       early, 20 ps since run M, a little over one stage. With 10 ps the trees leapfrogged on the clean-checkout run M
+       (57 buffers in 20 rounds, 75 ps of insertion added).
+     - Clock tree record, tree means after padding. Run M, listed miss.
    * - C5
      - The spread inside each tree (about 140 ps at SS) is kept, so the skew
        aims of 30 ps (specification) and 50 ps are not met, and extreme

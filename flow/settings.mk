@@ -80,7 +80,10 @@ CTS_SPLIT_MIXED    := 1
 CTS_PORT_BALANCE   := 1
 CTS_BALANCE_BUFFER := BUFx4f_ASAP7_75t_L
 CTS_BALANCE_ROUNDS := 20
-CTS_BALANCE_STEP   := 10
+# A BUFx4f at a tree's top adds about 19 ps at SS. With a window narrower
+# than that, a padded tree overshoots and the trees leapfrog: the
+# clean-checkout run M padded 57 buffers in 20 rounds and ended 75 ps later
+CTS_BALANCE_STEP   := 20
 CTS_BALANCE_ALL    := 0
 CTS_TREE_PADDING   := 1
 # Port registers within this many ps of their clock's mean on placement
