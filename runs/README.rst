@@ -203,6 +203,14 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.31%
+   * - *Fifth routed pass*, run M (clean-checkout ``make signoff`` of 1b1d15a)
+     - GDS
+     - +0.96 (signoff, SS)
+     - 0
+     - -0.26 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.31%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

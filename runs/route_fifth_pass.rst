@@ -199,3 +199,54 @@ Three attempts at the data slew (the threshold-voltage ECO from run J, the
 repair on fresh global routes from run K, the correlated margin of run L)
 have not closed it; its cause, detours of global routing in the crowded
 north and middle bands, is the next work.
+
+Run M: the clean-checkout make signoff
+--------------------------------------
+
+Run M is ``make signoff`` on a fresh clone of commit 1b1d15a, with an empty
+build folder and the default eight threads, followed there by ``make views
+check-views`` and ``make reports``. It uses run K's settings, but placement
+at eight threads came out differently from run K's at twelve, and the trees
+did too: before padding the intake gate's tree was the latest by 25 to 87
+ps. With the 10 ps window of that commit the padding leapfrogged, every
+round making a padded tree the new latest, and stopped at the round limit
+with 57 buffers and the port registers at a mean of 563 ps instead of
+about 440 ps. The root gates' enables, launched from the ungated tree,
+then missed by 88 ps at the start of the repair on the final global routes.
+The window is 20 ps from the commit after run M (design review row C4); no
+run has tested it yet.
+
+.. list-table:: Run M, recorded by ``make signoff`` in the clone
+   :header-rows: 1
+
+   * - Figure
+     - Run M
+   * - Verdict
+     - SIGNOFF FAIL, 26 pass, slack failed, electrical open
+   * - Setup, func SS aged
+     - +0.96 ps (``walk_fill_valid``)
+   * - Hold, func FF
+     - -0.26 ps on one endpoint (``u_miss_merge.place_used[21]_reg/SI``)
+   * - Slew misses SS / TT / FF
+     - 47 / 6 / 5, worst 82.3 ps at ``clkbuf_4_15_0_clk_miss/A``, the input
+       of a tree buffer
+   * - Port skew, ``clk``, SS
+     - 32.7 ps
+   * - Clock transition, TT
+     - 24.4 ps
+   * - Clock insertion and skew, ``clk`` registers, SS
+     - 531.4 and 164.7 ps
+   * - Hold buffers
+     - 3,893
+   * - Clock layer segments below M5
+     - 200
+   * - Final utilization, SLVT
+     - 60.31%, 3.94%
+   * - IR drop, power
+     - 1.75%, 106.9 mW
+   * - ``make check-views``
+     - pass
+
+Run K's figures therefore stand for a database built stage by stage, and a
+clean checkout of the same flow does not give them. The flow's results
+depend on the thread count from placement on.

@@ -132,19 +132,28 @@ the excerpt of its reports is in `runs/route_fifth_pass_handoff.txt`.
 
 ## Release
 
-Release 1.0 is not made. The block does not sign off (SIGNOFF OPEN on
-run K, with 40 data slew misses at SS), the clock layer report is not
-clean, and the figures above come from a run built stage by stage, not from
-one clean-checkout `make signoff`. The views of run K are a pre-release for
-the top's floorplanning and timing budgets. Every miss, with its best figure
-and cause:
+Release 1.0 is not made. The block does not sign off: run K, built stage
+by stage, gives SIGNOFF OPEN with 40 data slew misses at SS, and the
+clean-checkout `make signoff` of commit 1b1d15a (run M, eight threads)
+gives **SIGNOFF FAIL**, 26 checks passing: hold misses by 0.26 ps at FF on
+one scan input (`u_miss_merge.place_used[21]_reg/SI`), and 47 slew misses
+at SS (6 at TT, 5 at FF), the worst 82.3 ps at the input of a `clk_miss`
+tree buffer. Its placement differed from run K's, and the gate tree padding
+of that commit leapfrogged to 531 ps of insertion; the window was widened
+afterwards (design review C4) and no run has tested that yet
+(`runs/route_fifth_pass.rst`). On run M `make views`, `make check-views` and
+`make reports` ran from the clean checkout after `make signoff`, and the
+views check passes. The views of run K are a pre-release for the top's
+floorplanning and timing budgets. Every miss, with its best figure and
+cause:
 
 | Miss | Best figure | Cause |
 |---|---|---|
 | Data slew at SS, TT, FF | 40 / 1 / 1 pins, worst 91.6 ps (run K); 29 / 2 / 0, worst 89.9 ps with two repair rounds at a 20% margin (run L, sign-off electrical only) | nets that detour in global routing in the north and middle bands; the repair on the global routes neither buffers nor sizes them away (`runs/route_fifth_pass.rst`) |
-| Clock layers | 179 segments below M5 (run K) | the detailed router's jogs from tree cells' M1 pins to the M5 tracks, median 0.72 um |
+| Clock layers | 179 segments below M5 (run K; 200 on run M) | the detailed router's jogs from tree cells' M1 pins to the M5 tracks, median 0.72 um |
 | Clock transition at SS | 10 pins over 40 ps, worst 45.6 ps (run K) | `clk_scoreboard` leaf buffer inputs; sign-off judges TT (35.4 ps) |
 | Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K) | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Hold at FF on a clean checkout | -0.26 ps on one endpoint (run M); +3.5 ps on run K | results depend on the thread count from placement on; run M's tree was padded to 531 ps |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
 ## Using the repository
