@@ -246,7 +246,10 @@ run has tested it yet.
      - 1.75%, 106.9 mW
    * - ``make check-views``
      - pass
+   * - Clock transition at SS (``make reports``)
+     - 9 pins over 40 ps, worst 82.3 ps at ``clkbuf_4_15_0_clk_miss/A``
 
+The excerpt of run M's reports is in ``route_fifth_pass_handoff_m.txt``.
 Run K's figures therefore stand for a database built stage by stage, and a
 clean checkout of the same flow does not give them. The flow's results
 depend on the thread count from placement on.
