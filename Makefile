@@ -74,7 +74,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/load.tcl 
 # Scan stitching, clock tree, hold, routing and the final database
 export SCAN_CHAINS_BY_CLOCK SCAN_PORT_BUFFER
 export CTS_MACRO_LEVELS CTS_TREE_PADDING CTS_BALANCE_ALL CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS CTS_BALANCE_STEP CTS_ARGS CTS_SINK_BUFFER CTS_SPLIT_MIXED CTS_PORT_BALANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_CLOCK_PIN CTS_MACRO_BUFFER CTS_SETUP_MARGIN CTS_MAX_WIRE_LENGTH CTS_ROOT_GATES CTS_TRUNK_BUFFER CTS_TRUNK_PITCH CTS_PORT_SKEW CTS_PORT_DELAY_BUFFER CTS_PORT_DELAY_STAGES CTS_PORT_REHANG_DISTANCE CTS_PORT_REHANG_FANOUT CTS_PORT_REHANG_SLEW HOLD_MARGIN HOLD_SETUP_MARGIN
-export ROUTE_REPAIR_ROUNDS ROUTE_REPAIR_SLEW_MARGIN ROUTE_MAX_UTILIZATION ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_REROUTE FILL_MASTERS
+export ROUTE_ECO ROUTE_ECO_SLEW_MARGIN ROUTE_REPAIR_ROUNDS ROUTE_REPAIR_SLEW_MARGIN ROUTE_MAX_UTILIZATION ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_REROUTE FILL_MASTERS
 
 scan: $(FLOW_BUILD)/3_scan.odb
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -104,7 +104,7 @@ $(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_hold.odb flow/global_route.tcl flow/
 $(FLOW_BUILD)/5_global_repair.odb: $(FLOW_BUILD)/5_global.odb flow/global_repair.tcl flow/clock_padding.tcl flow/load.tcl | libs
 	$(OPENROAD) -log $(LOGS)/5_global_repair.log flow/global_repair.tcl
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global_repair.odb flow/detail_route.tcl | libs
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global_repair.odb flow/detail_route.tcl flow/extract.tcl flow/load.tcl | libs
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/detail_route.tcl
 
 # Timing ECO on the routed database, with SS and FF loaded in both rounds:
@@ -120,7 +120,7 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_setup.odb flow/eco.tcl flow/load.tc
 # Threshold-voltage ECO on the routed database: masters swapped to SLVT in
 # place, no routing
 VT_INPUT ?= 5_route
-export VT_INPUT VT_SETUP_MARGIN VT_CLOCK_SLEW
+export VT_INPUT VT_SETUP_MARGIN VT_CLOCK_SLEW VT_HOLD_MARGIN
 
 $(FLOW_BUILD)/5_eco_vt.odb: $(FLOW_BUILD)/$(VT_INPUT).odb flow/eco_vt.tcl flow/load.tcl | libs
 	VT_OUTPUT=5_eco_vt $(OPENROAD) -log $(LOGS)/5_eco_vt.log flow/eco_vt.tcl
@@ -209,7 +209,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 print-env:
-	@env | grep -E '^(FLOW_|PLATFORM_DIR|DESIGN|THREADS|SLOW_LIBS|TYPICAL_LIBS|FAST_LIBS|MACRO_|TECH_LEF|CELL_LEFS|SYNTH_|SCAN_|FLOOR_|TAP_|PIN_|PDN_|PLACE_|SIGNAL_|CLOCK_|CTS_|HOLD_|ROUTE_|ECO_|FILL_|FINAL_)' | sed 's/^/export /; s/=\(.*\)$$/="\1"/'
+	@env | grep -E '^(FLOW_|PLATFORM_DIR|DESIGN|THREADS|SLOW_LIBS|TYPICAL_LIBS|FAST_LIBS|MACRO_|TECH_LEF|CELL_LEFS|SYNTH_|SCAN_|FLOOR_|TAP_|PIN_|PDN_|PLACE_|SIGNAL_|CLOCK_|CTS_|HOLD_|ROUTE_|ECO_|VT_|FILL_|FINAL_)' | sed 's/^/export /; s/=\(.*\)$$/="\1"/'
 
 # The test command of every landing
 ci:

@@ -1,9 +1,129 @@
-# Detailed routing of mtu on the global routes
+# Detailed routing of mtu on the global routes, then, in the same session,
+# a repair on extracted parasitics and a second, incremental detailed route
+#
+# The repair (ROUTE_ECO = 1) mends the slew misses that the detailed
+# router's own detours make and the hold misses of the extracted routes: it
+# extracts the routed block, reads the extraction back from SPEF (as the ECO
+# stages do, since OpenSTA keeps the extractor's own networks from before any
+# change), repairs slew with ROUTE_ECO_SLEW_MARGIN (%) and hold with
+# ECO_HOLD_MARGIN (ps) at SS and FF with the slow role's derates, legalizes
+# only the new and resized cells, and routes again only the nets on them.
+# In a fresh session this installation's router could not use the routes it
+# read back (runs B and H2, flow/eco.tcl); in the session that routed them it
+# keeps its own state.
+set ::env(FLOW_CORNERS) "slow fast"
 source flow/load.tcl
 read_db $build/5_global_repair.odb
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach entry $::env(ROUTE_LAYER_ADJUSTMENT) {
+  lassign [split $entry :] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
-write_db $build/5_route.odb
+
+# Pins over the slew or capacitance limit at the loaded corners
+proc count_violators {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set count 0
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[string match {*(VIOLATED)*} $line]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+
+# The routed database is extracted in a session of its own (flow/extract.tcl)
+# and read back here, so that this session's wires stay as routed
+proc read_extraction {odb spef} {
+  write_db $odb
+  set ::env(EXTRACT_INPUT) $odb
+  set ::env(EXTRACT_OUTPUT) $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    -log $::build/logs/[file rootname [file tail $spef]]_extract.log flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+if {$::env(ROUTE_ECO)} {
+  set_parasitics
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  set_dont_use $dont_use
+  set block [ord::get_db_block]
+  read_extraction $build/5_route_first.odb $build/5_route_first.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "Route ECO: [count_violators $reports/route_electrical_first.rpt] slew and capacitance misses before"
+
+  # Cells as they stand, to find what the repair touched
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  # The test inputs' case analysis is lifted as in placement, so that their
+  # nets are repaired too
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # Only new and resized cells are legalized: the others are locked, so
+  # that their wires stay valid, and placed again afterwards
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Every net on a new, moved or resized cell loses its wires
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Route ECO: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/route_eco_congestion.rpt
+  detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+}
+if {$::env(ROUTE_ECO)} {
+  # read_extraction writes the database
+  read_extraction $build/5_route.odb $build/5_route.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "Route ECO: [count_violators $reports/route_electrical.rpt] slew and capacitance misses after"
+} else {
+  write_db $build/5_route.odb
+}
 check_antennas -report_file $reports/route_antennas.rpt

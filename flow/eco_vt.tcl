@@ -159,9 +159,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# Hold: a swapped cell on a path that misses hold goes back
+# Hold: a swapped cell on a path under VT_HOLD_MARGIN (ps) goes back
 set undone 0
-foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max $::env(VT_HOLD_MARGIN)] {
   foreach point [get_property $path points] {
     set cell [cell_of_pin [get_property $point pin]]
     if {$cell ne "" && [dict exists $swapped [get_full_name $cell]]} {

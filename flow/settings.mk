@@ -3,7 +3,9 @@
 DESIGN       := mtu
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD   := build/flow
-THREADS      := 8
+# Placement and every later result depend on the thread count: runs repeat
+# exactly only at this one, which the release run uses
+THREADS      := 12
 
 # Liberty by corner role
 LIB_SRC      := $(PLATFORM_DIR)/lib/NLDM
@@ -115,6 +117,10 @@ ROUTE_CAP_MARGIN       := 20
 ROUTE_REPAIR_ROUNDS    := 1
 ROUTE_REPAIR_SLEW_MARGIN := 0
 ROUTE_MAX_UTILIZATION  := 61.5
+# Repair on the extracted detailed routes in the router's own session
+# (flow/detail_route.tcl): slew with this margin (%), hold with ECO_HOLD_MARGIN
+ROUTE_ECO              := 1
+ROUTE_ECO_SLEW_MARGIN  := 10
 
 # Timing ECO on the routed database
 ECO_SETUP_MARGIN       := 5
@@ -128,6 +134,10 @@ ECO_REROUTE            := all
 # go to SLVT, as do the drivers of slew misses
 VT_SETUP_MARGIN        := 10
 VT_CLOCK_SLEW          := 45
+# A swap on a path under this hold margin (ps) at SS or FF goes back. Run M
+# (1b1d15a) undid swaps only below zero and missed hold at sign-off's FF by
+# 0.26 ps on a scan shift path.
+VT_HOLD_MARGIN         := 3
 
 # Fill and GDS
 # Fillers and decaps in every flavour, since the filler placer matches each
