@@ -7,10 +7,12 @@ own clocks, resets, bumps, ports and scan chains, and every figure in these
 notes is for one copy. The ports and registers are specified in *Serles-MTU
 interface*, and the structure behind them in *Serles-MTU specification*.
 
-The views handed to the top come from run K (*Fifth routed pass*, Serles-MTU
-runs), whose recorded sign-off verdict is SIGNOFF OPEN: every check passes
-except electrical, with 40 data slew misses at SS, so the block is not signed
-off. Figures from an earlier run name it. Figures that rest on the
+The views handed to the top come from run O (*Sixth routed pass*, Serles-MTU
+runs), the clean-checkout ``make signoff`` of release 1.0, whose sign-off
+verdict is SIGNOFF FAIL: slack, DRC, LVS, IR and the clock transition pass,
+port skew on ``clk`` fails at SS and TT (84.1 and 60.2 ps against 55.6 ps)
+and 35 data slew misses at SS stay open, so the block is not signed off.
+Run K (*Fifth routed pass*), built stage by stage, passed port skew. Figures from an earlier run name it. Figures that rest on the
 typical-only SRAM models are estimates, and `Estimates`_ lists them.
 
 Placement
@@ -206,11 +208,11 @@ leaves of the limit.
    :header-rows: 1
 
    * - Figure
-     - Run J
      - Run K
+     - Run O
    * - Power at the workload
-     - 106.8 mW (estimate)
      - 106.6 mW (estimate)
+     - 106.7 mW (estimate)
    * - Of which in the 16 macros
      - 92.3 mW (estimate)
      - 92.3 mW (estimate)
@@ -219,8 +221,8 @@ leaves of the limit.
      - 1.75% on ``VSS`` (estimate)
    * - Standard-cell power idle (no descriptors, clocks running) over full
        load, at most 15%
-     - 10.0%
      - 9.9%
+     - 10.0%
 
 For IR analysis the specification assumes 3 mW for each ``fakeram_256x64``
 and 5 mW for each ``fakeram_256x128``, 60 mW for the 16 macros
@@ -268,25 +270,27 @@ at the top's own registers on the other side of each port.
    :header-rows: 1
 
    * - Figure
-     - Run J
      - Run K
+     - Run O
    * - Insertion delay to the ``clk`` registers
-     - 372.4 ps
      - 417.2 ps
+     - 419.5 ps
    * - Skew of the ``clk`` registers
-     - 174.5 ps
      - 145.3 ps
+     - 192.8 ps
    * - Widest port register from its clock's mean (at most 5% of the
        period, 55.6 ps on ``clk``)
-     - 45.8 ps
      - 40.1 ps
+     - 84.1 ps (fails; ``u_miss_merge.link_q_reg``, 8 of 710 over)
    * - Insertion delay to the ``hclk`` registers
-     - not in the run record
      - 134.0 ps
+     - 134.8 ps
 
 The skew of the whole tree is far over the 30 ps aim. The port registers are
-held within their limit by moving them inside their gates' trees, and only
-they face the top. Every arc of the Liberty models includes the insertion
+held near their clock's mean by moving them inside their gates' trees, and
+only they face the top. On run O eight of them stand over the limit at SS,
+late by up to 28.5 ps beyond it: the top sees their outputs that much later
+and their inputs that much more hold margin than the budgets assume. Every arc of the Liberty models includes the insertion
 delay (see `Views`_), so a top timed with them sees it directly.
 
 Port budgets
@@ -450,8 +454,8 @@ it.
 
    * - Chains
      - Clock
-     - Flip-flops, run J
      - Flip-flops, run K
+     - Flip-flops, run O
    * - 0 to 14
      - ``clk``
      - 442 or 443 each
@@ -487,7 +491,7 @@ Views
 ``make views`` builds the views from the final database and GDS of one run
 (``6_final.odb`` and ``6_final.gds``) into ``views/`` in the flow's build
 folder, and ``make reports`` writes the reports that go with them. The
-views handed to the top come from run K.
+views handed to the top come from run O.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +548,7 @@ Liberty that the model is built from, and the 5% net derate enters as wire
 resistance scaled by 5% each way in copies of the SPEF. A model adds the
 top's load to the last driver only, not to the wire between that driver and
 the pin, so an output at the end of a long wire reads early in the model: by
-up to 12 ps on ``pr_rsp_data`` on run K (``make check-views`` allows 15 ps
+up to 12 ps on ``pr_rsp_data`` on run K and 10.7 ps on run O (``make check-views`` allows 15 ps
 for clock-to-output and 5 ps for setup against the flat block). Flat timing
 of the top with the netlist and SPEF shows the full figure.
 The models are also written without the SDC's input drivers, because the
@@ -579,13 +583,14 @@ estimates until real SRAM views replace them.
 
 - Setup and hold on the paths into and out of the macros. The block's worst
   slack covers these paths too: +16.8 ps of setup at SS and +6.2 ps of hold
-  at FF on run J, and +11.6 ps and +3.5 ps on run K. The translation stage
+  at FF on run J, +11.6 ps and +3.5 ps on run K, and +11.5 ps and +8.5 ps
+  on run O. The translation stage
   depends on them most, since it starts from 257 ps of aged macro
   clock-to-output (*Serles-MTU specification*, Compare stage).
 - The power of the macros, 92.3 mW of the 106.8 mW at the workload on run J,
-  and 92.3 mW of 106.6 mW on run K. It rests on the fakeram power model and on
+  92.3 mW of 106.6 mW on run K and 92.3 mW of 106.7 mW on run O. It rests on the fakeram power model and on
   the 3 and 5 mW per macro that the specification assumes for IR analysis.
-- The static drop, 1.75% on ``VSS`` on run J and 1.75% on run K,
+- The static drop, 1.75% on ``VSS`` on runs J, K and O,
   because it is analysed at that power.
 
 The port timing in the Liberty models does not rest on the macros, because

@@ -211,6 +211,22 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.31%
+   * - *Sixth routed pass*, run N (route stage of 812be16 on run K's global routes)
+     - threshold-voltage ECO
+     - +11.42 (flow, SS)
+     - 0
+     - +2.79 (flow, slow role)
+     - 0
+     - 0 (second detailed route)
+     - not read
+   * - *Sixth routed pass*, run O (clean-checkout ``make signoff`` of 812be16, release 1.0)
+     - GDS
+     - +11.5 (signoff, SS)
+     - 0
+     - +8.5 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.14%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

@@ -14,7 +14,7 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run K
+The picture shows the final layout by unit (`make image-final` on run O
 below): the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down into the middle band, the prefetcher
 (green) and the translation logic (red) between them, the
@@ -25,40 +25,41 @@ block (pink) at the south centre. The metal of the same layout is in
 
 ## Targets and results
 
-Unless another run is named, figures come from the recorded whole sign-off
-run of run K, `signoff run signoff/mtu.toml -D flow=flow_k -j 14 --record`
-(figures in `runs/signoff.csv`), described in `runs/route_fifth_pass.rst`
-and `runs/clock_tree_balance.rst`. Run K is the flow of commit 8115ebd on
-the RTL and synthesis of 4b4e2e8, built from synthesis to GDS with `make`
-in stages (`make gds` at that commit). It is not a clean-checkout
-`make signoff` run. Slack is with extracted parasitics, the aging derate at
-SS and 5% OCV.
+Unless another run is named, figures come from run O: `make signoff` in a
+fresh clone of commit 812be16, with nothing under `build/` at the start
+(synthesis to GDS at 12 threads, the whole `signoff run signoff/mtu.toml`,
+the own checks and their bad inputs), followed there by `make views`,
+`make check-views` and `make reports`. It is described in
+`runs/route_sixth_pass.rst`, with the report excerpt in
+`runs/route_sixth_pass_handoff_o.txt`. Run O is the flow of 812be16 on the
+RTL and synthesis of 4b4e2e8. Slack is with the sign-off extraction, the
+aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | K, sign-off bench, `workload` |
-| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | K, sign-off bench, `latency` |
-| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | K, sign-off size |
-| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` |
-| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | K, sign-off goals, `make check-utilization` |
-| Final utilization | at most 62% | 60.17% (60.65% with taps) | K, `make check-utilization` |
-| Setup, every mode and corner | not negative | +11.6 ps (func, SS aged) | K, sign-off slack |
-| Hold, every mode and corner | not negative | +2.7 ps (func, SS), +3.5 ps (func, FF) | K, sign-off slack |
-| Clock transition | at most 40 ps | 35.4 ps (TT), 0 of 6,704 pins over | K, sign-off clocks |
-| Skew at port registers | at most 55.6 ps | 40.1 ps (SS) | K, sign-off clocks |
-| Data slew | at most 60 ps | 40 pins over at SS (1 at TT, 1 at FF), worst 91.6 ps | K, sign-off electrical, open |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 417.2 ps and 145.3 ps at the `clk` registers | K, `make clock-tree`, open |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 179 segments below M5 | K, `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.75% on `VSS`, 1.37% on `VDD` (estimate: typical-only SRAM models) | K, sign-off ir |
-| Power at the workload | | 106.6 mW (estimate: typical-only SRAM models) | K, sign-off power |
-| Idle over full-load cell power | at most 15% | 9.9% (TT, workload windows on run K's final netlist and SPEF) | K, `make idle-power` |
-| SLVT share of cells | at most 35% | 3.84% | K, `make check-slvt` |
-| Global-route overflow, routing DRC | 0 | 0 and 0 | K, flow, sign-off routing and drc |
-| DRC and LVS | no class beyond a stock block's | pass, pass | K, sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | K, `make scan-flush` |
-| Four-state reset simulation | no control output unknown | passes in both release orders | K, `make four-state` |
-| Line and branch coverage | 90% | 100% and 100% | K, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | K, sign-off mutants |
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | O, sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | O, sign-off bench, `latency` |
+| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | O, sign-off size |
+| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` (same synthesis) |
+| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | O, sign-off goals, `make check-utilization` |
+| Final utilization | at most 62% | 60.14% (60.61% with taps) | O, `make check-utilization`, sign-off placement |
+| Setup, every mode and corner | not negative | +11.5 ps (func, SS aged) | O, sign-off slack |
+| Hold, every mode and corner | not negative | +21.1 ps (func, SS), +8.5 ps (func, FF) | O, sign-off slack |
+| Clock transition | at most 40 ps | 28.7 ps (TT), 0 of 6,704 pins over | O, sign-off clocks |
+| Skew at port registers | at most 55.6 ps | **84.1 ps (SS), 60.2 ps (TT)**, 48.7 ps (FF); 40.1 ps on run K | O, sign-off clocks, failed |
+| Data slew | at most 60 ps | 35 pins over at SS (0 at TT, 0 at FF), worst 78.2 ps | O, sign-off electrical, open |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 419.5 ps and 192.8 ps at the `clk` registers | O, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 220 segments below M5 (179 on run K) | O, `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on `VSS`, 1.37% on `VDD` (estimate: typical-only SRAM models) | O, sign-off ir |
+| Power at the workload | | 106.7 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | O, sign-off power |
+| Idle over full-load cell power | at most 15% | 10.0% (TT, workload windows on the final netlist and SPEF) | O, `make idle-power` |
+| SLVT share of cells | at most 35% | 3.57% | O, `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | O, flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass, pass | O, sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | O, `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | O, `make four-state` |
+| Line and branch coverage | 90% | 100% and 100% | O, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | O, sign-off mutants |
 
 ## Status
 
@@ -70,35 +71,46 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-**The design is not signed off.** The recorded whole run of run K gives
-SIGNOFF OPEN with 27 checks passing and only electrical open. Slack passes
-at every mode and corner, the clock transition and port skew pass, and so
-do rtl, DRC, LVS, routing, IR, equivalence, crossings, power, mutants and
-the gate-level bench. Open, with rows in `signoff/pending`:
+**The design is not signed off.** The clean-checkout run O gives
+**SIGNOFF FAIL** with 26 checks passing, clocks failed and electrical open.
+Slack passes at every mode and corner, and so do the clock transition, rtl,
+DRC, LVS, routing, IR, equivalence, crossings, power, mutants and the
+gate-level bench. Open or failed:
 
-- electrical: 40 slew misses at SS (1 at TT, 1 at FF), worst 91.6 ps, all
-  but three within 8 ps of the limit. The worst nets detour in global
-  routing already (a 19 um connection routed as about 60 um of M2 and M3 in
-  the north band), which the repair on those routes does not mend. The
-  threshold-voltage ECO took 49 drivers to SLVT in place.
-- own checks: the clock layer report, 179 segments below M5 (365 on run
-  J), short jogs from the tree cells' M1 pins to the M5 tracks.
-- clock transition at SS: 10 clock pins over the constraints' 40 ps, worst
-  45.6 ps at `clk_scoreboard` leaf buffer inputs (`make reports`); sign-off
-  judges the clock transition at TT, where it passes.
-- clock tree aims: skew 145.3 ps and insertion 417.2 ps at SS against 50
-  and 350 ps, and 3,274 hold buffers against the aim of fewer than half of
-  run J's. The gate trees are balanced on their means; the spread inside
-  each tree is left (`runs/clock_tree_balance.rst`).
+- clocks (failed): port skew 84.1 ps at SS and 60.2 ps at TT against
+  55.6 ps, at `u_miss_merge.link_q_reg` (8 of 710 port registers over at
+  SS). A few ungated port registers in the north and middle bands hang on
+  the register block's tree from the south centre, whose branch there runs
+  through five repeaters of the last clock net repair; the clock tree stage
+  ended its balancing 81.4 ps out and went on. Runs K and M passed (40.1
+  and 32.7 ps) with other placements.
+- electrical (open, row in `signoff/pending`): 35 slew misses at SS, none
+  at TT or FF, worst 78.2 ps. The route stage now repairs on the extracted
+  detailed routes and routes again (run N: 126 misses before the
+  threshold-voltage ECO down to 38; run O: 76 to 47, 35 after that ECO), but
+  this router routes every net again and detours some new ones.
+- own checks: the clock layer report, 220 segments below M5 (179 on run K),
+  the detailed router's jogs from tree cells' M1 pins to the M5 tracks.
+- clock transition at SS (row in `signoff/pending`): 11 of 8,333 clock
+  pins over the constraints' 40 ps, worst 45.2 ps at a `clk_payload` leaf
+  buffer input (`make reports`); sign-off judges the clock transition at TT,
+  where it passes.
+- clock tree aims: skew 192.8 ps and insertion 419.5 ps at SS against 50
+  and 350 ps, and 3,245 hold buffers against the aim of fewer than half of
+  run J's 4,336. The gate trees are balanced on their means; the spread
+  inside each tree is left (`runs/clock_tree_balance.rst`).
 
-Known weaknesses: a routed ECO that adds cells has to route the whole block
-again, since this installation's detailed router cannot use the routes it
-reads back (runs B and H2); the threshold-voltage ECO mends only what an
-SLVT twin of the same footprint can; hold repair needs about 3,300 buffers
-(4,800 with run J's tree), most at the fakeram inputs, which need 50 ps of
-hold; six clock leaves split after the port balancing delay their other
-registers by about 35 ps (`doc/design_review.rst`, C3); mutant 94 survives
-at sign-off because sign-off starts mutants from all ones.
+Known weaknesses: the detailed router of this installation routes every
+net again in any later detailed route, in its own session or a fresh one
+(runs H, H2 and N), so each routed repair makes some new detours; the
+threshold-voltage ECO mends only what an SLVT twin of the same footprint
+can; the route stage's repair gives its new buffers' nets no parasitics
+until they are routed (run N); hold repair needs about 3,250 buffers, most
+at the fakeram inputs, which need 50 ps of hold; six clock leaves split
+after the port balancing delay their other registers by about 35 ps
+(`doc/design_review.rst`, C3); the clock tree stage reports a port register
+over the sign-off limit but does not stop; mutant 94 survives at sign-off
+because sign-off starts mutants from all ones.
 
 ## Hand-off views and reports
 
@@ -125,36 +137,39 @@ database, reads each model with OpenSTA and Yosys and compares its ports,
 and holds each model's port-to-register setup within 5 ps and its
 clock-to-output within 15 ps of the flat block's own timing at SS. The
 models add the top's load to the last driver and not to the wire behind it,
-which reads long output wires up to 12 ps early (`pr_rsp_data` on run K).
+which reads long output wires up to 12 ps early (`pr_rsp_data` on run K,
+10.7 ps on run O).
 `make check-views-cases` and `make check-reports-cases` show both checks
-failing on bad views and a cut report. On run K the views check passes, and
-the excerpt of its reports is in `runs/route_fifth_pass_handoff.txt`.
+failing on bad views and a cut report. On run O the views check passes
+(setup within 2.3 ps, clock-to-output within 10.7 ps), and the excerpt of
+its reports is in `runs/route_sixth_pass_handoff_o.txt`; run K's is in
+`runs/route_fifth_pass_handoff.txt`.
 
 ## Release
 
-Release 1.0 is not made. The block does not sign off: run K, built stage
-by stage, gives SIGNOFF OPEN with 40 data slew misses at SS, and the
-clean-checkout `make signoff` of commit 1b1d15a (run M, eight threads)
-gives **SIGNOFF FAIL**, 26 checks passing: hold misses by 0.26 ps at FF on
-one scan input (`u_miss_merge.place_used[21]_reg/SI`), and 47 slew misses
-at SS (6 at TT, 5 at FF), the worst 82.3 ps at the input of a `clk_miss`
-tree buffer. Its placement differed from run K's, and the gate tree padding
-of that commit leapfrogged to 531 ps of insertion; the window was widened
-afterwards (design review C4) and no run has tested that yet
-(`runs/route_fifth_pass.rst`). On run M `make views`, `make check-views` and
-`make reports` ran from the clean checkout after `make signoff`, and the
-views check passes. The views of run K are a pre-release for the top's
-floorplanning and timing budgets. Every miss, with its best figure and
-cause:
+**Release 1.0** is commit 812be16 (tag `v1.0` on the commit that records
+it, whose design and flow files are those of 812be16), with run O, the
+clean-checkout `make signoff` of 812be16, as its run. **The block is not
+signed off**: run O gives **SIGNOFF FAIL**, 26 checks passing, clocks
+failed and electrical open, so `signoff run signoff/mtu.toml --release` was
+not run. On run O `make views`, `make check-views` and `make reports` ran
+in the same clone after `make signoff`; the views check passes, and the
+views are those the top receives with 1.0, for floorplanning, timing
+budgets and flat timing, with the misses below. Every miss, with its best
+figure and cause:
 
 | Miss | Best figure | Cause |
 |---|---|---|
-| Data slew at SS, TT, FF | 40 / 1 / 1 pins, worst 91.6 ps (run K); 29 / 2 / 0, worst 89.9 ps with two repair rounds at a 20% margin (run L, sign-off electrical only) | nets that detour in global routing in the north and middle bands; the repair on the global routes neither buffers nor sizes them away (`runs/route_fifth_pass.rst`) |
-| Clock layers | 179 segments below M5 (run K; 200 on run M) | the detailed router's jogs from tree cells' M1 pins to the M5 tracks, median 0.72 um |
-| Clock transition at SS | 10 pins over 40 ps, worst 45.6 ps (run K) | `clk_scoreboard` leaf buffer inputs; sign-off judges TT (35.4 ps) |
-| Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K) | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
-| Hold at FF on a clean checkout | -0.26 ps on one endpoint (run M); +3.5 ps on run K | results depend on the thread count from placement on; run M's tree was padded to 531 ps |
+| Port skew on `clk` at SS and TT | 84.1 / 60.2 ps against 55.6 ps, 8 of 710 port registers over at SS (run O); 40.1 ps on run K | ungated port registers in the north and middle bands clocked from the register block's tree at the south centre through five repeaters of the last clock net repair, with no balancing after it (`runs/route_sixth_pass.rst`) |
+| Data slew at SS | 35 pins, worst 78.2 ps, none at TT and FF (run O) | nets that the routers detour in the crowded north and middle bands; each later detailed route routes every net again and detours some new ones (four attempts: runs K, L, H and H2, N and O) |
+| Clock layers | 179 segments below M5 (run K); 220 on run O | the detailed router's jogs from tree cells' M1 pins to the M5 tracks, median 0.72 um |
+| Clock transition at SS | 11 of 8,333 pins over 40 ps, worst 45.2 ps (run O); 10 pins, worst 45.6 ps on run K | leaf buffer inputs at SS; sign-off judges TT (28.7 ps on run O) |
+| Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K); 192.8 and 419.5 ps on run O | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
+
+Hold at FF, which missed by 0.26 ps on run M, passes on run O with
++8.5 ps: the route stage repairs hold on the extracted routes, and the
+threshold-voltage ECO undoes a swap on any path under 3 ps.
 
 ## Using the repository
 
@@ -175,7 +190,7 @@ stops it), the floorplan and scan check and its bad inputs, and
 |---|---|
 | `make synth` | Yosys synthesis, `build/flow/1_synth.v`, cell count by unit |
 | `make floorplan` / `make pdn` / `make place` | OpenROAD stages, one database each under `build/flow/` |
-| `make scan` / `cts` / `hold` / `global-route` / `route` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, global routing with a second slew and setup repair on fresh routes, detailed routing, the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `FINAL_INPUT=5_route` leaves the ECO out, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
+| `make scan` / `cts` / `hold` / `global-route` / `route` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, global routing with a second slew and setup repair on fresh routes, detailed routing with a slew and hold repair on the extracted routes and a second detailed route in the same session, the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `FINAL_INPUT=5_route` leaves the ECO out, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
 | `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the project's own checks with their bad inputs; hours, outside CI |
 | `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, scan flush, idle power |
 | `make check-own-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
