@@ -449,6 +449,31 @@ if {$::env(CTS_SPLIT_MIXED)} {
   split_mixed_nets "after port balancing"
 }
 port_report $port_pins "after the register moves and clock net repair"
+# The last clock net repair and split can leave a port register late again:
+# on the clean-checkout run O, u_miss_merge.link_q_reg ended 81.4 ps over
+# its clock's mean here and 84.1 ps at sign-off (limit 55.6 ps). The
+# balancing pass, the moves and the repair repeat while a register stands
+# over CTS_PORT_SKEW.
+if {$::env(CTS_PORT_BALANCE)} {
+  for {set round 1} {$round <= $::env(CTS_PORT_FINAL_ROUNDS)} {incr round} {
+    if {[port_widest $port_pins] <= $::env(CTS_PORT_SKEW)} {
+      break
+    }
+    port_balance_pass $port_pins "final round $round"
+    repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+    estimate_parasitics -placement
+    port_rehang $port_pins "final round $round"
+    port_branch_rehang $port_pins "final round $round" $::env(CTS_PORT_BRANCH_SPAN)
+    puts "Port balance: [remove_unloaded_clock_buffers] clock buffers without loads removed"
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+    estimate_parasitics -placement
+    if {$::env(CTS_SPLIT_MIXED)} {
+      split_mixed_nets "final round $round"
+    }
+    port_report $port_pins "after final round $round"
+  }
+}
 pad_clock_tree
 detailed_placement
 

@@ -112,6 +112,18 @@ proc port_mean {pairs} {
   return [expr {$sum / $count}]
 }
 
+# The widest deviation from its clock's mean over every clock, in ps
+proc port_widest {pins} {
+  set widest 0.0
+  dict for {clock pairs} [port_arrivals $pins] {
+    set mean [port_mean $pairs]
+    foreach {pin arrival} $pairs {
+      set widest [expr {max($widest, abs($arrival - $mean))}]
+    }
+  }
+  return $widest
+}
+
 proc port_report {pins label} {
   dict for {clock pairs} [port_arrivals $pins] {
     set mean [port_mean $pairs]
@@ -456,9 +468,17 @@ proc tree_nets {root} {
 # drivers' output arrivals, with a repeater's delay for each
 # CTS_MAX_WIRE_LENGTH beyond the first that the clock net repair will add,
 # and read again after the move; a move that does not help goes back.
-proc port_branch_rehang {port_pins label} {
+proc port_branch_rehang {port_pins label {span_um ""}} {
   global block port_skew_target port_max_wire
   set repeater_ps 25.0
+  # The reach from the branch head, one and a half CTS_MAX_WIRE_LENGTH
+  # unless given: a far branch can only come earlier from the nets near the
+  # root, such as the ungated tree's delay chain
+  if {$span_um eq ""} {
+    set reach [expr {1.5 * $port_max_wire}]
+  } else {
+    set reach [ord::microns_to_dbu $span_um]
+  }
   set kept 0
   set undone 0
   dict for {clock pairs} [port_arrivals $port_pins] {
@@ -493,7 +513,7 @@ proc port_branch_rehang {port_pins label} {
           continue
         }
         set span [inst_distance [$driver getInst] [$head getInst]]
-        if {$span > 1.5 * $port_max_wire} {
+        if {$span > $reach} {
           continue
         }
         set predicted [expr {$latest - $from_arrival + [clock_arrival [driver_pin $driver]]

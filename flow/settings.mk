@@ -96,6 +96,11 @@ CTS_PORT_DELAY_STAGES  := 2
 CTS_PORT_REHANG_DISTANCE := 20
 CTS_PORT_REHANG_FANOUT := 24
 CTS_PORT_REHANG_SLEW   := 40
+# Rounds of register and branch moves after the last clock net repair
+CTS_PORT_FINAL_ROUNDS  := 3
+# Reach (um) of a late branch's move in those rounds: the core's height, so
+# that a branch in the north band can hang on the delay chain by the root
+CTS_PORT_BRANCH_SPAN   := 260
 HOLD_MARGIN        := 15
 # Hold margin of the second, slow-role session
 HOLD_SLOW_MARGIN   := 5
