@@ -170,3 +170,44 @@ no balancing step follows that repair. Run K's placement at other thread counts 
 port register that far out (40.1 ps at sign-off). The stage went on with a
 port register over the sign-off limit, which it reports but does not stop
 on.
+
+Port balancing after the last clock net repair
+----------------------------------------------
+
+The clock tree stage of 421c792 repeats the port balancing after its last
+clock net repair while a port register stands over ``CTS_PORT_SKEW``
+(30 ps, placement parasitics): the balancing pass, the register and branch
+moves and the repair, up to three rounds. A late branch may now hang on any
+net of its tree within ``CTS_PORT_BRANCH_SPAN`` (260 um, the core's height)
+of its head, with a repeater's delay predicted for each 40 um, since a
+branch in the north band can only come earlier from the nets by the root,
+such as the ungated tree's delay chain. On run O's scan database at 12
+threads (``cts_r``):
+
+.. list-table:: Widest port register of ``clk`` from the mean, clock tree stage, placement parasitics
+   :header-rows: 1
+
+   * - Step
+     - Run O's flow (812be16)
+     - Final rounds, reach 60 um
+     - Final rounds, reach 260 um (421c792)
+   * - After the last clock net repair
+     - 81.4 ps, ``u_miss_merge.link_q_reg``
+     - 81.4 ps
+     - 81.4 ps
+   * - After round 1
+     - 
+     - 58.0 ps, ``u_payload.write_ready_reg``
+     - 89.8 ps, ``u_miss_merge.link_q_reg``
+   * - After round 2
+     - 
+     - 58.0 ps (no move left)
+     - 49.7 ps, ``u_prefetch.cpl_tag[5]_reg``
+   * - After round 3
+     - 
+     - 58.0 ps
+     - 32.9 ps, ``u_payload.pr_rsp_data[103]_reg``
+
+Run C read sign-off's port skew within 2 ps of these placement figures at
+the late end and 12 ps at the early end. Run P below is the first routed
+run with the change.
