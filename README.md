@@ -100,6 +100,12 @@ gate-level bench. Open or failed:
   run J's 4,336. The gate trees are balanced on their means; the spread
   inside each tree is left (`runs/clock_tree_balance.rst`).
 
+After release 1.0, commit 421c792 repeats the clock tree stage's port
+balancing after its last clock net repair and lets a far branch hang on
+the delay chain by the root: on run O's placement the widest port register
+at that stage falls from 81.4 to 32.9 ps (`runs/route_sixth_pass.rst`). No
+sign-off run has tested it yet.
+
 Known weaknesses: the detailed router of this installation routes every
 net again in any later detailed route, in its own session or a fresh one
 (runs H, H2 and N), so each routed repair makes some new detours; the
