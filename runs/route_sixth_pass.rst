@@ -211,3 +211,15 @@ threads (``cts_r``):
 Run C read sign-off's port skew within 2 ps of these placement figures at
 the late end and 12 ps at the early end. Run P below is the first routed
 run with the change.
+
+Run P: the clean-checkout ``make signoff`` of 421c792
+-----------------------------------------------------
+
+Run P is ``make signoff`` in a fresh clone of 421c792, as run O. Its
+synthesis netlist has the same cells as run O's, type by type, but other
+internal net names (37,933 lines of the netlist differ), so its placement
+and everything after differ from run O's although both ran at 12 threads:
+a clean checkout does not repeat a run exactly, even at a pinned thread
+count. Its clock tree stage ended the usual balancing with the widest port
+register 27.5 ps from the mean (``u_scoreboard.event_launch_error_reg``),
+under ``CTS_PORT_SKEW``, so the new final rounds did not run.
