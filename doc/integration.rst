@@ -7,12 +7,14 @@ own clocks, resets, bumps, ports and scan chains, and every figure in these
 notes is for one copy. The ports and registers are specified in *Serles-MTU
 interface*, and the structure behind them in *Serles-MTU specification*.
 
-The views handed to the top come from run O (*Sixth routed pass*, Serles-MTU
-runs), the clean-checkout ``make signoff`` of release 1.0, whose sign-off
-verdict is SIGNOFF FAIL: slack, DRC, LVS, IR and the clock transition pass,
-port skew on ``clk`` fails at SS and TT (84.1 and 60.2 ps against 55.6 ps)
-and 35 data slew misses at SS stay open, so the block is not signed off.
-Run K (*Fifth routed pass*), built stage by stage, passed port skew. Figures from an earlier run name it. Figures that rest on the
+The views handed to the top come from run P (*Sixth routed pass*, Serles-MTU
+runs), the clean-checkout ``make signoff`` of release 1.1: slack, port skew
+(26.3 ps at SS), DRC, LVS, IR and the clock transition pass, and 20 data
+slew misses at SS (worst 70.9 ps) stay open, so the block is not signed
+off. Run P's setup is +15.9 ps at SS aged and its hold +8.9 ps at FF, with
+2,943 hold buffers. The tables below give runs K and O; run O, release 1.0,
+failed port skew on ``clk`` at SS and TT (84.1 and 60.2 ps against
+55.6 ps). Figures from an earlier run name it. Figures that rest on the
 typical-only SRAM models are estimates, and `Estimates`_ lists them.
 
 Placement
@@ -491,7 +493,7 @@ Views
 ``make views`` builds the views from the final database and GDS of one run
 (``6_final.odb`` and ``6_final.gds``) into ``views/`` in the flow's build
 folder, and ``make reports`` writes the reports that go with them. The
-views handed to the top come from run O.
+views handed to the top come from run P.
 
 .. list-table::
    :header-rows: 1

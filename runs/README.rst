@@ -227,6 +227,14 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.14%
+   * - *Sixth routed pass*, run P (clean-checkout ``make signoff`` of 421c792, release 1.1)
+     - GDS
+     - +15.9 (signoff, SS)
+     - 0
+     - +8.9 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.01%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

@@ -223,3 +223,62 @@ a clean checkout does not repeat a run exactly, even at a pinned thread
 count. Its clock tree stage ended the usual balancing with the widest port
 register 27.5 ps from the mean (``u_scoreboard.event_launch_error_reg``),
 under ``CTS_PORT_SKEW``, so the new final rounds did not run.
+
+.. list-table:: Run P, ``make signoff`` in the clone, against run O
+   :header-rows: 1
+
+   * - Figure
+     - Run O (812be16, release 1.0)
+     - Run P (421c792, release 1.1)
+   * - Verdict of ``make signoff``
+     - SIGNOFF FAIL, 26 pass, clocks failed, electrical open
+     - SIGNOFF FAIL, 26 pass, record failed, electrical open
+   * - Setup, func SS aged
+     - +11.5 ps
+     - +15.9 ps
+   * - Hold, func SS and FF
+     - +21.1 and +8.5 ps
+     - +6.5 and +8.9 ps
+   * - Slew misses SS / TT / FF
+     - 35 / 0 / 0, worst 78.2 ps
+     - 20 / 0 / 0, worst 70.9 ps (``u_miss_merge._46269_/A3``)
+   * - Route stage: misses after the first route, after the second, after
+       the threshold-voltage ECO (flow)
+     - 76, 47, 35
+     - 56, 23, 20
+   * - Port skew, ``clk``, SS / TT / FF
+     - 84.1 / 60.2 / 48.7 ps
+     - 26.3 / 18.8 / 15.4 ps
+   * - Clock transition, TT
+     - 28.7 ps
+     - 24.2 ps
+   * - Clock insertion and skew, ``clk`` registers, SS
+     - 419.5 and 192.8 ps
+     - 420.1 and 175.9 ps
+   * - Hold buffers
+     - 3,245
+     - 2,943
+   * - Clock layer segments below M5
+     - 220
+     - 209
+   * - Final utilization, SLVT, idle power
+     - 60.14%, 3.57%, 10.0%
+     - 60.01%, 3.61%, 9.5%
+   * - Clock transition at SS (``make reports``)
+     - 11 of 8,333 pins over 40 ps, worst 45.2 ps
+     - 0 of 8,303 pins over, worst 39.0 ps
+   * - IR drop, power
+     - 1.75%, 106.7 mW
+     - 1.75%, 106.5 mW
+   * - ``make check-views``
+     - pass
+     - pass
+
+The record check of run P's ``make signoff`` failed on one figure: the
+wire length, 528,570 um against run K's recorded 540,750 um, 2.3% under
+where it allows 2%. The figures come from another placement, so the run
+was recorded (``signoff run signoff/mtu.toml -j 12 --record``, in the
+clone, on the same database): SIGNOFF OPEN, 26 pass, only electrical open,
+and ``runs/signoff.csv`` now holds run P's figures. Run P's verdict lines are in
+``route_sixth_pass_signoff_p.txt`` and its report excerpt in
+``route_sixth_pass_handoff_p.txt``.

@@ -14,7 +14,7 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run O
+The picture shows the final layout by unit (`make image-final` on run P
 below): the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down into the middle band, the prefetcher
 (green) and the translation logic (red) between them, the
@@ -25,41 +25,44 @@ block (pink) at the south centre. The metal of the same layout is in
 
 ## Targets and results
 
-Unless another run is named, figures come from run O: `make signoff` in a
-fresh clone of commit 812be16, with nothing under `build/` at the start
+Unless another run is named, figures come from run P: `make signoff` in a
+fresh clone of commit 421c792, with nothing under `build/` at the start
 (synthesis to GDS at 12 threads, the whole `signoff run signoff/mtu.toml`,
 the own checks and their bad inputs), followed there by `make views`,
-`make check-views` and `make reports`. It is described in
-`runs/route_sixth_pass.rst`, with the report excerpt in
-`runs/route_sixth_pass_handoff_o.txt`. Run O is the flow of 812be16 on the
-RTL and synthesis of 4b4e2e8. Slack is with the sign-off extraction, the
+`make check-views`, `make reports` and a recorded sign-off run of the same
+database (`--record`, figures in `runs/signoff.csv`). It is described in
+`runs/route_sixth_pass.rst`, with excerpts in
+`runs/route_sixth_pass_signoff_p.txt` and
+`runs/route_sixth_pass_handoff_p.txt`. Run P is the flow of 421c792 on the
+RTL of 4b4e2e8. Run O, the run of release 1.0 (812be16), is given where it
+differs. Slack is with the sign-off extraction, the
 aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | O, sign-off bench, `workload` |
-| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | O, sign-off bench, `latency` |
-| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | O, sign-off size |
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | P, sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | P, sign-off bench, `latency` |
+| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | P, sign-off size |
 | Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` (same synthesis) |
-| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | O, sign-off goals, `make check-utilization` |
-| Final utilization | at most 62% | 60.14% (60.61% with taps) | O, `make check-utilization`, sign-off placement |
-| Setup, every mode and corner | not negative | +11.5 ps (func, SS aged) | O, sign-off slack |
-| Hold, every mode and corner | not negative | +21.1 ps (func, SS), +8.5 ps (func, FF) | O, sign-off slack |
-| Clock transition | at most 40 ps | 28.7 ps (TT), 0 of 6,704 pins over | O, sign-off clocks |
-| Skew at port registers | at most 55.6 ps | **84.1 ps (SS), 60.2 ps (TT)**, 48.7 ps (FF); 40.1 ps on run K | O, sign-off clocks, failed |
-| Data slew | at most 60 ps | 35 pins over at SS (0 at TT, 0 at FF), worst 78.2 ps | O, sign-off electrical, open |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 419.5 ps and 192.8 ps at the `clk` registers | O, `make clock-tree`, open |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 220 segments below M5 (179 on run K) | O, `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.75% on `VSS`, 1.37% on `VDD` (estimate: typical-only SRAM models) | O, sign-off ir |
-| Power at the workload | | 106.7 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | O, sign-off power |
-| Idle over full-load cell power | at most 15% | 10.0% (TT, workload windows on the final netlist and SPEF) | O, `make idle-power` |
-| SLVT share of cells | at most 35% | 3.57% | O, `make check-slvt` |
-| Global-route overflow, routing DRC | 0 | 0 and 0 | O, flow, sign-off routing and drc |
-| DRC and LVS | no class beyond a stock block's | pass, pass | O, sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | O, `make scan-flush` |
-| Four-state reset simulation | no control output unknown | passes in both release orders | O, `make four-state` |
-| Line and branch coverage | 90% | 100% and 100% | O, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | O, sign-off mutants |
+| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | P, sign-off goals, `make check-utilization` |
+| Final utilization | at most 62% | 60.01% (60.48% with taps) | P, `make check-utilization`, sign-off placement |
+| Setup, every mode and corner | not negative | +15.9 ps (func, SS aged); +11.5 ps on run O | P, sign-off slack |
+| Hold, every mode and corner | not negative | +6.5 ps (func, SS), +8.9 ps (func, FF) | P, sign-off slack |
+| Clock transition | at most 40 ps | 24.2 ps (TT), 0 of 6,704 pins over; 39.0 ps at SS, 0 of 8,303 clock pins over | P, sign-off clocks; `make reports` |
+| Skew at port registers | at most 55.6 ps | 26.3 ps (SS), 18.8 ps (TT), 15.4 ps (FF); on run O 84.1 and 60.2 ps at SS and TT, failed | P, sign-off clocks |
+| Data slew | at most 60 ps | 20 pins over at SS (0 at TT, 0 at FF), worst 70.9 ps; 35 pins, 78.2 ps on run O | P, sign-off electrical, open |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 420.1 ps and 175.9 ps at the `clk` registers | P, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 209 segments below M5 (220 on run O, 179 on run K) | P, `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | P, sign-off ir |
+| Power at the workload | | 106.5 mW, most of it in the SRAM macros (92.3 mW on run O) (estimate: typical-only SRAM models) | P, sign-off power |
+| Idle over full-load cell power | at most 15% | 9.5% (TT, workload windows on the final netlist and SPEF) | P, `make idle-power` |
+| SLVT share of cells | at most 35% | 3.61% | P, `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | P, flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass, pass | P, sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | P, `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | P, `make four-state` |
+| Line and branch coverage | 90% | 100% and 100% | P, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | P, sign-off mutants |
 
 ## Status
 
@@ -71,47 +74,47 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-**The design is not signed off.** The clean-checkout run O gives
-**SIGNOFF FAIL** with 26 checks passing, clocks failed and electrical open.
-Slack passes at every mode and corner, and so do the clock transition, rtl,
+**The design is not signed off.** The clean-checkout run P (421c792)
+gives, in its `make signoff`, **SIGNOFF FAIL** with 26 checks passing:
+electrical open, and the record check failed because its wire length
+(528,570 um) is 2.3% under the figure recorded from run K. The recorded
+sign-off run of the same database gives **SIGNOFF OPEN**, 26 checks passing,
+only electrical open. Slack passes
+at every mode and corner, and so do port skew, the clock transition, rtl,
 DRC, LVS, routing, IR, equivalence, crossings, power, mutants and the
-gate-level bench. Open or failed:
+gate-level bench. Open:
 
-- clocks (failed): port skew 84.1 ps at SS and 60.2 ps at TT against
-  55.6 ps, at `u_miss_merge.link_q_reg` (8 of 710 port registers over at
-  SS). A few ungated port registers in the north and middle bands hang on
-  the register block's tree from the south centre, whose branch there runs
-  through five repeaters of the last clock net repair; the clock tree stage
-  ended its balancing 81.4 ps out and went on. Runs K and M passed (40.1
-  and 32.7 ps) with other placements.
-- electrical (open, row in `signoff/pending`): 35 slew misses at SS, none
-  at TT or FF, worst 78.2 ps. The route stage now repairs on the extracted
-  detailed routes and routes again (run N: 126 misses before the
-  threshold-voltage ECO down to 38; run O: 76 to 47, 35 after that ECO), but
-  this router routes every net again and detours some new ones.
-- own checks: the clock layer report, 220 segments below M5 (179 on run K),
-  the detailed router's jogs from tree cells' M1 pins to the M5 tracks.
-- clock transition at SS (row in `signoff/pending`): 11 of 8,333 clock
-  pins over the constraints' 40 ps, worst 45.2 ps at a `clk_payload` leaf
-  buffer input (`make reports`); sign-off judges the clock transition at TT,
-  where it passes.
-- clock tree aims: skew 192.8 ps and insertion 419.5 ps at SS against 50
-  and 350 ps, and 3,245 hold buffers against the aim of fewer than half of
+- electrical (row in `signoff/pending`): 20 slew misses at SS, none at TT
+  or FF, worst 70.9 ps at `u_miss_merge._46269_/A3`. The route stage
+  repairs on the extracted detailed routes and routes again (run P: 56
+  misses after the first route, 23 after the second, 20 after the
+  threshold-voltage ECO), but this router routes every net again and
+  detours some new ones, in the crowded north and middle bands.
+- own checks: the clock layer report, 209 segments below M5, the detailed
+  router's jogs from tree cells' M1 pins to the M5 tracks.
+- clock tree aims: skew 175.9 ps and insertion 420.1 ps at SS against 50
+  and 350 ps, and 2,943 hold buffers against the aim of fewer than half of
   run J's 4,336. The gate trees are balanced on their means; the spread
   inside each tree is left (`runs/clock_tree_balance.rst`).
 
-After release 1.0, commit 421c792 repeats the clock tree stage's port
-balancing after its last clock net repair and lets a far branch hang on
-the delay chain by the root: on run O's placement the widest port register
-at that stage falls from 81.4 to 32.9 ps (`runs/route_sixth_pass.rst`). No
-sign-off run has tested it yet.
+Release 1.0 (812be16, run O) failed port skew (84.1 ps at SS at
+`u_miss_merge.link_q_reg`), which the clock tree stage had left 81.4 ps
+out after its last clock net repair. Commit 421c792 repeats the clock tree stage's port balancing after that
+repair and lets a far branch hang on the delay chain by the root: on run
+O's placement the widest port register at that stage falls from 81.4 to
+32.9 ps (`runs/route_sixth_pass.rst`). On run P, whose placement differs,
+the usual balancing already ended at 27.5 ps and the new rounds did not
+run; port skew passes there at 26.3 ps.
 
-Known weaknesses: the detailed router of this installation routes every
+Known weaknesses: synthesis gives the same cells but other internal names
+on each clean checkout, so placement and every later figure differ between
+clean-checkout runs of one commit even at the pinned thread count (runs O
+and P); the detailed router of this installation routes every
 net again in any later detailed route, in its own session or a fresh one
 (runs H, H2 and N), so each routed repair makes some new detours; the
 threshold-voltage ECO mends only what an SLVT twin of the same footprint
 can; the route stage's repair gives its new buffers' nets no parasitics
-until they are routed (run N); hold repair needs about 3,250 buffers, most
+until they are routed (run N); hold repair needs about 2,900 to 3,300 buffers, most
 at the fakeram inputs, which need 50 ps of hold; six clock leaves split
 after the port balancing delay their other registers by about 35 ps
 (`doc/design_review.rst`, C3); the clock tree stage reports a port register
@@ -146,36 +149,45 @@ models add the top's load to the last driver and not to the wire behind it,
 which reads long output wires up to 12 ps early (`pr_rsp_data` on run K,
 10.7 ps on run O).
 `make check-views-cases` and `make check-reports-cases` show both checks
-failing on bad views and a cut report. On run O the views check passes
-(setup within 2.3 ps, clock-to-output within 10.7 ps), and the excerpt of
-its reports is in `runs/route_sixth_pass_handoff_o.txt`; run K's is in
+failing on bad views and a cut report. On run P the views check passes
+(setup within 2.1 ps, clock-to-output within 9.8 ps), and the excerpt of
+its reports is in `runs/route_sixth_pass_handoff_p.txt`; run O's is in
+`runs/route_sixth_pass_handoff_o.txt` and run K's in
 `runs/route_fifth_pass_handoff.txt`.
 
 ## Release
 
-**Release 1.0** is commit 812be16 (tag `v1.0` on the commit that records
-it, whose design and flow files are those of 812be16), with run O, the
-clean-checkout `make signoff` of 812be16, as its run. **The block is not
-signed off**: run O gives **SIGNOFF FAIL**, 26 checks passing, clocks
-failed and electrical open, so `signoff run signoff/mtu.toml --release` was
-not run. On run O `make views`, `make check-views` and `make reports` ran
-in the same clone after `make signoff`; the views check passes, and the
-views are those the top receives with 1.0, for floorplanning, timing
-budgets and flat timing, with the misses below. Every miss, with its best
-figure and cause:
+**Release 1.1** is commit 421c792 (tag `v1.1` on the commit that records
+it), with run P, the clean-checkout `make signoff` of 421c792, as its run.
+**Release 1.0** is commit 812be16 (tag `v1.0`), with run O. **Neither is
+signed off.** Run P's `make signoff` gives SIGNOFF FAIL on the record check
+(its wire length is 2.3% under run K's recorded figure) with electrical
+open; the recorded sign-off run of the same database (`signoff run
+signoff/mtu.toml -j 12 --record` in the clone, figures in
+`runs/signoff.csv`) gives **SIGNOFF OPEN**, 26 checks passing, with only
+electrical open. `signoff run signoff/mtu.toml --release` was therefore
+not run. On runs O and P `make views`, `make check-views` and
+`make reports` ran in the same clone after `make signoff`, and the views
+check passes on both (run P: setup within 2.1 ps, clock-to-output within
+9.8 ps of the flat block). The views of 1.1 are those the top receives,
+for floorplanning, timing budgets and flat timing, with the misses below.
+Every miss, with its best figure and cause:
 
 | Miss | Best figure | Cause |
 |---|---|---|
-| Port skew on `clk` at SS and TT | 84.1 / 60.2 ps against 55.6 ps, 8 of 710 port registers over at SS (run O); 40.1 ps on run K | ungated port registers in the north and middle bands clocked from the register block's tree at the south centre through five repeaters of the last clock net repair, with no balancing after it (`runs/route_sixth_pass.rst`) |
-| Data slew at SS | 35 pins, worst 78.2 ps, none at TT and FF (run O) | nets that the routers detour in the crowded north and middle bands; each later detailed route routes every net again and detours some new ones (four attempts: runs K, L, H and H2, N and O) |
-| Clock layers | 179 segments below M5 (run K); 220 on run O | the detailed router's jogs from tree cells' M1 pins to the M5 tracks, median 0.72 um |
-| Clock transition at SS | 11 of 8,333 pins over 40 ps, worst 45.2 ps (run O); 10 pins, worst 45.6 ps on run K | leaf buffer inputs at SS; sign-off judges TT (28.7 ps on run O) |
-| Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K); 192.8 and 419.5 ps on run O | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Data slew at SS | 20 pins, worst 70.9 ps, none at TT and FF (run P) | nets that the routers detour in the crowded north and middle bands; each later detailed route routes every net again and detours some new ones (attempts: runs K, L, H and H2, N, O and P) |
+| Clock layers | 179 segments below M5 (run K); 209 on run P | the detailed router's jogs from tree cells' M1 pins to the M5 tracks, median 0.72 um |
+| Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K); 175.9 and 420.1 ps on run P | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
-Hold at FF, which missed by 0.26 ps on run M, passes on run O with
-+8.5 ps: the route stage repairs hold on the extracted routes, and the
-threshold-voltage ECO undoes a swap on any path under 3 ps.
+Port skew, which failed on run O (84.1 ps at SS), passes on run P (26.3
+ps). The clock transition at SS, which sign-off does not judge, is within
+the constraints' 40 ps at every clock pin on run P (worst 39.0 ps, `make
+reports`; 11 pins up to 45.2 ps on run O).
+
+Hold at FF, which missed by 0.26 ps on run M, passes on runs O and P
+(+8.5 and +8.9 ps): the route stage repairs hold on the extracted routes,
+and the threshold-voltage ECO undoes a swap on any path under 3 ps.
 
 ## Using the repository
 
