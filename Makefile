@@ -104,16 +104,16 @@ $(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/4_hold.odb flow/global_route.tcl flow/
 $(FLOW_BUILD)/5_global_repair.odb: $(FLOW_BUILD)/5_global.odb flow/global_repair.tcl flow/clock_padding.tcl flow/load.tcl | libs
 	$(OPENROAD) -log $(LOGS)/5_global_repair.log flow/global_repair.tcl
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global_repair.odb flow/detail_route.tcl flow/extract.tcl flow/load.tcl | libs
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global_repair.odb flow/detail_route.tcl flow/extract.tcl flow/eco_cells.tcl flow/load.tcl | libs
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/detail_route.tcl
 
 # Timing ECO on the routed database, with SS and FF loaded in both rounds:
 # slew, setup and hold with the slow derates, then hold with the fast ones
-$(FLOW_BUILD)/5_eco_setup.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/load.tcl | libs
+$(FLOW_BUILD)/5_eco_setup.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/eco_cells.tcl flow/load.tcl | libs
 	ECO_INPUT=5_route ECO_OUTPUT=5_eco_setup ECO_REPAIR=setup \
 	  $(OPENROAD) -log $(LOGS)/5_eco_setup.log flow/eco.tcl
 
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_setup.odb flow/eco.tcl flow/load.tcl | libs
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_setup.odb flow/eco.tcl flow/eco_cells.tcl flow/load.tcl | libs
 	ECO_INPUT=5_eco_setup ECO_OUTPUT=5_eco ECO_REPAIR=hold SIGNOFF_ROLE=fast FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(LOGS)/5_eco_hold.log flow/eco.tcl
 

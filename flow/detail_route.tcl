@@ -62,10 +62,8 @@ if {$::env(ROUTE_ECO)} {
   puts "Route ECO: [count_violators $reports/route_electrical_first.rpt] slew and capacitance misses before"
 
   # Cells as they stand, to find what the repair touched
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  source flow/eco_cells.tcl
+  set before [cell_snapshot $block]
   global_route -start_incremental
   # The test inputs' case analysis is lifted as in placement, so that their
   # nets are repaired too
@@ -74,45 +72,8 @@ if {$::env(ROUTE_ECO)} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-  # Only new and resized cells are legalized: the others are locked, so
-  # that their wires stay valid, and placed again afterwards
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Every net on a new, moved or resized cell loses its wires
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "Route ECO: [dict size $touched] nets to route again"
+  legalize_changed $block $before
+  puts "Route ECO: [unroute_changed $block $before] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/route_eco_congestion.rpt
   detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -verbose 1

@@ -43,10 +43,8 @@ report_worst_slack -max
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_$::env(ECO_REPAIR)_electrical_before.rpt
 
 # Cells as they stand, to find what the repair touched
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+source flow/eco_cells.tcl
+set before [cell_snapshot $block]
 
 global_route -start_incremental
 # Slew is repaired with the setup round. The test inputs' case analysis is
@@ -65,45 +63,10 @@ switch -- $::env(ECO_REPAIR) {
   hold  { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) }
   default { error "ECO_REPAIR is $::env(ECO_REPAIR): give setup or hold" }
 }
-# Only new and resized cells are legalized: the others are locked, so that
-# their wires stay valid, and placed again afterwards
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
+legalize_changed $block $before
 # Every net on a new, moved or resized cell loses its wires and is routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
+set touched [unroute_changed $block $before]
+puts "ECO: $touched nets to route again"
 
 # With ECO_REROUTE = all, every signal net is routed again on the new
 # global routes. With the untouched wires kept (touched), the detailed
@@ -132,7 +95,7 @@ if {$::env(ECO_REROUTE) eq "all"} {
   error "ECO_REROUTE is $::env(ECO_REROUTE): give all or touched"
 }
 global_route -end_incremental -congestion_report_file $reports/eco_$::env(ECO_REPAIR)_congestion.rpt
-if {[dict size $touched] || $::env(ECO_REROUTE) eq "all"} {
+if {$touched || $::env(ECO_REROUTE) eq "all"} {
   detailed_route -output_drc $reports/eco_$::env(ECO_REPAIR)_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -verbose 1
 }
