@@ -1,13 +1,13 @@
 # Detailed routing of mtu on the global routes, then, in the same session,
 # ROUTE_ECO passes of a repair on extracted parasitics and a detailed route
 #
-# Each repair mends the slew misses that the detailed router's detours make
-# and the hold misses of the extracted routes. The block is extracted in a
-# session of its own and read back from SPEF, since OpenSTA keeps the
-# extractor's own networks from before any change. Slew is repaired with
-# ROUTE_ECO_SLEW_MARGIN (%) and hold with ECO_HOLD_MARGIN (ps) at SS and FF
-# with the slow role's derates, and only the new and resized cells are
-# legalized. This router lays every net again in a later detailed route
+# Each repair mends the slew misses that the detailed router's detours make,
+# the setup misses under ROUTE_ECO_SETUP_MARGIN (ps) and the hold misses of
+# the extracted routes. The block is extracted in a session of its own and
+# read back from SPEF, since OpenSTA keeps the extractor's own networks from
+# before any change. Slew is repaired with ROUTE_ECO_SLEW_MARGIN (%), setup
+# and hold at SS and FF with the slow role's derates, and only the new and
+# resized cells are legalized. This router lays every net again in a later detailed route
 # (run N), but from the same guides. In a fresh session it could not use the
 # routes it read back (runs B and H2, flow/eco.tcl).
 set ::env(FLOW_CORNERS) "slow fast"
@@ -44,15 +44,11 @@ proc read_extraction {odb spef} {
   set ::env(EXTRACT_OUTPUT) $spef
   exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
     -log $::build/logs/[file rootname [file tail $spef]]_extract.log flow/extract.tcl >@ stdout 2>@ stderr
-  foreach corner $::env(FLOW_CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_spef_corners $spef
 }
 
 if {$::env(ROUTE_ECO)} {
   set_parasitics
-  set ::clock_tree_built 1
-  read_constraints $::env(FLOW_SDC)
   set_dont_use $dont_use
   set block [ord::get_db_block]
   source flow/eco_cells.tcl
@@ -74,6 +70,13 @@ if {$::env(ROUTE_ECO)} {
   set routed 5_route_first
   for {set pass 1} {$pass <= $::env(ROUTE_ECO)} {incr pass} {
     read_extraction $build/$routed.odb $build/$routed.spef
+    if {$pass == 1} {
+      # The SDC chooses its reference register on the loaded extraction
+      # (read_routed_constraints in flow/load.tcl)
+      set ::clock_tree_built 1
+      read_constraints $::env(FLOW_SDC)
+      read_spef_corners $build/$routed.spef
+    }
     report_worst_slack -max
     report_worst_slack -min
     puts "Route ECO: [count_violators $reports/route_electrical_$routed.rpt] slew and capacitance misses before pass $pass"
@@ -85,6 +88,10 @@ if {$::env(ROUTE_ECO)} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN)
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+    # No pin swaps, clones or removed buffers: each changes the nets of a cell
+    # that keeps its place and master, whose wires unroute_changed keeps
+    repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -skip_buffer_removal \
+      -skip_pin_swap -skip_gate_cloning
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
     legalize_changed $block $before

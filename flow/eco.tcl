@@ -11,8 +11,6 @@ set ::env(FLOW_CORNERS) "slow fast"
 source flow/load.tcl
 read_db $build/$::env(ECO_INPUT).odb
 set_parasitics
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 set_dont_use $dont_use
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach entry $::env(ROUTE_LAYER_ADJUSTMENT) {
@@ -35,7 +33,8 @@ proc read_back {spef} {
     read_spef -corner $corner $spef
   }
 }
-read_back $build/$::env(ECO_INPUT).spef
+write_spef $build/$::env(ECO_INPUT).spef
+read_routed_constraints $::env(FLOW_SDC) $build/$::env(ECO_INPUT).spef
 report_tns
 report_wns
 report_worst_slack -min

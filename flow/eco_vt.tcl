@@ -16,16 +16,12 @@ set ::env(FLOW_CORNERS) "slow fast"
 source flow/load.tcl
 read_db $build/$::env(VT_INPUT).odb
 set_parasitics
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/$::env(VT_INPUT).spef
-foreach corner $::env(FLOW_CORNERS) {
-  read_spef -corner $corner $build/$::env(VT_INPUT).spef
-}
+read_routed_constraints $::env(FLOW_SDC) $build/$::env(VT_INPUT).spef
 
 set db [ord::get_db]
 

@@ -13,12 +13,11 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 set_parasitics
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_routed_constraints $::env(FLOW_SDC) $build/6_final.spef
 report_tns
 report_wns
 report_worst_slack -min

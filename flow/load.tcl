@@ -86,6 +86,30 @@ proc read_constraints {sdc} {
   }
 }
 
+# Every loaded corner reads the same extraction
+proc read_spef_corners {spef} {
+  if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    foreach corner $::env(FLOW_CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), which the SDC chooses on the parasitics loaded when it
+# is read. Sign-off reads the extraction before the SDC and again after it;
+# a routed session that read the SDC first chose its register on bare pins
+# (run R: the threshold-voltage ECO read +5.51 ps on walk_fill_valid ->
+# u_miss_merge.fill_ready_q_reg where sign-off read -0.56 ps).
+proc read_routed_constraints {sdc spef} {
+  read_spef_corners $spef
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  read_spef_corners $spef
+}
+
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

@@ -132,6 +132,13 @@ ROUTE_MAX_UTILIZATION  := 61.5
 # a second pass took the misses left from 10 to 5 (run S)
 ROUTE_ECO              := 2
 ROUTE_ECO_SLEW_MARGIN  := 10
+# Setup repair in the same passes, on paths under this margin (ps) at SS,
+# between the slew and the hold repair. On run R's routed database, with the
+# port budgets' reference register chosen on the extraction, it took the
+# worst path from -22.6 to +5.4 ps by 17 resizes
+# (walk_fill_valid -> u_miss_merge.fill_ready_q_reg, whose cells were all
+# SLVT, so the threshold-voltage ECO could not mend it)
+ROUTE_ECO_SETUP_MARGIN := 5
 # Capacitance and resistance factors on the platform's signal wire RC while
 # that repair buffers: the 90th percentile of extracted over estimated on
 # run P's routes (nets of 2 to 10 fF). On the platform's own figures its
