@@ -53,8 +53,14 @@ PIN_LAYER_V       := M5
 # Power grid
 PDN_PIN_LAYER := M9
 
-# Placement
-PLACE_DENSITY       := 0.62
+# Placement. At a target density of 0.62 the miss-merge table packed the
+# centre of the north and middle bands to 0.74 of the area (10 um bins, x 60
+# to 100 um, y 150 to 240 um, after placement), and the global-route repair
+# left 68 pins over the slew limit there (run T). At 0.55 that region holds
+# 0.66, the empty south centre takes a little more, and the same repair left
+# 2 (both on pr_rsp_data ports), with 69 buffers where 0.62 needed 204
+# (runs/route_eighth_pass.rst)
+PLACE_DENSITY       := 0.55
 PLACE_TIMING_DRIVEN := 0
 PLACE_MAX_FANOUT    := 24
 PLACE_OUTPUT_BUFFER := BUFx6f_ASAP7_75t_L
