@@ -571,7 +571,9 @@ the core edges, because the three bands leave no height for a halo there
 the pins. North and south pins are on M5 and pass over the macros, and west
 and east pins on M4 step up in the margin to cross them. The placement density
 limit is 0.62, which leaves the ten points of utilization that the
-post-synthesis buffers need (see `Sizing`_). Macros are placed on the site
+post-synthesis buffers need (see `Sizing`_); the placer aims at 0.55 within
+it, since at 0.62 the miss-merge table packed the centre of the north and
+middle bands and its nets detoured there. Macros are placed on the site
 grid in x and on the M4 track grid in y, so their pins stay on track. The
 macros block M1 to M4, and 128-bit buses and clock trunks cross them on M5 to
 M7.
@@ -603,7 +605,9 @@ M7.
 Each interface keeps its pins together and in bit order. On the west edge the
 descriptor pins span the middle band and the payload-write pins the south
 band, and on the east edge the launch pins span the middle band and the
-payload-read pins the south band. On the north edge the walker pins lie
+payload-read pins the south band, each pin on the M4 track nearest its even
+share of the band (about 0.6 um apart), so that the pins behind a macro
+leave room over it for their wires. On the north edge the walker pins lie
 between bank 0's cluster and the centre, over the miss-merge table, and the
 L2 pins between the centre and bank 1's cluster, over the prefetch issuer. On
 the south edge the clock and reset pins lie within 4 um of the centre beside

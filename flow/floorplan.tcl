@@ -169,10 +169,38 @@ set inner_west [expr {$west + $pair_width + $::env(FLOOR_MACRO_HALO)}]
 set inner_east [expr {$east - $pair_width - $::env(FLOOR_MACRO_HALO)}]
 set centre [expr {($west + $east) / 2.0}]
 
-pin_region left $middle $middle_top [interface_pins {desc_*}]
-pin_region left $south $band_top [interface_pins {pw_*}]
-pin_region right $middle $middle_top [interface_pins {launch_*}]
-pin_region right $south $band_top [interface_pins {pr_*}]
+# The west and east interfaces span their bands (doc/spec.rst, Pins by
+# edge): each pin on the M4 track nearest its even share of the band, in bit
+# order from the south. Grouped in a region, place_pins packed each of them
+# at its minimum distance of two tracks: on run U the 142 payload-read pins
+# took 13.5 um of the south band's 84, all behind the bank 3 macro, and the
+# global router led pr_rsp_data[27] round the macro's north end (79.4 ps).
+proc spread_pins {edge from to names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $::env(PIN_LAYER_H)]] getGridY]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set die [$block getDieArea]
+  # The pin's centre, 0.04 um inside the edge, where the placer puts it
+  set x [expr {$edge eq "left" ? [$die xMin] / double($dbu) + 0.04 : [$die xMax] / double($dbu) - 0.04}]
+  set step [expr {($to - $from) / double([llength $names])}]
+  if {$step * $dbu < 2 * $pitch} {
+    error "[llength $names] pins do not fit between $from and $to um"
+  }
+  set index 0
+  foreach name $names {
+    set track [expr {round((($from + ($index + 0.5) * $step) * $dbu - $origin) / double($pitch))}]
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_H) -pin_size {0.084 0.024} -force_to_die_boundary \
+      -location [list $x [expr {($origin + $track * $pitch) / double($dbu)}]]
+    incr index
+  }
+}
+
+spread_pins left $middle $middle_top [interface_pins {desc_*}]
+spread_pins left $south $band_top [interface_pins {pw_*}]
+spread_pins right $middle $middle_top [interface_pins {launch_*}]
+spread_pins right $south $band_top [interface_pins {pr_*}]
 pin_region top $inner_west $centre [interface_pins {walk_*}]
 pin_region top $centre $inner_east [interface_pins {l2_*}]
 pin_region bottom $inner_west [expr {$centre - 4}] \
