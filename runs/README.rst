@@ -259,6 +259,30 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.68% (with taps)
+   * - *Eighth routed pass*, run T (clean-checkout ``make signoff`` of 2a4161f, stopped in its first detailed route)
+     - global route
+     - +4.69 (global-route repair, flow)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+   * - *Eighth routed pass*, run U (clean-checkout ``make signoff`` of 848c1a9)
+     - GDS
+     - +17.96 (signoff, SS)
+     - 0
+     - +7.9 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.34%
+   * - *Eighth routed pass*, run V (clean-checkout ``make signoff`` of 8be3daf, cut off in the route stage by a machine shutdown)
+     - global route
+     - -22.74 (global-route repair, flow)
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

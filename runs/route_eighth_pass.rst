@@ -143,3 +143,96 @@ Both start from the same synthesis netlist, floorplan and power grid
 which changes the placement's draw, but run T's 68 misses repeated the
 four-thread run of bb18270 exactly, so the count does not follow the
 thread count. ``PLACE_DENSITY`` is 0.55 from this pass.
+
+Run U: the clean-checkout ``make signoff`` of 848c1a9
+-----------------------------------------------------
+
+Run U is ``make signoff`` in a fresh clone of 848c1a9 (the reference
+register order, setup in the route repair, target density 0.55), with
+nothing under ``build/``, at 12 threads. Its global-route repair repeated
+the three-thread run above exactly (69 buffers, the same 2 pins). The
+first detailed route left 7 pins over the slew limit (run R: 92) with
+setup at +10.55 ps on the extraction. Pass 1 repaired 41 slew nets (53
+buffers), 13 setup endpoints (22 resized, -24.6 to +7.4 ps on its
+estimate) and 75 hold endpoints, and routed 287 nets again; the route then
+read -7.02 ps and 1 pin over. Pass 2 resized 6 cells for setup and routed
+22 nets again, leaving +2.78 ps, hold +5.17 ps and 1 pin over. The
+threshold-voltage ECO took 83 cells to SLVT for setup (+17.96 ps) and could
+not mend the last pin. The route stage took 86 minutes, the whole make 2 h
+10 min.
+
+.. list-table:: Run U, sign-off in the clone (runs/route_eighth_pass_signoff_u.txt)
+   :header-rows: 1
+
+   * - Figure
+     - Run U (848c1a9)
+     - Run R (5f19874)
+   * - Verdict
+     - SIGNOFF OPEN, 27 pass, only electrical open; record passed
+     - SIGNOFF FAIL, 26 pass
+   * - Setup, func SS aged
+     - +17.96 ps
+     - -0.56 ps
+   * - Hold, func SS and FF
+     - +23.5 and +7.9 ps
+     - +18.7 and +8.8 ps
+   * - Slew misses SS / TT / FF
+     - 1 / 1 / 1, ``pr_rsp_data[27]`` at 79.4 / 74.6 / 72.3 ps
+     - 8 / 3 / 1, worst 81.5 ps
+   * - Clock transition, TT
+     - 20.3 ps, 0 of 6,704 pins over
+     - 29.9 ps
+   * - Port skew, ``clk``, SS / TT / FF
+     - 44.7 / 32.2 / 25.5 ps
+     - 43.2 ps at SS
+   * - Clock insertion and skew, ``clk`` registers, SS
+     - 418.2 and 186.9 ps
+     - 403.2 and 174.7 ps
+   * - Hold buffers in the final netlist
+     - 3,412
+     - 3,446
+   * - Clock layer segments below M5
+     - 162 (161 after the first detailed route)
+     - 246
+   * - Final utilization, SLVT, idle power
+     - 60.34%, 3.73%, 10.1%
+     - 60.20%, 3.94%, 10.1%
+   * - IR drop (VSS), power, wire length
+     - 1.75%, 106.8 mW, 537,677 um
+     - 1.75%, 106.8 mW, 537,985 um
+
+Every own check passes except the clock-layer report, and each of them
+failed on its bad inputs in the same make.
+
+The one pin left is the output ``pr_rsp_data[27]``. Its buffer
+(``output591``, ``BUFx12f``) stands at x 141.5 um, west of the bank 3
+payload macro, and the pin is on the east edge at y 63.7 um, behind the
+macro. The global router led the net north along x 147 on M3 to y 83, over
+on M6, east on M4 along the macro's top at y 86.6 and back south on M5 in
+the 2 um margin east of the macro: about 72 um of wire for 25 um, 21 um of
+it on M3. The detailed router followed that guide. All 142 payload-read
+pins lay within y 59.8 to 73.3 um, two M4 tracks apart, because
+``place_pins`` packs a grouped interface at its minimum distance, so their
+wires had to cross the macro within those 13.5 um. ``doc/spec.rst`` (Pins by
+edge) has each west and east interface span its band; from 8be3daf the
+floorplan places each pin of those four interfaces on the M4 track nearest
+its even share of the band (about 0.6 um apart).
+
+Run V: the clean-checkout ``make signoff`` of 8be3daf, cut off
+---------------------------------------------------------------
+
+Run V was ``make signoff`` in a fresh clone of 8be3daf (pins spread over
+their bands). Its machine was shut down during the route stage, so it has
+no sign-off verdict and its databases are lost. Its global-route repair
+left 2 pins over the slew limit, both on the clock: the output of
+``clkbuf_split_6722692`` (a ``BUFx4f`` that the clock tree stage's split of
+mixed nets had put in front of the bank 0 payload macro's clock pin, 25
+fF) at 83.2 ps and that pin, ``u_payload.u_bank0.u_macro/clk``, at 62.6
+ps. The flow's setup after that repair read -22.74 ps at
+``u_clock_reset.u_gate_translate.u_icg/ENA``, which the route stage's setup
+repair is built to mend; hold repair put in 197 buffers at placement and
+3,454 in all. The payload-read output that run U missed was not among the
+misses.
+
+The split of mixed nets now takes ``CTS_MACRO_BUFFER`` (``BUFx12f``) when
+a macro is among a split's sinks. Run W is the first clean run with it.

@@ -14,55 +14,52 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run P
+The picture shows the final layout by unit (`make image-final` on run U
 below): the translation cache macros in the north band with the miss-merge
-table (orange), which reaches down into the middle band, the prefetcher
-(green) and the translation logic (red) between them, the
-descriptor queue (blue, west) and the scoreboard (purple, east) in the middle
-band, and the payload macros (brown) in the south band, with the register
-block (pink) at the south centre. The metal of the same layout is in
-`doc/figures/mtu_routed.png`.
+table (orange), which reaches down through the middle band into the south
+centre, the prefetcher (green) and the translation logic (red) between them,
+the descriptor queue (blue, west) and the scoreboard (purple, east) in the
+middle band, and the payload macros (brown) in the south band, with the
+register block (pink) at the south centre. The metal of the same layout is
+in `doc/figures/mtu_routed.png`.
 
 ## Targets and results
 
-Unless another run is named, figures come from run P: `make signoff` in a
-fresh clone of commit 421c792, with nothing under `build/` at the start
+Unless another run is named, figures come from run U: `make signoff` in a
+fresh clone of commit 848c1a9, with nothing under `build/` at the start
 (synthesis to GDS at 12 threads, the whole `signoff run signoff/mtu.toml`,
-the own checks and their bad inputs), followed there by `make views`,
-`make check-views`, `make reports` and a recorded sign-off run of the same
-database (`--record`, figures in `runs/signoff.csv`). It is described in
-`runs/route_sixth_pass.rst`, with excerpts in
-`runs/route_sixth_pass_signoff_p.txt` and
-`runs/route_sixth_pass_handoff_p.txt`. Run P is the flow of 421c792 on the
-RTL of 4b4e2e8. Run O, the run of release 1.0 (812be16), is given where it
-differs. Slack is with the sign-off extraction, the
-aging derate at SS and 5% OCV.
+the own checks and their bad inputs). It is described in
+`runs/route_eighth_pass.rst`, with the verdict lines in
+`runs/route_eighth_pass_signoff_u.txt`. The hand-off views and reports
+(`make views`, `make check-views`, `make reports`) were last made on run P
+(421c792, `runs/route_sixth_pass.rst`), and rows from those name run P.
+Slack is with the sign-off extraction, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | P, sign-off bench, `workload` |
-| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | P, sign-off bench, `latency` |
-| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | P, sign-off size |
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | U, sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | U, sign-off bench, `latency` |
+| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | U, sign-off size |
 | Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` (same synthesis) |
-| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | P, sign-off goals, `make check-utilization` |
-| Final utilization | at most 62% | 60.01% (60.48% with taps) | P, `make check-utilization`, sign-off placement |
-| Setup, every mode and corner | not negative | +15.9 ps (func, SS aged); +11.5 ps on run O | P, sign-off slack |
-| Hold, every mode and corner | not negative | +6.5 ps (func, SS), +8.9 ps (func, FF) | P, sign-off slack |
-| Clock transition | at most 40 ps | 24.2 ps (TT), 0 of 6,704 pins over; 39.0 ps at SS, 0 of 8,303 clock pins over | P, sign-off clocks; `make reports` |
-| Skew at port registers | at most 55.6 ps | 26.3 ps (SS), 18.8 ps (TT), 15.4 ps (FF); on run O 84.1 and 60.2 ps at SS and TT, failed | P, sign-off clocks |
-| Data slew | at most 60 ps | 20 pins over at SS (0 at TT, 0 at FF), worst 70.9 ps; 35 pins, 78.2 ps on run O | P, sign-off electrical, open |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 420.1 ps and 175.9 ps at the `clk` registers | P, `make clock-tree`, open |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 209 segments below M5 (220 on run O, 179 on run K) | P, `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | P, sign-off ir |
-| Power at the workload | | 106.5 mW, most of it in the SRAM macros (92.3 mW on run O) (estimate: typical-only SRAM models) | P, sign-off power |
-| Idle over full-load cell power | at most 15% | 9.5% (TT, workload windows on the final netlist and SPEF) | P, `make idle-power` |
-| SLVT share of cells | at most 35% | 3.61% | P, `make check-slvt` |
-| Global-route overflow, routing DRC | 0 | 0 and 0 | P, flow, sign-off routing and drc |
-| DRC and LVS | no class beyond a stock block's | pass, pass | P, sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | P, `make scan-flush` |
-| Four-state reset simulation | no control output unknown | passes in both release orders | P, `make four-state` |
-| Line and branch coverage | 90% | 100% and 100% | P, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | P, sign-off mutants |
+| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | U, sign-off goals, `make check-utilization` |
+| Final utilization | at most 62% | 60.34% (60.82% with taps) | U, `make check-utilization`, sign-off placement |
+| Setup, every mode and corner | not negative | +17.96 ps (func, SS aged) | U, sign-off slack |
+| Hold, every mode and corner | not negative | +23.5 ps (func, SS), +7.9 ps (func, FF) | U, sign-off slack |
+| Clock transition | at most 40 ps | 20.3 ps (TT), 0 of 6,704 pins over; on run P 39.0 ps at SS, 0 of 8,303 clock pins over | U, sign-off clocks; P, `make reports` |
+| Skew at port registers | at most 55.6 ps | 44.7 ps (SS), 32.2 ps (TT), 25.5 ps (FF) | U, sign-off clocks |
+| Data slew | at most 60 ps | 1 pin over at each corner, `pr_rsp_data[27]` at 79.4 ps (SS), 74.6 ps (TT), 72.3 ps (FF) | U, sign-off electrical, open |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 418.2 ps and 186.9 ps at the `clk` registers | U, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 162 segments below M5 (209 on run P, 179 on run K) | U, `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on `VSS`, 1.37% on `VDD` (estimate: typical-only SRAM models) | U, sign-off ir |
+| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | U, sign-off power |
+| Idle over full-load cell power | at most 15% | 10.1% (TT, workload windows on the final netlist and SPEF) | U, `make idle-power` |
+| SLVT share of cells | at most 35% | 3.73% | U, `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | U, flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass, pass | U, sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | U, `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | U, `make four-state` |
+| Line and branch coverage | 90% | 100% and 100% | U, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | U, sign-off mutants |
 
 ## Status
 
@@ -74,76 +71,64 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-**The design is not signed off.** The clean-checkout run P (421c792)
-gives, in its `make signoff`, **SIGNOFF FAIL** with 26 checks passing:
-electrical open, and the record check failed because its wire length
-(528,570 um) is 2.3% under the figure recorded from run K. The recorded
-sign-off run of the same database gives **SIGNOFF OPEN**, 26 checks passing,
-only electrical open. Slack passes
-at every mode and corner, and so do port skew, the clock transition, rtl,
-DRC, LVS, routing, IR, equivalence, crossings, power, mutants and the
-gate-level bench. Open:
+**The design is not signed off.** The clean-checkout run U (848c1a9) gives
+**SIGNOFF OPEN**, 27 checks passing, with only electrical open: one output,
+`pr_rsp_data[27]`, at 79.4 ps at SS (74.6 at TT, 72.3 at FF) against 60 ps.
+Slack passes at every mode and corner (setup +17.96 ps at SS aged, hold
++7.9 ps at FF), and so do the clocks (port skew 44.7 ps, clock transition
+20.3 ps at TT), the record, rtl, DRC, LVS, routing, IR, equivalence,
+crossings, power, mutants and the gate-level bench. Open:
 
-- electrical (row in `signoff/pending`): 20 slew misses at SS, none at TT
-  or FF, worst 70.9 ps at `u_miss_merge._46269_/A3`. The route stage
-  repairs on the extracted detailed routes and routes again (run P: 56
-  misses after the first route, 23 after the second, 20 after the
-  threshold-voltage ECO), but this router routes every net again and
-  detours some new ones, in the crowded north and middle bands.
-- own checks: the clock layer report, 209 segments below M5, the detailed
+- electrical (row in `signoff/pending`): `pr_rsp_data[27]`, whose pin lay
+  behind the bank 3 macro with all 142 payload-read pins packed into 13.5
+  um of the south band; the global router led it round the macro's north
+  end, about 72 um of wire for 25 um. From 8be3daf the west and east
+  interfaces span their bands, as `doc/spec.rst` says.
+- own checks: the clock layer report, 162 segments below M5, the detailed
   router's jogs from tree cells' M1 pins to the M5 tracks.
-- clock tree aims: skew 175.9 ps and insertion 420.1 ps at SS against 50
-  and 350 ps, and 2,943 hold buffers against the aim of fewer than half of
+- clock tree aims: skew 186.9 ps and insertion 418.2 ps at SS against 50
+  and 350 ps, and 3,412 hold buffers against the aim of fewer than half of
   run J's 4,336. The gate trees are balanced on their means; the spread
   inside each tree is left (`runs/clock_tree_balance.rst`).
 
-Since release 1.1 (`runs/route_seventh_pass.rst`): all 20 of run P's slew
-misses lay on five nets whose `BUFx2` drivers the route stage's own repair
-had sized on the platform's average wire RC, and that repair now works on
-the 90th percentile of the extraction (6173718). Synthesis numbers its gates
-in name order, so every checkout gets the same netlist (5f19874). The
-clean-checkout runs of those commits, Q and R, gave:
+What run U gained over runs Q, R and S (`runs/route_eighth_pass.rst`):
 
-| Run (commit) | Verdict | What failed |
-|---|---|---|
-| Q (6173718) | SIGNOFF FAIL, 26 pass, record passed | clocks: one register clock pin at 44.0 ps at TT (limit 40), on a leaf spread over 29 um in the north band; electrical: `pr_rsp_data[29]` at 62.9 ps at SS, an output whose buffer stands west of the bank 3 macro |
-| R (5f19874) | SIGNOFF FAIL, 26 pass, record passed | slack: -0.56 ps at SS on the input path `walk_fill_valid` to `u_miss_merge.fill_ready_q_reg`; electrical: 8 / 3 / 1 pins at SS / TT / FF, worst 81.5 ps, on nets that the repair mended only in part |
+- The routed sessions chose the port budgets' reference register
+  (`at_mean_arrival`) before reading the extraction, on bare pins, so the
+  threshold-voltage ECO read +5.51 ps on the path where sign-off read -0.56
+  ps on run R. They now read the SPEF, the SDC and the SPEF again, as
+  sign-off does, and the route stage's passes repair setup under 5 ps as
+  well as slew and hold (48b779a).
+- The placer aims at a density of 0.55, not 0.62: the miss-merge centre
+  falls from 0.74 to 0.66 of its area, and the global-route repair leaves 2
+  pins over the slew limit instead of 68 (848c1a9). The first detailed
+  route of run U left 7 misses, run R's 92.
 
-Two flow changes followed and have not yet been through a clean-checkout
-run: output buffers over 10 um from their pins become `BUFx12f` (bb18270;
-on run Q's routes the worst port goes from 62.9 to 50.1 ps), and the route
-stage can repeat its repair and detailed route (`ROUTE_ECO`, a1dc741).
-Run S took run R's global routes through two such passes (not a clean
-checkout, and without the own checks): slack passes at every corner (setup
-+10.1 ps at SS), the clocks pass, and electrical is open on 2 pins at SS
-and TT (73.0 ps), the loads of one net that the router detours about four
-times over in the north band's centre. The flow now makes two passes
-(`ROUTE_ECO` = 2).
-
-Release 1.0 (812be16, run O) failed port skew (84.1 ps at SS at
-`u_miss_merge.link_q_reg`), which the clock tree stage had left 81.4 ps
-out after its last clock net repair. Commit 421c792 repeats the clock tree stage's port balancing after that
-repair and lets a far branch hang on the delay chain by the root: on run
-O's placement the widest port register at that stage falls from 81.4 to
-32.9 ps (`runs/route_sixth_pass.rst`). On run P, whose placement differs,
-the usual balancing already ended at 27.5 ps and the new rounds did not
-run; port skew passes there at 26.3 ps.
+Flow changes since run U, not yet through a clean-checkout run: the pin
+spread (8be3daf), and a clock split buffer sized for a macro's clock pin
+when a macro is among its sinks (see `runs/route_eighth_pass.rst`; run V,
+the clean run of 8be3daf, was cut off in its route stage by a machine
+shutdown).
 
 Known weaknesses: clean-checkout runs of one commit before 5f19874 differ
 even at the pinned thread count, since synthesis numbered its gates in run
 order (runs O and P), and small changes still move the placement, so each
-run is a new draw of a few slew, clock slew or budget misses (runs Q and
-R); the detailed router of this installation routes every
-net again in any later detailed route, in its own session or a fresh one
-(runs H, H2 and N), so each routed repair makes some new detours; the
-threshold-voltage ECO mends only what an SLVT twin of the same footprint
-can; the route stage's repair judges its new buffers' nets on its own Steiner
-wires until they are routed (runs N and P); hold repair needs about 2,900 to 3,300 buffers, most
-at the fakeram inputs, which need 50 ps of hold; six clock leaves split
-after the port balancing delay their other registers by about 35 ps
-(`doc/design_review.rst`, C3); the clock tree stage reports a port register
-over the sign-off limit but does not stop; mutant 94 survives at sign-off
-because sign-off starts mutants from all ones.
+run is a new draw of a few slew, clock slew or budget misses (runs Q, R and
+U); the detailed router of this installation routes every net again in any
+later detailed route, in its own session or a fresh one (runs H, H2 and N),
+so each routed repair makes some new detours; the threshold-voltage ECO
+mends only what an SLVT twin of the same footprint can; the route stage's
+repair judges its new buffers' nets on its own Steiner wires until they are
+routed (runs N and P), and it cannot see a net that the global router
+leads round a macro (run U); with two corners loaded the routed sessions
+take the register nearest the mean at both as the budgets' reference,
+which may differ from sign-off's one-corner choice by a few picoseconds;
+hold repair needs about 3,400 buffers, most at the fakeram inputs, which
+need 50 ps of hold; six clock leaves split after the port balancing delay
+their other registers by about 35 ps (`doc/design_review.rst`, C3); the
+clock tree stage reports a port register over the sign-off limit but does
+not stop; mutant 94 survives at sign-off because sign-off starts mutants
+from all ones.
 
 ## Hand-off views and reports
 
@@ -195,17 +180,19 @@ not run. On runs O and P `make views`, `make check-views` and
 check passes on both (run P: setup within 2.1 ps, clock-to-output within
 9.8 ps of the flat block). The views of 1.1 are those the top receives,
 for floorplanning, timing budgets and flat timing, with the misses below.
-Every miss, with its best figure and cause:
+No release has been made since: the best run since, U (848c1a9), is not
+signed off either (SIGNOFF OPEN on one slew pin), and its views were not
+built. Every miss, with its best figure and cause:
 
 | Miss | Best figure | Cause |
 |---|---|---|
-| Data slew at SS | 20 pins, worst 70.9 ps, none at TT and FF (run P); 1 pin at 62.9 ps on run Q, 8 at 81.5 ps on run R | on run P the route stage's own buffers; on runs Q and R an output behind a macro and nets that one repair mends only in part (attempts: runs K, L, H and H2, N, O, P, Q and R) |
-| Clock layers | 179 segments below M5 (run K); 209 on run P, 214 on Q, 246 on R | the detailed router's pin access to tree cells: vias up to M5 set off from the pin (100 of run P's 209), sibling pins joined low (63), and M4 guides that the global router gave five nets (`runs/route_seventh_pass.rst`) |
-| Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K); 175.9 and 420.1 ps on run P | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Data slew | 1 pin at each corner, `pr_rsp_data[27]` at 79.4 ps at SS (run U, 848c1a9); 20 pins at 70.9 ps on run P, 1 at 62.9 ps on Q, 8 at 81.5 ps on R | on run U an output whose pin lay behind the bank 3 macro among 142 pins packed into 13.5 um, routed round the macro; before it, the route stage's own buffers (run P) and nets that one repair mends only in part (runs Q and R) (attempts: runs K, L, H and H2, N, O, P, Q, R, S and U) |
+| Clock layers | 162 segments below M5 (run U); 179 on run K, 209 on run P, 214 on Q, 246 on R | the detailed router's pin access to tree cells: vias up to M5 set off from the pin (100 of run P's 209), sibling pins joined low (63), and M4 guides that the global router gave five nets (`runs/route_seventh_pass.rst`) |
+| Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K); 186.9 and 418.2 ps on run U | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
-Port skew, which failed on run O (84.1 ps at SS), passes on run P (26.3
-ps). The clock transition at SS, which sign-off does not judge, is within
+Port skew, which failed on run O (84.1 ps at SS), passes on runs P and U
+(26.3 and 44.7 ps). The clock transition at SS, which sign-off does not judge, is within
 the constraints' 40 ps at every clock pin on run P (worst 39.0 ps, `make
 reports`; 11 pins up to 45.2 ps on run O).
 
