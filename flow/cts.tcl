@@ -261,8 +261,17 @@ proc split_mixed_nets {label} {
   set mixed [mixed_clock_nets]
   puts "Clock nets with tree cells and sinks $label: [llength $mixed]"
   set sink_master [get_lib_cells $::env(CTS_SINK_BUFFER)]
+  set macro_master [get_lib_cells $::env(CTS_MACRO_BUFFER)]
   foreach entry $mixed {
     lassign $entry net sinks
+    # A macro's clock pin takes 25 fF: on run V a BUFx4f split off for the
+    # bank 0 payload macro read 83 ps at its output on the global routes
+    set master $sink_master
+    foreach iterm $sinks {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set master $macro_master
+      }
+    }
     set x 0
     set y 0
     foreach iterm $sinks {
@@ -274,7 +283,7 @@ proc split_mixed_nets {label} {
                     [ord::dbu_to_microns [expr {round($y / [llength $sinks])}]]]
     set pins [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set name clkbuf_split_[incr ::split_count]
-    insert_buffer -buffer_cell $sink_master -load_pins $pins -location $location \
+    insert_buffer -buffer_cell $master -load_pins $pins -location $location \
       -buffer_name $name -net_name ${name}_net
     [[lindex $sinks 0] getNet] setSigType CLOCK
   }
