@@ -296,6 +296,17 @@ clock-tree:
 check-clock-layers:
 	$(OPENROAD) -python scripts/check_clock_layers.py $(CLOCK_LAYERS_DB)
 
+# The non-leaf clock nets routed alone on the global routes, then judged by
+# the clock layer check: an analysis, not a stage of the flow
+CLOCK_ALONE := $(FLOW_BUILD)/clock_alone
+.PHONY: clock-layers-alone
+clock-layers-alone: $(FLOW_BUILD)/5_global_repair.odb
+	mkdir -p $(CLOCK_ALONE)
+	$(OPENROAD) -python scripts/clock_tree_alone.py $< $(CLOCK_ALONE)/in.odb
+	CLOCK_ALONE_IN=$(CLOCK_ALONE)/in.odb CLOCK_ALONE_OUT=$(CLOCK_ALONE)/routed.odb \
+	  $(OPENROAD) -log $(CLOCK_ALONE)/route.log flow/route_clock_alone.tcl
+	$(OPENROAD) -python scripts/check_clock_layers.py $(CLOCK_ALONE)/routed.odb
+
 # Every check runs, and the target fails if any of them failed
 own-checks:
 	@failed=""; for check in four-state check-slvt check-utilization clock-tree check-clock-layers scan-flush idle-power; do \
