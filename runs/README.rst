@@ -283,6 +283,22 @@ macros over the core.
      - 
      - 
      - 
+   * - *Eighth routed pass*, run W (clean-checkout ``make signoff`` of d15986c)
+     - GDS
+     - -2.82 (signoff, SS)
+     - -2.82
+     - +6.9 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.34%
+   * - *Clock layers alone*, run W2 (the non-leaf clock nets routed alone on run W's global routes)
+     - detailed route
+     - not run
+     - not run
+     - not run
+     - 
+     - 0 (detailed route)
+     - 
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

@@ -236,3 +236,89 @@ misses.
 
 The split of mixed nets now takes ``CTS_MACRO_BUFFER`` (``BUFx12f``) when
 a macro is among a split's sinks. Run W is the first clean run with it.
+
+Run W: the clean-checkout ``make signoff`` of d15986c
+-----------------------------------------------------
+
+Run W is ``make signoff`` in a fresh clone of d15986c (pins spread over
+their bands, the macro clock buffer for split nets), with nothing under
+``build/`` at the start, at 12 threads. Its route stage was stopped once
+by a mistaken ``pkill`` in this workspace a few minutes into the first
+detailed route; ``make signoff`` was started again in the same clone and
+went on from the global-routed database that the clean run had made
+(``5_global_repair.odb``), so every stage ran once to completion from the
+clean checkout. The flow repeats exactly at a fixed thread count (run U
+against the three-thread run above).
+
+The global-route repair left no pin over the slew limit (run U: 2; run V: 2
+on the clock, mended by the macro clock buffer) and setup at -7.92 ps on
+one endpoint, ``u_clock_reset.u_gate_translate.u_icg/ENA``. The first
+detailed route left 43 pins over the slew limit, with setup at +12.22 ps.
+Pass 1 repaired 61 slew nets (76 buffers, 10 resized) and 47 hold
+endpoints and routed 242 nets again; setup then read -31.05 ps and 3 pins
+were over. Pass 2 mended the 3 pins (6 buffers) and took setup to -12.15
+ps on its estimate with 59 cells resized (its setup repair could not
+buffer the drivers of the enable path, RSZ-0075), and routed 84 nets
+again. The threshold-voltage ECO took 265 cells to SLVT for setup and left
+-2.82 ps with no pin over the slew limit. The route stage took 173 minutes
+from its restart (run U: 86); a two-thread detailed route of the clock tree
+alone (``runs/clock_layers_alone.rst``) shared the machine for its first
+hour.
+
+.. list-table:: Run W against run U, sign-off in the clone (runs/route_eighth_pass_signoff_w.txt)
+   :header-rows: 1
+
+   * - Figure
+     - Run W (d15986c)
+     - Run U (848c1a9)
+   * - Verdict
+     - SIGNOFF FAIL, 26 pass: slack, and electrical only for a pending row with nothing under it
+     - SIGNOFF OPEN, 27 pass: electrical open
+   * - Setup, func, SS aged
+     - -2.82 ps, 1 of 14,929 endpoints
+     - +17.96 ps
+   * - Hold, func, SS and FF
+     - +18.7 ps and +6.9 ps
+     - +23.5 ps and +7.9 ps
+   * - Pins over the slew limit, SS, TT, FF
+     - 0, 0, 0
+     - 1, 1, 1 (``pr_rsp_data[27]``, 79.4 ps at SS)
+   * - Clock transition at TT, port skew at SS (sign-off clocks)
+     - 28.4 ps, 36.7 ps
+     - 20.3 ps, 44.7 ps
+   * - ``clk`` insertion and skew at SS (``make clock-tree``)
+     - 416.0 and 141.1 ps
+     - 418.2 and 186.9 ps
+   * - Hold buffers
+     - 3,627
+     - 3,412
+   * - Clock layer segments below M5
+     - 208
+     - 162
+   * - Final utilization, SLVT
+     - 60.34%, 4.14%
+     - 60.34%, 3.73%
+   * - IR drop, power, wire length
+     - 1.75%, 106.8 mW, 522,759 um
+     - 1.75%, 106.8 mW, 537,677 um
+
+The pin spread did what it was for: no payload-read output detours round
+the bank 3 macro, and no data pin is over the slew limit at any corner.
+The one miss is setup by 2.82 ps on the enable of the translation cache's
+root clock gate. The path starts at ``u_miss_merge.buffer_entry[3]_reg``
+in the north band, whose clock arrives at about 468 ps, and runs through
+eight repeaters of wire, the miss-merge and translation logic and two
+``BUFx12f`` to the gate at the south centre, whose clock pin sits at the
+root (about 62 ps). The gate's setup (36 ps) and the 400 ps between the two
+clock arrivals leave the path about 640 ps of the 1,111 ps cycle. On run U
+the same path met with more than 18 ps to spare; which change of the
+placement lengthened it on run W is not traced. Every cell on
+the path was already SLVT and the route stage's setup repair could not
+buffer it further, so no routed repair of the installed flow mends it. The
+fix belongs before the route: the enable computed a cycle earlier and
+registered beside the gate, or placement weight on that path; neither has
+been tried.
+
+The pending row for data slew is removed, since run W leaves nothing
+under it. The setup miss has no pending row: it is a failure of this run,
+not a known limit of the flow.

@@ -34,6 +34,9 @@ the own checks and their bad inputs). It is described in
 (`make views`, `make check-views`, `make reports`) were last made on run P
 (421c792, `runs/route_sixth_pass.rst`), and rows from those name run P.
 Slack is with the sign-off extraction, the aging derate at SS and 5% OCV.
+Run W, `make signoff` in a fresh clone of d15986c, is the newest clean run
+and the one of the current flow: it closes data slew and misses setup by
+2.82 ps on one path (Status below); rows give its figure where it differs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,13 +46,13 @@ Slack is with the sign-off extraction, the aging derate at SS and 5% OCV.
 | Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` (same synthesis) |
 | Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | U, sign-off goals, `make check-utilization` |
 | Final utilization | at most 62% | 60.34% (60.82% with taps) | U, `make check-utilization`, sign-off placement |
-| Setup, every mode and corner | not negative | +17.96 ps (func, SS aged) | U, sign-off slack |
-| Hold, every mode and corner | not negative | +23.5 ps (func, SS), +7.9 ps (func, FF) | U, sign-off slack |
+| Setup, every mode and corner | not negative | +17.96 ps (func, SS aged); run W -2.82 ps, 1 endpoint (the translation root gate's enable) | U, W, sign-off slack |
+| Hold, every mode and corner | not negative | +23.5 ps (func, SS), +7.9 ps (func, FF); run W +18.7 and +6.9 ps | U, W, sign-off slack |
 | Clock transition | at most 40 ps | 20.3 ps (TT), 0 of 6,704 pins over; on run P 39.0 ps at SS, 0 of 8,303 clock pins over | U, sign-off clocks; P, `make reports` |
 | Skew at port registers | at most 55.6 ps | 44.7 ps (SS), 32.2 ps (TT), 25.5 ps (FF) | U, sign-off clocks |
-| Data slew | at most 60 ps | 1 pin over at each corner, `pr_rsp_data[27]` at 79.4 ps (SS), 74.6 ps (TT), 72.3 ps (FF) | U, sign-off electrical, open |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 418.2 ps and 186.9 ps at the `clk` registers | U, `make clock-tree`, open |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 162 segments below M5 (209 on run P, 179 on run K) | U, `make check-clock-layers`, open |
+| Data slew | at most 60 ps | run W: 0 pins over at SS, TT and FF; run U: 1 pin over at each corner, `pr_rsp_data[27]` at 79.4 ps (SS) | W, U, sign-off electrical |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 418.2 ps and 186.9 ps at the `clk` registers; run W 416.0 and 141.1 ps | U, W, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 162 segments below M5 (208 on run W, 209 on run P); 59 with the tree routed alone (run W2) | U, W, W2, `make check-clock-layers`, open |
 | Static IR drop per rail | at most 2.5% | 1.75% on `VSS`, 1.37% on `VDD` (estimate: typical-only SRAM models) | U, sign-off ir |
 | Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | U, sign-off power |
 | Idle over full-load cell power | at most 15% | 10.1% (TT, workload windows on the final netlist and SPEF) | U, `make idle-power` |
@@ -71,27 +74,47 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-**The design is not signed off.** The clean-checkout run U (848c1a9) gives
-**SIGNOFF OPEN**, 27 checks passing, with only electrical open: one output,
-`pr_rsp_data[27]`, at 79.4 ps at SS (74.6 at TT, 72.3 at FF) against 60 ps.
-Slack passes at every mode and corner (setup +17.96 ps at SS aged, hold
-+7.9 ps at FF), and so do the clocks (port skew 44.7 ps, clock transition
-20.3 ps at TT), the record, rtl, DRC, LVS, routing, IR, equivalence,
-crossings, power, mutants and the gate-level bench. Open:
+**The design is not signed off.** Two clean-checkout runs stand:
 
-- electrical (row in `signoff/pending`): `pr_rsp_data[27]`, whose pin lay
-  behind the bank 3 macro with all 142 payload-read pins packed into 13.5
-  um of the south band; the global router led it round the macro's north
-  end, about 72 um of wire for 25 um. From 8be3daf the west and east
-  interfaces span their bands, as `doc/spec.rst` says.
-- own checks: the clock layer report, 162 segments below M5, the detailed
-  router's jogs from tree cells' M1 pins to the M5 tracks.
-- clock tree aims: skew 186.9 ps and insertion 418.2 ps at SS against 50
-  and 350 ps, and 3,412 hold buffers against the aim of fewer than half of
-  run J's 4,336. The gate trees are balanced on their means; the spread
-  inside each tree is left (`runs/clock_tree_balance.rst`).
+- Run U (848c1a9) gives **SIGNOFF OPEN**, 27 checks passing, with only
+  electrical open: one output, `pr_rsp_data[27]`, at 79.4 ps at SS (74.6 at
+  TT, 72.3 at FF) against 60 ps, whose pin lay behind the bank 3 macro with
+  all 142 payload-read pins packed into 13.5 um of the south band. Slack
+  passes at every mode and corner (setup +17.96 ps at SS aged, hold +7.9 ps
+  at FF), and so do the clocks, the record, rtl, DRC, LVS, routing, IR,
+  equivalence, crossings, power, mutants and the gate-level bench.
+- Run W (d15986c, the current flow: pins spread over their bands, a macro
+  clock buffer for split clock nets) gives **SIGNOFF FAIL**, 26 checks
+  passing. Data slew is closed: no pin over 60 ps at SS, TT or FF, so the
+  pending slew row is gone (the electrical check failed only because that
+  row had nothing left under it). Setup misses by 2.82 ps on one of 14,929
+  endpoints, the enable of the translation cache's root clock gate
+  (`u_clock_reset.u_gate_translate.u_icg/ENA`) from
+  `u_miss_merge.buffer_entry[3]_reg`: launched at about 468 ps in the north
+  band, captured at the gate by the clock root at about 62 ps, through
+  eight repeaters of wire; every cell on it was already SLVT and the route
+  stage's setup repair could not buffer it further. Hold +6.9 ps at FF,
+  port skew 36.7 ps, clock transition 28.4 ps at TT; every other sign-off
+  check passes.
 
-What run U gained over runs Q, R and S (`runs/route_eighth_pass.rst`):
+Open:
+
+- setup on the root gate enable (run W, -2.82 ps). The fix belongs before
+  the route, for example the enable computed a cycle earlier and registered
+  beside the gate, or placement weight on that path; neither has been
+  tried (`runs/route_eighth_pass.rst`).
+- own checks: the clock layer report, 208 segments below M5 on run W (162
+  on run U). With every other net and cell removed, the router still
+  leaves 59 (run W2, `make clock-layers-alone`, `runs/clock_layers_alone.rst`):
+  via stacks at the tree cells' pins that step about 0.6 um on M2 to M4.
+  A clock-first route with the tree as fixed wiring could take the other
+  149 away; not built yet.
+- clock tree aims: skew 141.1 ps and insertion 416.0 ps at SS on run W
+  against 50 and 350 ps, and 3,627 hold buffers against the aim of fewer
+  than half of run J's 4,336. The gate trees are balanced on their means;
+  the spread inside each tree is left (`runs/clock_tree_balance.rst`).
+
+What runs U and W gained over runs Q, R and S (`runs/route_eighth_pass.rst`):
 
 - The routed sessions chose the port budgets' reference register
   (`at_mean_arrival`) before reading the extraction, on bare pins, so the
@@ -103,18 +126,16 @@ What run U gained over runs Q, R and S (`runs/route_eighth_pass.rst`):
   falls from 0.74 to 0.66 of its area, and the global-route repair leaves 2
   pins over the slew limit instead of 68 (848c1a9). The first detailed
   route of run U left 7 misses, run R's 92.
-
-Flow changes since run U, not yet through a clean-checkout run: the pin
-spread (8be3daf), and a clock split buffer sized for a macro's clock pin
-when a macro is among its sinks (see `runs/route_eighth_pass.rst`; run V,
-the clean run of 8be3daf, was cut off in its route stage by a machine
-shutdown).
+- The west and east interfaces span their bands, as `doc/spec.rst` says
+  (8be3daf), and a split clock net that drives a macro gets the macro clock
+  buffer (d15986c): run W's global-route repair left no pin over the slew
+  limit, and its sign-off none.
 
 Known weaknesses: clean-checkout runs of one commit before 5f19874 differ
 even at the pinned thread count, since synthesis numbered its gates in run
 order (runs O and P), and small changes still move the placement, so each
-run is a new draw of a few slew, clock slew or budget misses (runs Q, R and
-U); the detailed router of this installation routes every net again in any
+run is a new draw of a few slew, clock slew or setup misses (runs Q, R, U
+and W); the detailed router of this installation routes every net again in any
 later detailed route, in its own session or a fresh one (runs H, H2 and N),
 so each routed repair makes some new detours; the threshold-voltage ECO
 mends only what an SLVT twin of the same footprint can; the route stage's
@@ -180,19 +201,21 @@ not run. On runs O and P `make views`, `make check-views` and
 check passes on both (run P: setup within 2.1 ps, clock-to-output within
 9.8 ps of the flat block). The views of 1.1 are those the top receives,
 for floorplanning, timing budgets and flat timing, with the misses below.
-No release has been made since: the best run since, U (848c1a9), is not
-signed off either (SIGNOFF OPEN on one slew pin), and its views were not
-built. Every miss, with its best figure and cause:
+No release has been made since: the runs since, U (848c1a9, SIGNOFF OPEN
+on one slew pin) and W (d15986c, SIGNOFF FAIL on 2.82 ps of setup), are not
+signed off either, and their views were not built. Every miss, with its
+best figure and cause:
 
 | Miss | Best figure | Cause |
 |---|---|---|
-| Data slew | 1 pin at each corner, `pr_rsp_data[27]` at 79.4 ps at SS (run U, 848c1a9); 20 pins at 70.9 ps on run P, 1 at 62.9 ps on Q, 8 at 81.5 ps on R | on run U an output whose pin lay behind the bank 3 macro among 142 pins packed into 13.5 um, routed round the macro; before it, the route stage's own buffers (run P) and nets that one repair mends only in part (runs Q and R) (attempts: runs K, L, H and H2, N, O, P, Q, R, S and U) |
-| Clock layers | 162 segments below M5 (run U); 179 on run K, 209 on run P, 214 on Q, 246 on R | the detailed router's pin access to tree cells: vias up to M5 set off from the pin (100 of run P's 209), sibling pins joined low (63), and M4 guides that the global router gave five nets (`runs/route_seventh_pass.rst`) |
-| Clock skew and insertion (aims) | 145.3 and 417.2 ps (run K); 186.9 and 418.2 ps on run U | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Setup | -2.82 ps on one endpoint, the translation root gate's enable (run W, d15986c); runs U and P passed (+17.96 and +15.9 ps) | a path from the north band's miss-merge registers, launched at about 468 ps, to a gate captured at the clock root at about 62 ps, through eight repeaters of wire, all SLVT (`runs/route_eighth_pass.rst`) |
+| Data slew | closed on run W (0 pins at every corner); 1 pin at each corner on run U, `pr_rsp_data[27]` at 79.4 ps at SS; 20 pins at 70.9 ps on run P | on run U an output whose pin lay behind the bank 3 macro among 142 pins packed into 13.5 um; the pins now span their bands (attempts: runs K, L, H and H2, N, O, P, Q, R, S, U and W) |
+| Clock layers | 162 segments below M5 (run U); 208 on run W, 179 on run K, 209 on run P; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
+| Clock skew and insertion (aims) | 141.1 and 416.0 ps (run W); 145.3 and 417.2 ps on run K, 186.9 and 418.2 ps on run U | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
-Port skew, which failed on run O (84.1 ps at SS), passes on runs P and U
-(26.3 and 44.7 ps). The clock transition at SS, which sign-off does not judge, is within
+Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U and W
+(26.3, 44.7 and 36.7 ps). The clock transition at SS, which sign-off does not judge, is within
 the constraints' 40 ps at every clock pin on run P (worst 39.0 ps, `make
 reports`; 11 pins up to 45.2 ps on run O).
 
@@ -224,6 +247,7 @@ stops it), the floorplan and scan check and its bad inputs, and
 | `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, scan flush, idle power |
 | `make check-own-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
 | `make image-final` | the pictures of the final layout in `doc/figures/` |
+| `make clock-layers-alone` | the non-leaf clock nets routed alone on the global routes and judged by the clock layer check (an analysis, `runs/clock_layers_alone.rst`); about 40 minutes at three threads |
 | `make views`, `make check-views`, `make check-views-cases` | the hand-off views of the final database and their check |
 | `make reports`, `make report-excerpt`, `make check-reports-cases` | the aged timing, clock tree and clock layer reports, with the sign-off extraction |
 | `make check-floorplan` | holds the placed design and the settings to the floorplan and scan targets |
