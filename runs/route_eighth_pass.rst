@@ -295,9 +295,9 @@ hour.
    * - Clock layer segments below M5
      - 208
      - 162
-   * - Final utilization, SLVT
-     - 60.34%, 4.14%
-     - 60.34%, 3.73%
+   * - Final utilization, SLVT, idle power
+     - 60.34%, 4.14%, 10.5%
+     - 60.34%, 3.73%, 10.1%
    * - IR drop, power, wire length
      - 1.75%, 106.8 mW, 522,759 um
      - 1.75%, 106.8 mW, 537,677 um
@@ -307,9 +307,10 @@ the bank 3 macro, and no data pin is over the slew limit at any corner.
 The one miss is setup by 2.82 ps on the enable of the translation cache's
 root clock gate. The path starts at ``u_miss_merge.buffer_entry[3]_reg``
 in the north band, whose clock arrives at about 468 ps, and runs through
-eight repeaters of wire, the miss-merge and translation logic and two
-``BUFx12f`` to the gate at the south centre, whose clock pin sits at the
-root (about 62 ps). The gate's setup (36 ps) and the 400 ps between the two
+eight repeaters of wire and the miss-merge and translation logic, which
+forms the enable at about (85, 163) um, then 160 um south through two
+``BUFx12f`` to the gate at (87.7, 2.7) um beside the clock root, whose
+clock pin sits at about 62 ps. The gate's setup (36 ps) and the 400 ps between the two
 clock arrivals leave the path about 640 ps of the 1,111 ps cycle. On run U
 the same path met with more than 18 ps to spare; which change of the
 placement lengthened it on run W is not traced. Every cell on

@@ -91,8 +91,9 @@ which the sign-off register comparison found.
   endpoints, the enable of the translation cache's root clock gate
   (`u_clock_reset.u_gate_translate.u_icg/ENA`) from
   `u_miss_merge.buffer_entry[3]_reg`: launched at about 468 ps in the north
-  band, captured at the gate by the clock root at about 62 ps, through
-  eight repeaters of wire; every cell on it was already SLVT and the route
+  band, captured at the gate by the clock root at about 62 ps; the enable
+  is formed at y 163 um and crosses 160 um to the gate at the south edge;
+  every cell on it was already SLVT and the route
   stage's setup repair could not buffer it further. Hold +6.9 ps at FF,
   port skew 36.7 ps, clock transition 28.4 ps at TT; every other sign-off
   check passes.
