@@ -86,6 +86,35 @@ proc read_constraints {sdc} {
   }
 }
 
+# The clock pins of the root gates on ROOT_GATE_CLOCK (flow/settings.mk)
+proc root_gate_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins $::env(CTS_ROOT_GATES)/CLK] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_full_name $clock] eq $::env(ROOT_GATE_CLOCK)} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "no root gate of $::env(CTS_ROOT_GATES) is on $::env(ROOT_GATE_CLOCK)"
+  }
+  return $pins
+}
+
+# A repair stage's setup uncertainty (ps) at the root gates' enables, in
+# place of the SDC's; root_gate_margin_off gives them the SDC's again
+proc root_gate_margin {uncertainty} {
+  set pins [root_gate_clock_pins]
+  set_clock_uncertainty -setup $uncertainty $pins
+  puts "Root gate enables: setup uncertainty $uncertainty ps at [llength $pins] gates on $::env(ROOT_GATE_CLOCK)"
+}
+
+proc root_gate_margin_off {} {
+  unset_clock_uncertainty -setup [root_gate_clock_pins]
+  puts "Root gate enables: the SDC's setup uncertainty"
+}
+
 # Every loaded corner reads the same extraction
 proc read_spef_corners {spef} {
   if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {

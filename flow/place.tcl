@@ -227,7 +227,9 @@ detailed_placement
 
 # Timing repair moves and resizes cells, so the electrical repair runs again
 estimate_parasitics -placement
+root_gate_margin $::env(ROOT_GATE_PLACE_UNCERTAINTY)
 repair_timing -setup
+root_gate_margin_off
 repair_design
 
 # Output buffers far from their pins
