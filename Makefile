@@ -177,6 +177,8 @@ check-cases: $(FLOW_BUILD)/3_place.odb
 	  FLOW_BUILD=$(CASE_BUILD) FLOW_SDC=$(CASES)/sdc_unmatched.sdc expect $(OPENROAD) flow/place.tcl; \
 	case=sdc_unconstrained; reason="check_setup is not clean"; \
 	  FLOW_BUILD=$(CASE_BUILD) FLOW_SDC=$(CASES)/sdc_unconstrained.sdc expect $(OPENROAD) flow/place.tcl; \
+	case=root_gate_clock; reason="no root gate of"; \
+	  FLOW_BUILD=$(CASE_BUILD) ROOT_GATE_CLOCK=hclk_missing expect $(OPENROAD) flow/place.tcl; \
 	case=supply_open; reason="supply pins are not connected"; \
 	  FLOW_BUILD=$(CASE_BUILD) expect $(OPENROAD) $(CASES)/supply_open.tcl; \
 	case=macro_rotated; reason="orientation R90"; \
@@ -210,7 +212,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 print-env:
-	@env | grep -E '^(FLOW_|PLATFORM_DIR|DESIGN|THREADS|SLOW_LIBS|TYPICAL_LIBS|FAST_LIBS|MACRO_|TECH_LEF|CELL_LEFS|SYNTH_|SCAN_|FLOOR_|TAP_|PIN_|PDN_|PLACE_|SIGNAL_|CLOCK_|CTS_|HOLD_|ROUTE_|ECO_|VT_|FILL_|FINAL_)' | sed 's/^/export /; s/=\(.*\)$$/="\1"/'
+	@env | grep -E '^(FLOW_|PLATFORM_DIR|DESIGN|THREADS|SLOW_LIBS|TYPICAL_LIBS|FAST_LIBS|MACRO_|TECH_LEF|CELL_LEFS|SYNTH_|SCAN_|FLOOR_|TAP_|PIN_|PDN_|PLACE_|SIGNAL_|CLOCK_|CTS_|ROOT_GATE_|HOLD_|ROUTE_|ECO_|VT_|FILL_|FINAL_)' | sed 's/^/export /; s/=\(.*\)$$/="\1"/'
 
 # The test command of every landing
 ci:

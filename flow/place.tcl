@@ -10,6 +10,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # Every endpoint constrained before anything is placed
 check_constraints
 
+# The root gates whose enables the repair stages hold to a larger setup
+# uncertainty are found before anything is placed
+puts "Root gates on $::env(ROOT_GATE_CLOCK): [llength [root_gate_clock_pins]]"
+
 # Timing-driven placement in this OpenROAD rebuffers every driver at each of
 # its timing iterations, which took over 20 minutes an iteration at 50,000
 # cells, so it is a setting, and repair_timing after legalization does the
