@@ -213,7 +213,7 @@ repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 # Port budgets count from the built tree
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-root_gate_margin $::env(ROOT_GATE_SETUP_UNCERTAINTY)
+root_gate_margin $::env(ROOT_GATE_SETUP_MARGIN)
 estimate_parasitics -placement
 
 # Clock nets that drive tree cells and register pins alike. The global

@@ -76,7 +76,7 @@ if {$::env(ROUTE_ECO)} {
       set ::clock_tree_built 1
       read_constraints $::env(FLOW_SDC)
       read_spef_corners $build/$routed.spef
-      root_gate_margin $::env(ROOT_GATE_SETUP_UNCERTAINTY)
+      root_gate_margin $::env(ROOT_GATE_SETUP_MARGIN)
     }
     report_worst_slack -max
     report_worst_slack -min

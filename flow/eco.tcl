@@ -35,7 +35,7 @@ proc read_back {spef} {
 }
 write_spef $build/$::env(ECO_INPUT).spef
 read_routed_constraints $::env(FLOW_SDC) $build/$::env(ECO_INPUT).spef
-root_gate_margin $::env(ROOT_GATE_SETUP_UNCERTAINTY)
+root_gate_margin $::env(ROOT_GATE_SETUP_MARGIN)
 report_tns
 report_wns
 report_worst_slack -min

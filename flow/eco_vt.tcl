@@ -22,7 +22,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/$::env(VT_INPUT).spef
 read_routed_constraints $::env(FLOW_SDC) $build/$::env(VT_INPUT).spef
-root_gate_margin $::env(ROOT_GATE_SETUP_UNCERTAINTY)
+root_gate_margin $::env(ROOT_GATE_SETUP_MARGIN)
 
 set db [ord::get_db]
 

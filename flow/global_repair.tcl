@@ -5,7 +5,7 @@ read_db $build/5_global.odb
 set_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-root_gate_margin $::env(ROOT_GATE_SETUP_UNCERTAINTY)
+root_gate_margin $::env(ROOT_GATE_SETUP_MARGIN)
 set_dont_use $dont_use
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach entry $::env(ROUTE_LAYER_ADJUSTMENT) {

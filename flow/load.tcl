@@ -86,13 +86,14 @@ proc read_constraints {sdc} {
   }
 }
 
-# The clock pins of the root gates on ROOT_GATE_CLOCK (flow/settings.mk)
-proc root_gate_clock_pins {} {
+# The enable pins of the root gates on ROOT_GATE_CLOCK (flow/settings.mk)
+proc root_gate_enable_pins {} {
   set pins {}
-  foreach pin [get_pins $::env(CTS_ROOT_GATES)/CLK] {
-    foreach clock [get_property $pin clocks] {
+  foreach gate [get_cells $::env(CTS_ROOT_GATES)] {
+    set name [get_full_name $gate]
+    foreach clock [get_property [get_pins $name/$::env(ROOT_GATE_CLOCK_PIN)] clocks] {
       if {[get_full_name $clock] eq $::env(ROOT_GATE_CLOCK)} {
-        lappend pins $pin
+        lappend pins [get_pins $name/$::env(ROOT_GATE_ENABLE_PIN)]
       }
     }
   }
@@ -102,17 +103,22 @@ proc root_gate_clock_pins {} {
   return $pins
 }
 
-# A repair stage's setup uncertainty (ps) at the root gates' enables, in
-# place of the SDC's; root_gate_margin_off gives them the SDC's again
-proc root_gate_margin {uncertainty} {
-  set pins [root_gate_clock_pins]
-  set_clock_uncertainty -setup $uncertainty $pins
-  puts "Root gate enables: setup uncertainty $uncertainty ps at [llength $pins] gates on $::env(ROOT_GATE_CLOCK)"
+# A repair stage's extra setup margin (ps) at the root gates' enables. A
+# setup uncertainty on the gates' clock pins would reach every register
+# behind them, so the enables get a maximum delay of the clock period less
+# the margin, which times them as the SDC does (clock arrivals, uncertainty,
+# the gate's setup) against an earlier edge and nothing else.
+# root_gate_margin_off gives them the SDC's check again.
+proc root_gate_margin {margin} {
+  set pins [root_gate_enable_pins]
+  set period [get_property [get_clocks $::env(ROOT_GATE_CLOCK)] period]
+  set_max_delay [expr {$period - $margin}] -to $pins
+  puts "Root gate enables: $margin ps of extra setup margin at [llength $pins] gates on $::env(ROOT_GATE_CLOCK)"
 }
 
 proc root_gate_margin_off {} {
-  unset_clock_uncertainty -setup [root_gate_clock_pins]
-  puts "Root gate enables: the SDC's setup uncertainty"
+  unset_path_exceptions -to [root_gate_enable_pins]
+  puts "Root gate enables: the SDC's check"
 }
 
 # Every loaded corner reads the same extraction

@@ -12,7 +12,7 @@ check_constraints
 
 # The root gates whose enables the repair stages hold to a larger setup
 # uncertainty are found before anything is placed
-puts "Root gates on $::env(ROOT_GATE_CLOCK): [llength [root_gate_clock_pins]]"
+puts "Root gates on $::env(ROOT_GATE_CLOCK): [llength [root_gate_enable_pins]]"
 
 # Timing-driven placement in this OpenROAD rebuffers every driver at each of
 # its timing iterations, which took over 20 minutes an iteration at 50,000
@@ -231,7 +231,7 @@ detailed_placement
 
 # Timing repair moves and resizes cells, so the electrical repair runs again
 estimate_parasitics -placement
-root_gate_margin $::env(ROOT_GATE_PLACE_UNCERTAINTY)
+root_gate_margin $::env(ROOT_GATE_PLACE_MARGIN)
 repair_timing -setup
 root_gate_margin_off
 repair_design

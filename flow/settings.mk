@@ -91,16 +91,17 @@ CTS_ROOT_GATES     := u_clock_reset.u_gate_*.u_icg
 # clocks, so it read the translation gate's enable at +26 ps where the built
 # tree read -364 ps; the clock tree stage's repair took that to +13.5 ps and
 # the global routes read it about 40 ps slower again (run W: -27 ps before
-# their repair, -2.8 ps at sign-off). The repair stages therefore give the
-# clock pins of the root gates on ROOT_GATE_CLOCK a larger setup uncertainty
-# than the SDC's 30 ps: ROOT_GATE_PLACE_UNCERTAINTY at placement, where it
-# stands for the tree's early arrival at the gates (390 ps) as well, and
-# ROOT_GATE_SETUP_UNCERTAINTY from the clock tree on, 40 ps over the SDC
-# for the wires' later reading. These are flow settings: sign-off, the
-# reports and the views read the SDC alone (flow/load.tcl, root_gate_margin)
-ROOT_GATE_CLOCK             := clk
-ROOT_GATE_PLACE_UNCERTAINTY := 420
-ROOT_GATE_SETUP_UNCERTAINTY := 70
+# their repair, -2.8 ps at sign-off). The repair stages therefore time the
+# enables of the root gates on ROOT_GATE_CLOCK with an extra setup margin:
+# ROOT_GATE_PLACE_MARGIN at placement, the tree's early arrival at the gates
+# (390 ps) and the 40 ps, and ROOT_GATE_SETUP_MARGIN from the clock tree on.
+# These are flow settings: sign-off, the reports and the views read the SDC
+# alone (flow/load.tcl, root_gate_margin; runs/root_gate_enables.rst)
+ROOT_GATE_CLOCK        := clk
+ROOT_GATE_CLOCK_PIN    := CLK
+ROOT_GATE_ENABLE_PIN   := ENA
+ROOT_GATE_PLACE_MARGIN := 430
+ROOT_GATE_SETUP_MARGIN := 40
 CTS_TRUNK_BUFFER   := BUFx12f_ASAP7_75t_L
 CTS_TRUNK_PITCH    := 40
 CTS_ARGS           :=

@@ -1,0 +1,120 @@
+Root gate enables: the margin that placement could not see
+==========================================================
+
+Run W (the clean-checkout ``make signoff`` of d15986c) missed setup by
+2.82 ps on one endpoint, the enable of the translation cache's root clock
+gate (``u_clock_reset.u_gate_translate.u_icg/ENA``). This record traces
+the miss to its cause on run W's databases, gives the flow change made for
+it, and the runs that judged it.
+
+Where the margin went
+---------------------
+
+The root gates stand beside the clock root at the south edge (doc/spec.rst,
+*Clock tree and gating*), so the tree reaches their clock pins about 50 ps
+after the port, while the registers that form their enables see the clock
+about 400 ps later: 443 ps at ``u_miss_merge.buffer_entry[3]_reg``, whose
+``clk_miss`` branch passes four balance buffers and four trunk buffers. An
+enable formed in the north band then crosses the die to its gate. Run W's
+sign-off path at SS, aged:
+
+.. list-table:: The missing path on run W (sign-off extraction, SS aged)
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - Launch clock at ``buffer_entry[3]_reg``
+     - 443
+   * - Clock to output
+     - 70
+   * - Seven repeaters from the register to the fill buffer's mark select
+     - 171
+   * - Mark select and fill valid (``u_miss_merge``, five cells)
+     - 150
+   * - Two-level OR of the enable terms (``u_translate``, OR4x1, OR5x1, BUFx6f)
+     - 106
+   * - Six ``BUFx12f`` over 160 um south to the gate
+     - 125
+   * - ``AO21`` with the core reset and its buffer (``u_clock_reset``)
+     - 45
+   * - Arrival
+     - 1,111
+   * - Required: the next edge at the gate (1,111 + 50), uncertainty 30, gate setup 29
+     - 1,108
+
+The OR of the translation enable's fourteen terms sits in the translation
+unit at about (85, 163) um, beside most of its sources. One source is not
+there: ``u_registers.u_core.invalidate_request_reg`` stands at (84, 36) um,
+a few micrometres from the gate, and its term climbs 130 um to that OR
+through fifteen ``BUFx2`` repeaters and comes back down; run W read +4.1 ps
+on it.
+
+The flow's stages read the worst path to that enable as follows
+(``build/flow/reports``, run W):
+
+.. list-table:: Translation gate enable by stage, run W
+   :header-rows: 1
+
+   * - Stage
+     - Slack (ps)
+   * - Placement (ideal clocks)
+     - +25.9
+   * - Clock tree, before its setup repair (built tree)
+     - -364.3
+   * - Clock tree, after its repair (margin 20 ps)
+     - +13.5, repair stopped short of the margin (RSZ-0062)
+   * - Global route, before its repair
+     - -27.0
+   * - Global route repair
+     - -7.9
+   * - First detailed route, passes 1 and 2
+     - +12.2, -31.1, -12.2
+   * - Threshold-voltage ECO and sign-off
+     - -2.8
+
+Placement times ideal clocks, so it counts the enable as an ordinary path
+of a full cycle and saw 26 ps of slack where the built tree takes about
+390 ps of it; its setup repair left the path alone, and the placement of
+the enable's logic and repeaters was made blind to it. The clock tree
+stage's repair then had to find 378 ps on placed cells and ended 6.5 ps
+short of its margin, and the global routes read these long wires about
+40 ps slower than the placement estimates, as they do on the long input
+paths (``flow/global_route.tcl``). The other five gates on ``clk`` kept
+between 78 and 496 ps at sign-off.
+
+The change
+----------
+
+The repair stages now time the enables of the root gates on ``clk`` with
+an extra setup margin (``root_gate_margin`` in ``flow/load.tcl``, settings
+``ROOT_GATE_*`` in ``flow/settings.mk``):
+
+- placement: 430 ps (390 ps for the tree's early arrival at the gates and
+  40 ps) around its setup repair only;
+- clock tree, hold, global route and its repair, the route stage's passes,
+  the threshold-voltage ECO: 40 ps, for the wires' later reading on the
+  global routes.
+
+The margin is a maximum delay of the clock period less the margin on the
+six enable pins, which OpenSTA times with the clock arrivals, the
+uncertainty and the gate's setup as it does the SDC's check, against an
+earlier edge. The first form, a setup uncertainty on the gates' clock pins,
+reached every register behind the gates: at placement 4,235 endpoints read
+a miss (worst -517 ps at ``u_intake.park_word[81]_reg/D``) and the repair
+swapped 1,644 cells to SLVT, so that run and its experiment were stopped
+at the clock tree stage. Checked on run W's databases, the maximum delay
+moves only the enables: at the clock tree stage the translation gate's
+enable reads 13.4 ps with the SDC and -26.6 ps with the 40 ps margin, the
+endpoints under 60 ps go from 0 to the 5 gate enables, and hold is
+unchanged (-92.3 ps before hold repair); at placement 430 ps takes it from
++25.9 to -404.1 ps, about the -364 ps that the built tree read, less 40.
+
+These are flow settings only: sign-off, ``make reports`` and the views read
+the SDC alone. The stage reports under ``build/flow/reports`` from the clock
+tree on include the 40 ps at the six enables. Placement finds the six gates
+before it places anything and stops on a clock without root gates (case
+``root_gate_clock`` of ``make check-cases``).
+
+Not done: OR-ing the register block's term beside the gate in place of in
+the translation unit would take its detour away, but it changes the RTL,
+which the margin did not need.
