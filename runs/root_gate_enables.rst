@@ -118,3 +118,48 @@ before it places anything and stops on a clock without root gates (case
 Not done: OR-ing the register block's term beside the gate in place of in
 the translation unit would take its detour away, but it changes the RTL,
 which the margin did not need.
+Judged before the detailed route
+--------------------------------
+
+Two runs judged the change at the clock tree and global route, both with
+the maximum-delay form. Experiment A ran the clock tree, hold and global
+route stages of 02de89f at three threads on run W's placed and scan-stitched
+database (``3_scan.odb``), so it has the 40 ps margin from the clock tree on
+but not the placement model. Run X is ``make signoff`` in a fresh clone of
+02de89f at 12 threads, with nothing under ``build/`` at the start. The
+figures are the translation gate's enable as the SDC times it (the flow's
+reports, less the 40 ps); the placement row is with ideal clocks.
+
+.. list-table:: Translation gate enable, SDC slack (ps) by stage
+   :header-rows: 1
+
+   * - Stage
+     - Run W (d15986c)
+     - Experiment A (W's placement)
+     - Run X (02de89f)
+   * - Placement setup repair: worst at its start, after it (430 ps model)
+     - not seen (+25.9, ideal clocks)
+     - run W's
+     - -420.1 at its start, every endpoint met after it (136 cells to a faster threshold voltage, 12 buffers)
+   * - Clock tree, after its repair
+     - +13.5
+     - +37.2
+     - +61.1
+   * - Global route, before its repair
+     - -27.0
+     - -2.6
+     - +32.9
+   * - Global route repair
+     - -7.9
+     - -39.7
+     - +35.7
+
+Experiment A shows that the margin alone does not hold the path: on run
+W's placement the clock tree stage's repair reached +37 ps, but the global
+route repair, which routes the block again from the start, led the enable
+round another way and read -39.7 ps, which its setup repair could not mend
+(RSZ-0062). With the placement model the placement repair worked on the
+enables while cells could still be sized and buffered on short wires, the
+clock tree stage started from -168.5 ps on an ordinary register path in
+place of -364 ps on the enable, and the enable kept more than 30 ps on
+every global route.
