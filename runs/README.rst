@@ -299,6 +299,22 @@ macros over the core.
      - 
      - 0 (detailed route)
      - 
+   * - *Root gate enables*, experiment A (clock tree to global route of 02de89f on run W's placement, three threads)
+     - global route
+     - -39.7 (global-route repair, SDC, the translation gate's enable)
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - *Root gate enables*, run X (clean-checkout ``make signoff`` of 02de89f)
+     - GDS, SIGNOFF PASS
+     - +11.2 (signoff, SS)
+     - 0
+     - +7.0 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.33%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

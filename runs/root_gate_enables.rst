@@ -163,3 +163,63 @@ enables while cells could still be sized and buffered on short wires, the
 clock tree stage started from -168.5 ps on an ordinary register path in
 place of -364 ps on the enable, and the enable kept more than 30 ps on
 every global route.
+
+Run X: the clean-checkout ``make signoff`` of 02de89f
+----------------------------------------------------
+
+Run X is ``make signoff`` in a fresh clone of 02de89f with nothing under
+``build/`` at the start, at 12 threads; its route stage took about 2 h 35 min. Its first detailed route left 43 pins over the slew
+limit and setup at +9.5 ps on the flow's reading (the enables with their
+40 ps); pass 1 left none and +3.2 ps, pass 2 rerouted 8 nets, and the
+threshold-voltage ECO swapped 26 cells for setup and left +11.2 ps. The
+sign-off verdict lines are in ``runs/root_gate_enables_signoff_x.txt``.
+
+.. list-table:: Run X against run W, sign-off in the clone
+   :header-rows: 1
+
+   * - Figure
+     - Run X (02de89f)
+     - Run W (d15986c)
+   * - Verdict
+     - SIGNOFF PASS, 28 pass
+     - SIGNOFF FAIL, 26 pass: slack, electrical
+   * - Setup, func, SS aged
+     - +11.2 ps (``u_translate.lookup_miss[1]_reg`` to ``u_miss_merge.entry_page[11][8]_reg``)
+     - -2.82 ps (the translation gate's enable)
+   * - Root gate enables at SS (flow extraction, SDC only)
+     - 69.8 (translation) to 503.4 ps; 111.7 to 148.4 on intake, miss, prefetch and scoreboard
+     - -2.8 to 495.7 ps; 78.6 to 87.4 on the same four
+   * - Setup at TT and FF; shift at SS
+     - +160.9, +225.8; +569.5 ps
+     - +179.4, +241.6; +579.0 ps
+   * - Hold, func, SS, TT, FF
+     - +18.6, +14.7, +7.0 ps
+     - +18.7, +10.8, +6.9 ps
+   * - Pins over the slew limit, SS, TT, FF
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Clock transition, port skew (sign-off clocks)
+     - 30.0 ps, 30.2 ps
+     - 28.4 ps, 36.7 ps
+   * - ``clk`` insertion and skew at SS (``make clock-tree``)
+     - 422.1 and 145.5 ps
+     - 416.0 and 141.1 ps
+   * - Hold buffers
+     - 3,627
+     - 3,627
+   * - Clock layer segments below M5
+     - 218
+     - 208
+   * - Final utilization, SLVT
+     - 60.33%, 3.94%
+     - 60.34%, 4.14%
+   * - IR drop, power, wire length
+     - 1.75%, 106.8 mW, 522,588 um
+     - 1.75%, 106.8 mW, 522,759 um
+
+The enables now keep more than 69 ps, and the worst setup path is an
+ordinary register path in the miss-merge table. The placement repair
+resized 165 cells (136 of them to a faster threshold voltage) and put in
+12 buffers, against 55 and 2 on run W; the final utilization and SLVT share
+did not grow. The clock layer report and the clock tree
+aims are as before: the change does not touch them.
