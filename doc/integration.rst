@@ -7,14 +7,19 @@ own clocks, resets, bumps, ports and scan chains, and every figure in these
 notes is for one copy. The ports and registers are specified in *Serles-MTU
 interface*, and the structure behind them in *Serles-MTU specification*.
 
-The views handed to the top come from run P (*Sixth routed pass*, Serles-MTU
-runs), the clean-checkout ``make signoff`` of release 1.1: slack, port skew
-(26.3 ps at SS), DRC, LVS, IR and the clock transition pass, and 20 data
-slew misses at SS (worst 70.9 ps) stay open, so the block is not signed
-off. Run P's setup is +15.9 ps at SS aged and its hold +8.9 ps at FF, with
-2,943 hold buffers. The tables below give runs K and O; run O, release 1.0,
-failed port skew on ``clk`` at SS and TT (84.1 and 60.2 ps against
-55.6 ps). Figures from an earlier run name it. Figures that rest on the
+The views handed to the top come from run X (*Root gate enables*, Serles-MTU
+runs), the clean-checkout ``make signoff`` of release 1.2, which the
+project's sign-off command passes (SIGNOFF PASS, and its release bars):
+setup +11.2 ps at SS aged, hold +7.0 ps at FF, no data pin over 60 ps at
+any corner, port skew 30.2 ps, DRC, LVS and IR pass, with 3,627 hold
+buffers. Three items stay open that sign-off does not judge: at SS, 17
+clock tree buffer inputs read up to 55.9 ps against the 40 ps clock
+transition limit (the register clock pins, which sign-off judges at TT,
+read 30.0 ps); 218 non-leaf clock segments run below M5; and the clock
+tree's skew and insertion at SS (145.5 and 422.1 ps) are over their aims.
+The tables below give runs K, O and P where they have not been measured
+again; run P (release 1.1) had 20 data slew misses at SS and run O
+(release 1.0) failed port skew on ``clk``. Figures from an earlier run name it. Figures that rest on the
 typical-only SRAM models are estimates, and `Estimates`_ lists them.
 
 Placement
@@ -493,7 +498,7 @@ Views
 ``make views`` builds the views from the final database and GDS of one run
 (``6_final.odb`` and ``6_final.gds``) into ``views/`` in the flow's build
 folder, and ``make reports`` writes the reports that go with them. The
-views handed to the top come from run P.
+views handed to the top come from run X.
 
 .. list-table::
    :header-rows: 1

@@ -201,6 +201,9 @@ sign-off verdict lines are in ``runs/root_gate_enables_signoff_x.txt``.
    * - Clock transition, port skew (sign-off clocks)
      - 30.0 ps, 30.2 ps
      - 28.4 ps, 36.7 ps
+   * - Clock transition at SS, every clock pin (``make reports``)
+     - 55.9 ps, 17 of 8,406 pins over 40 ps
+     - not made
    * - ``clk`` insertion and skew at SS (``make clock-tree``)
      - 422.1 and 145.5 ps
      - 416.0 and 141.1 ps
@@ -223,3 +226,23 @@ resized 165 cells (136 of them to a faster threshold voltage) and put in
 12 buffers, against 55 and 2 on run W; the final utilization and SLVT share
 did not grow. The clock layer report and the clock tree
 aims are as before: the change does not touch them.
+
+``make views``, ``make check-views`` and ``make reports`` ran in the same
+clone after ``make signoff`` (``runs/root_gate_enables_handoff_x.txt``).
+The views check passes: each model's port-to-register setup within 2.2 ps
+and clock-to-output within 6.3 ps of the flat block at SS. The reports show
+a miss that sign-off does not judge: at SS, 17 of 8,406 clock pins read
+over the 40 ps clock transition limit, worst 55.9 ps. Fifteen are the
+inputs of ``BUFx8`` leaf buffers of ``clk_payload`` stacked at x 133 um, y
+65 to 80 um, on one net driven by one ``BUFx12f``
+(``clkbuf_3_1__f_clk_payload``) 25 um away at (108, 73) um; the other two
+are ``clk_miss`` buffers. Sign-off judges the clock transition at the
+register clock pins at TT (30.0 ps on run X), so it passes; run P's reports
+read 39.0 ps at SS with none over. Why the flow's clock repairs let that
+net through is not traced.
+
+
+``signoff run signoff/mtu.toml --release`` on the same build, in its own
+output folder, gives SIGNOFF PASS with the same 28 checks
+(``runs/root_gate_enables_signoff_x.txt``). Release 1.2 names 02de89f and
+run X.

@@ -14,7 +14,7 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run U
+The picture shows the final layout by unit (`make image-final` on run X
 below): the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down through the middle band into the south
 centre, the prefetcher (green) and the translation logic (red) between them,
@@ -25,44 +25,41 @@ in `doc/figures/mtu_routed.png`.
 
 ## Targets and results
 
-Unless another run is named, figures come from run U: `make signoff` in a
-fresh clone of commit 848c1a9, with nothing under `build/` at the start
+Unless another run is named, figures come from run X: `make signoff` in a
+fresh clone of commit 02de89f, with nothing under `build/` at the start
 (synthesis to GDS at 12 threads, the whole `signoff run signoff/mtu.toml`,
-the own checks and their bad inputs). It is described in
-`runs/route_eighth_pass.rst`, with the verdict lines in
-`runs/route_eighth_pass_signoff_u.txt`. The hand-off views and reports
-(`make views`, `make check-views`, `make reports`) were last made on run P
-(421c792, `runs/route_sixth_pass.rst`), and rows from those name run P.
+the own checks and their bad inputs). It gives **SIGNOFF PASS** and is
+described in `runs/root_gate_enables.rst`, with the verdict lines in
+`runs/root_gate_enables_signoff_x.txt`. The hand-off views and reports
+(`make views`, `make check-views`, `make reports`) were made in the same
+clone after `make signoff` (`runs/root_gate_enables_handoff_x.txt`).
 Slack is with the sign-off extraction, the aging derate at SS and 5% OCV.
-Run W, `make signoff` in a fresh clone of d15986c, is the newest clean run
-and the one of the current flow: it closes data slew and misses setup by
-2.82 ps on one path (Status below); rows give its figure where it differs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | U, sign-off bench, `workload` |
-| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | U, sign-off bench, `latency` |
-| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | U, sign-off size |
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | X, sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | X, sign-off bench, `latency` |
+| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | X, sign-off size |
 | Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` (same synthesis) |
-| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | U, sign-off goals, `make check-utilization` |
-| Final utilization | at most 62% | 60.34% (60.82% with taps) | U, `make check-utilization`, sign-off placement |
-| Setup, every mode and corner | not negative | +17.96 ps (func, SS aged); run W -2.82 ps, 1 endpoint (the translation root gate's enable) | U, W, sign-off slack |
-| Hold, every mode and corner | not negative | +23.5 ps (func, SS), +7.9 ps (func, FF); run W +18.7 and +6.9 ps | U, W, sign-off slack |
-| Clock transition | at most 40 ps | 20.3 ps (TT), 0 of 6,704 pins over; on run P 39.0 ps at SS, 0 of 8,303 clock pins over | U, sign-off clocks; P, `make reports` |
-| Skew at port registers | at most 55.6 ps | 44.7 ps (SS), 32.2 ps (TT), 25.5 ps (FF) | U, sign-off clocks |
-| Data slew | at most 60 ps | run W: 0 pins over at SS, TT and FF; run U: 1 pin over at each corner, `pr_rsp_data[27]` at 79.4 ps (SS) | W, U, sign-off electrical |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 418.2 ps and 186.9 ps at the `clk` registers; run W 416.0 and 141.1 ps | U, W, `make clock-tree`, open |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 162 segments below M5 (208 on run W, 209 on run P); 59 with the tree routed alone (run W2) | U, W, W2, `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.75% on `VSS`, 1.37% on `VDD` (estimate: typical-only SRAM models) | U, sign-off ir |
-| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | U, sign-off power |
-| Idle over full-load cell power | at most 15% | 10.1% (TT, workload windows on the final netlist and SPEF) | U, `make idle-power` |
-| SLVT share of cells | at most 35% | 3.73% | U, `make check-slvt` |
-| Global-route overflow, routing DRC | 0 | 0 and 0 | U, flow, sign-off routing and drc |
-| DRC and LVS | no class beyond a stock block's | pass, pass | U, sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | U, `make scan-flush` |
-| Four-state reset simulation | no control output unknown | passes in both release orders | U, `make four-state` |
-| Line and branch coverage | 90% | 100% and 100% | U, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | U, sign-off mutants |
+| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | X, sign-off goals, `make check-utilization` |
+| Final utilization | at most 62% | 60.33% (60.80% with taps) | X, `make check-utilization`, sign-off placement |
+| Setup, every mode and corner | not negative | +11.2 ps (func, SS aged; +160.9 at TT, +225.8 at FF, +569.5 in shift at SS); the translation root gate's enable +69.8 ps (run W: -2.82 ps) | X, sign-off slack |
+| Hold, every mode and corner | not negative | +18.6 ps (func, SS), +14.7 ps (TT), +7.0 ps (func, FF) | X, sign-off slack |
+| Clock transition | at most 40 ps | 30.0 ps at the register clock pins at TT, as sign-off judges it; at SS 55.9 ps, 17 of 8,406 clock pins over 40 ps: the inputs of 15 leaf buffers of `clk_payload` on one net and of 2 `clk_miss` buffers (run P: 39.0 ps, none over) | X, sign-off clocks and `make reports`, open at SS |
+| Skew at port registers | at most 55.6 ps | 30.2 ps | X, sign-off clocks |
+| Data slew | at most 60 ps | 0 pins over at SS, TT and FF | X, sign-off electrical |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 422.1 ps and 145.5 ps at the `clk` registers | X, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 218 segments below M5 (208 on run W, 162 on run U); 59 with the tree routed alone (run W2) | X, W, U, W2, `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | X, sign-off ir |
+| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | X, sign-off power |
+| Idle over full-load cell power | at most 15% | 10.5% (TT, workload windows on the final netlist and SPEF) | X, `make idle-power` |
+| SLVT share of cells | at most 35% | 3.94% | X, `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | X, flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass, pass | X, sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | X, `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | X, `make four-state` |
+| Line and branch coverage | 90% | 100% and 100% | X, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | X, sign-off mutants |
 
 ## Status
 
@@ -74,46 +71,57 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-**The design is not signed off.** Two clean-checkout runs stand:
+**The block is signed off by the project's sign-off command: run X (the
+clean-checkout `make signoff` of 02de89f) gives SIGNOFF PASS at `mtu`**,
+28 checks passing and none failing or open (not applicable: lock, which
+finds no locked limits beside a fresh clone, frozen, antenna, rebuilt,
+levels, faults). Setup is +11.2 ps at SS aged (an ordinary register path,
+`u_translate.lookup_miss[1]_reg` to `u_miss_merge.entry_page[11][8]_reg`),
+hold +7.0 ps at FF, no data pin over 60 ps at any corner, port skew 30.2
+ps, clock transition 30.0 ps at TT as sign-off judges it. The translation root gate's enable, which
+missed by 2.82 ps on run W, keeps +69.8 ps: the repair stages now time
+the root gates' enables with the clock tree's early arrival at the gates
+in mind (`runs/root_gate_enables.rst`).
 
-- Run U (848c1a9) gives **SIGNOFF OPEN**, 27 checks passing, with only
-  electrical open: one output, `pr_rsp_data[27]`, at 79.4 ps at SS (74.6 at
-  TT, 72.3 at FF) against 60 ps, whose pin lay behind the bank 3 macro with
-  all 142 payload-read pins packed into 13.5 um of the south band. Slack
-  passes at every mode and corner (setup +17.96 ps at SS aged, hold +7.9 ps
-  at FF), and so do the clocks, the record, rtl, DRC, LVS, routing, IR,
-  equivalence, crossings, power, mutants and the gate-level bench.
-- Run W (d15986c, the current flow: pins spread over their bands, a macro
-  clock buffer for split clock nets) gives **SIGNOFF FAIL**, 26 checks
-  passing. Data slew is closed: no pin over 60 ps at SS, TT or FF, so the
-  pending slew row is gone (the electrical check failed only because that
-  row had nothing left under it). Setup misses by 2.82 ps on one of 14,929
-  endpoints, the enable of the translation cache's root clock gate
-  (`u_clock_reset.u_gate_translate.u_icg/ENA`) from
-  `u_miss_merge.buffer_entry[3]_reg`: launched at about 468 ps in the north
-  band, captured at the gate by the clock root at about 62 ps; the enable
-  is formed at y 163 um and crosses 160 um to the gate at the south edge;
-  every cell on it was already SLVT and the route
-  stage's setup repair could not buffer it further. Hold +6.9 ps at FF,
-  port skew 36.7 ps, clock transition 28.4 ps at TT; every other sign-off
-  check passes.
+**Issue 12 is not done:** the project's own clock-layer check still fails
+on run X (218 non-leaf clock segments below M5), the clock transition at SS
+misses on 17 tree buffer inputs (55.9 ps against 40 ps, which sign-off does
+not judge at SS), and the clock tree aims are not met. Every other own check passes on run X (four-state reset, SLVT
+share, utilization, clock tree measured, scan flush, idle power, and the
+bad inputs of each).
 
 Open:
 
-- setup on the root gate enable (run W, -2.82 ps). The fix belongs before
-  the route, for example the enable computed a cycle earlier and registered
-  beside the gate, or placement weight on that path; neither has been
-  tried (`runs/route_eighth_pass.rst`).
-- own checks: the clock layer report, 208 segments below M5 on run W (162
-  on run U). With every other net and cell removed, the router still
-  leaves 59 (run W2, `make clock-layers-alone`, `runs/clock_layers_alone.rst`):
-  via stacks at the tree cells' pins that step about 0.6 um on M2 to M4.
-  A clock-first route with the tree as fixed wiring could take the other
-  149 away; not built yet.
-- clock tree aims: skew 141.1 ps and insertion 416.0 ps at SS on run W
+- clock transition at SS: 17 of 8,406 clock pins over the 40 ps limit,
+  worst 55.9 ps (`make reports` on run X; run P: 39.0 ps and none over),
+  all at the inputs of tree buffers: 15 leaf buffers of `clk_payload` on
+  one net and 2 `clk_miss` buffers. Sign-off judges the clock transition
+  at the register clock pins at TT (30.0 ps), so it passes there; the
+  requirement's 40 ps on clock nets is not met at SS. On that net one
+  `BUFx12f` at (108, 73) um drives 15 `BUFx8` leaf buffers stacked at x
+  133 um, 25 um away; not mended yet.
+- own checks: the clock layer report, 218 segments below M5 on run X (208
+  on run W, 162 on run U). With every other net and cell removed, the
+  router still leaves 59 (run W2, `make clock-layers-alone`,
+  `runs/clock_layers_alone.rst`): via stacks at the tree cells' pins that
+  step about 0.6 um on M2 to M4. A clock-first route with the tree as
+  fixed wiring could take the other 149 or so away; not built yet. The
+  miss stays in `signoff/pending` with its attempts.
+- clock tree aims: skew 145.5 ps and insertion 422.1 ps at SS on run X
   against 50 and 350 ps, and 3,627 hold buffers against the aim of fewer
   than half of run J's 4,336. The gate trees are balanced on their means;
   the spread inside each tree is left (`runs/clock_tree_balance.rst`).
+- mutant 94 survives (below).
+
+What run X gained over run W (`runs/root_gate_enables.rst`): placement
+times ideal clocks, so it read the translation gate's enable at +26 ps
+where the built tree reads about -364 ps, and the later stages could not
+find the difference on placed cells (run W: -2.82 ps at sign-off). The
+repair stages now give the six `clk` root gates' enables a maximum delay
+of the period less a margin: 430 ps at placement (the tree's early arrival
+at the gates and 40 ps) and 40 ps from the clock tree on. Sign-off, the
+reports and the views read the SDC alone. The enable then kept +35.7 ps
+after the global route repair (run W: -7.9 ps) and +69.8 ps at the end.
 
 What runs U and W gained over runs Q, R and S (`runs/route_eighth_pass.rst`):
 
@@ -150,7 +158,14 @@ need 50 ps of hold; six clock leaves split after the port balancing delay
 their other registers by about 35 ps (`doc/design_review.rst`, C3); the
 clock tree stage reports a port register over the sign-off limit but does
 not stop; mutant 94 survives at sign-off because sign-off starts mutants
-from all ones.
+from all ones. The root gate margin is a setting, not a
+measurement: its 390 ps stands for the tree's arrival at the registers
+less that at the gates, and a tree that changes that by much needs the
+setting changed with it; the global-route repair routes the block again
+and can lead an enable another way (experiment A: -39.7 ps on run W's
+placement with the 40 ps margin alone); the register block's invalidation
+term of the translation enable climbs to the translation unit's OR in the
+north and back down to the gate (run W: fifteen repeaters).
 
 ## Hand-off views and reports
 
@@ -180,45 +195,45 @@ models add the top's load to the last driver and not to the wire behind it,
 which reads long output wires up to 12 ps early (`pr_rsp_data` on run K,
 10.7 ps on run O).
 `make check-views-cases` and `make check-reports-cases` show both checks
-failing on bad views and a cut report. On run P the views check passes
-(setup within 2.1 ps, clock-to-output within 9.8 ps), and the excerpt of
-its reports is in `runs/route_sixth_pass_handoff_p.txt`; run O's is in
+failing on bad views and a cut report. On run X the views check passes
+(setup within 2.2 ps, clock-to-output within 6.3 ps), and `make reports`
+writes every report and then fails on its clock layer report (218
+segments); the excerpt is in `runs/root_gate_enables_handoff_x.txt`. On run
+P the views check passed (setup within 2.1 ps, clock-to-output within 9.8
+ps), with its excerpt in `runs/route_sixth_pass_handoff_p.txt`; run O's is in
 `runs/route_sixth_pass_handoff_o.txt` and run K's in
 `runs/route_fifth_pass_handoff.txt`.
 
 ## Release
 
-**Release 1.1** is commit 421c792 (tag `v1.1` on the commit that records
-it), with run P, the clean-checkout `make signoff` of 421c792, as its run.
-**Release 1.0** is commit 812be16 (tag `v1.0`), with run O. **Neither is
-signed off.** Run P's `make signoff` gives SIGNOFF FAIL on the record check
-(its wire length is 2.3% under run K's recorded figure) with electrical
-open; the recorded sign-off run of the same database (`signoff run
-signoff/mtu.toml -j 12 --record` in the clone, figures in
-`runs/signoff.csv`) gives **SIGNOFF OPEN**, 26 checks passing, with only
-electrical open. `signoff run signoff/mtu.toml --release` was therefore
-not run. On runs O and P `make views`, `make check-views` and
-`make reports` ran in the same clone after `make signoff`, and the views
-check passes on both (run P: setup within 2.1 ps, clock-to-output within
-9.8 ps of the flat block). The views of 1.1 are those the top receives,
-for floorplanning, timing budgets and flat timing, with the misses below.
-No release has been made since: the runs since, U (848c1a9, SIGNOFF OPEN
-on one slew pin) and W (d15986c, SIGNOFF FAIL on 2.82 ps of setup), are not
-signed off either, and their views were not built. Every miss, with its
-best figure and cause:
+**Release 1.2** is commit 02de89f (tag `v1.2` on the commit that records
+it), with run X, the clean-checkout `make signoff` of 02de89f, as its run.
+**It is signed off by the sign-off command:** run X gives SIGNOFF PASS, and
+`signoff run signoff/mtu.toml --release` on the same build (in the clone,
+its own `--out`) gives SIGNOFF PASS as well (`runs/root_gate_enables_signoff_x.txt`). `make views`, `make
+check-views` and `make reports` ran in the same clone after `make
+signoff`; the views check passes (setup within 2.2 ps, clock-to-output
+within 6.3 ps of the flat block). The views of 1.2 are those the top
+receives. Three items of the project's own issue stay open, none judged by
+sign-off: the clock transition at SS (17 tree buffer inputs up to 55.9 ps
+against the requirement's 40 ps; sign-off judges the register clock pins
+at TT), the clock layer report (218 segments below M5) and the clock tree
+aims. **Release 1.1** is commit 421c792 (tag `v1.1`), with run P, and
+**release 1.0** is commit 812be16 (tag `v1.0`), with run O; neither is
+signed off. The items left, with their best figure and cause:
 
-| Miss | Best figure | Cause |
+| Item | Best figure | Cause |
 |---|---|---|
-| Setup | -2.82 ps on one endpoint, the translation root gate's enable (run W, d15986c); runs U and P passed (+17.96 and +15.9 ps) | a path from the north band's miss-merge registers, launched at about 468 ps, to a gate captured at the clock root at about 62 ps, through eight repeaters of wire, all SLVT (`runs/route_eighth_pass.rst`) |
-| Data slew | closed on run W (0 pins at every corner); 1 pin at each corner on run U, `pr_rsp_data[27]` at 79.4 ps at SS; 20 pins at 70.9 ps on run P | on run U an output whose pin lay behind the bank 3 macro among 142 pins packed into 13.5 um; the pins now span their bands (attempts: runs K, L, H and H2, N, O, P, Q, R, S, U and W) |
-| Clock layers | 162 segments below M5 (run U); 208 on run W, 179 on run K, 209 on run P; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
-| Clock skew and insertion (aims) | 141.1 and 416.0 ps (run W); 145.3 and 417.2 ps on run K, 186.9 and 418.2 ps on run U | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Clock transition at SS | 17 of 8,406 clock pins over 40 ps, worst 55.9 ps (run X, `make reports`); none over on run P (39.0 ps) | one `BUFx12f` (`clkbuf_3_1__f_clk_payload`, at 108, 73 um) drives 15 `BUFx8` leaf buffers stacked at x 133 um, y 65 to 80 um, 25 um away; 2 `clk_miss` buffers as well; why the flow's clock repairs let it through is not traced |
+| Clock layers (own check) | 218 segments below M5 (run X); 162 on run U, 208 on run W; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
+| Clock skew and insertion (aims) | 145.5 and 422.1 ps (run X); 141.1 and 416.0 ps on run W | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
-Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U and W
-(26.3, 44.7 and 36.7 ps). The clock transition at SS, which sign-off does not judge, is within
+Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W and X
+(26.3, 44.7, 36.7 and 30.2 ps). The clock transition at SS, which sign-off does not judge, was within
 the constraints' 40 ps at every clock pin on run P (worst 39.0 ps, `make
-reports`; 11 pins up to 45.2 ps on run O).
+reports`); on run X 17 pins are over, up to 55.9 ps (11 pins up to 45.2 ps
+on run O).
 
 Hold at FF, which missed by 0.26 ps on run M, passes on runs O and P
 (+8.5 and +8.9 ps): the route stage repairs hold on the extracted routes,
