@@ -238,8 +238,10 @@ inputs of ``BUFx8`` leaf buffers of ``clk_payload`` stacked at x 133 um, y
 (``clkbuf_3_1__f_clk_payload``) 25 um away at (108, 73) um; the other two
 are ``clk_miss`` buffers. Sign-off judges the clock transition at the
 register clock pins at TT (30.0 ps on run X), so it passes; run P's reports
-read 39.0 ps at SS with none over. Why the flow's clock repairs let that
-net through is not traced.
+read 39.0 ps at SS with none over. The flow's threshold-voltage ECO reads
+only register clock pins (``flow/eco_vt.tcl``) and the clock tree stage's
+wire repair takes wires over 40 um (``CTS_MAX_WIRE_LENGTH``), so no stage
+reads a tree buffer's input transition at SS.
 
 
 ``signoff run signoff/mtu.toml --release`` on the same build, in its own

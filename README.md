@@ -99,7 +99,9 @@ Open:
   at the register clock pins at TT (30.0 ps), so it passes there; the
   requirement's 40 ps on clock nets is not met at SS. On that net one
   `BUFx12f` at (108, 73) um drives 15 `BUFx8` leaf buffers stacked at x
-  133 um, 25 um away; not mended yet.
+  133 um, 25 um away. The threshold-voltage ECO reads only register clock
+  pins and the clock tree stage's wire repair only wires over 40 um, so
+  no stage mends it; not mended yet.
 - own checks: the clock layer report, 218 segments below M5 on run X (208
   on run W, 162 on run U). With every other net and cell removed, the
   router still leaves 59 (run W2, `make clock-layers-alone`,
@@ -224,7 +226,7 @@ signed off. The items left, with their best figure and cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock transition at SS | 17 of 8,406 clock pins over 40 ps, worst 55.9 ps (run X, `make reports`); none over on run P (39.0 ps) | one `BUFx12f` (`clkbuf_3_1__f_clk_payload`, at 108, 73 um) drives 15 `BUFx8` leaf buffers stacked at x 133 um, y 65 to 80 um, 25 um away; 2 `clk_miss` buffers as well; why the flow's clock repairs let it through is not traced |
+| Clock transition at SS | 17 of 8,406 clock pins over 40 ps, worst 55.9 ps (run X, `make reports`); none over on run P (39.0 ps) | one `BUFx12f` (`clkbuf_3_1__f_clk_payload`, at 108, 73 um) drives 15 `BUFx8` leaf buffers stacked at x 133 um, y 65 to 80 um, 25 um away; 2 `clk_miss` buffers as well; the threshold-voltage ECO reads only register clock pins, and the clock tree stage's wire repair takes wires over 40 um, so no stage of the flow mends a slow tree buffer input |
 | Clock layers (own check) | 218 segments below M5 (run X); 162 on run U, 208 on run W; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
 | Clock skew and insertion (aims) | 145.5 and 422.1 ps (run X); 141.1 and 416.0 ps on run W | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
