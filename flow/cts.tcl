@@ -1,6 +1,7 @@
 # Clock tree of mtu, at the slow corner
 source flow/load.tcl
 source flow/clock_padding.tcl
+source flow/tree_slew.tcl
 read_db $build/3_scan.odb
 set_parasitics
 read_constraints $::env(FLOW_SDC)
@@ -273,15 +274,8 @@ proc split_mixed_nets {label} {
         set master $macro_master
       }
     }
-    set x 0
-    set y 0
-    foreach iterm $sinks {
-      set box [$iterm getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set location [list [ord::dbu_to_microns [expr {round($x / [llength $sinks])}]] \
-                    [ord::dbu_to_microns [expr {round($y / [llength $sinks])}]]]
+    lassign [pin_centre $sinks] x y
+    set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
     set pins [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set name clkbuf_split_[incr ::split_count]
     insert_buffer -buffer_cell $master -load_pins $pins -location $location \
@@ -483,6 +477,14 @@ if {$::env(CTS_PORT_BALANCE)} {
     }
     port_report $port_pins "after final round $round"
   }
+}
+# Tree nets over the clock transition aim at SS (flow/tree_slew.tcl), after
+# the port registers' last balancing. Ahead of the final rounds (run X's
+# placement, 6 threads) the same moves widened the port registers' spread
+# to 62.4 ps and the rounds then left 69.6 ps; here they take it from 27.7
+# to 39.1 ps on placement parasitics (runs/tree_slew.rst).
+if {[repair_tree_slew "after the tree"]} {
+  port_report $port_pins "after the tree slew moves"
 }
 pad_clock_tree
 detailed_placement

@@ -138,6 +138,47 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "VT ECO: $count clock drivers to SLVT"
 
+# Clock: the drivers of tree cell inputs over VT_TREE_SLEW (ps) at SS. The
+# requirement's 40 ps holds on every clock net at every corner, and on run X
+# sign-off's extraction read up to 55.9 ps at SS on the inputs of fifteen
+# leaf buffers, where the TT figure at register pins that sign-off judges
+# was 30.0 ps. The wire makes most of such a transition (an SLVT driver took
+# that pin to 53.6 ps), so this mends the last picoseconds only; the clock
+# tree stage moves the drivers (flow/tree_slew.tcl).
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {$pin eq ""} {
+      error "VT ECO: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$driver ne "" && $worst > $::env(VT_TREE_SLEW)} {
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} [$driver getName]]]
+    if {$cell ne ""} {
+      set swapped_now [swap_to_slvt $cell tree]
+      incr count $swapped_now
+      puts [format "VT ECO: tree net %s, %.1f ps at SS, driver %s%s" [$net getName] $worst [$driver getName] \
+              [expr {$swapped_now ? " to SLVT" : " left (no SLVT twin or already swapped)"}]]
+    }
+  }
+}
+puts "VT ECO: $count tree drivers to SLVT"
+
 # Setup: every cell of the paths under the margin at SS, three rounds
 for {set round 1} {$round <= 3} {incr round} {
   set count 0
@@ -172,7 +213,29 @@ foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_
 }
 puts "VT ECO: $undone swaps undone for hold"
 
-foreach {kind} {slew clock setup} {
+# A tree driver swapped to SLVT clocks its registers a few picoseconds
+# earlier, which no data path above shows: the tree swaps all go back if
+# hold at SS or FF then stands under VT_HOLD_MARGIN
+set hold [get_property [lindex [find_timing_paths -path_delay min] 0] slack]
+if {![string is double -strict $hold]} {
+  error "VT ECO: no hold slack after the swaps ($hold)"
+}
+if {$hold < $::env(VT_HOLD_MARGIN)} {
+  set undone 0
+  dict for {name entry} $swapped {
+    lassign $entry master reason
+    if {$reason eq "tree"} {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex [get_lib_cells */$master] 0]
+      dict unset swapped $name
+      incr undone
+    }
+  }
+  puts [format "VT ECO: hold %.2f ps under the margin, %d tree swaps undone" $hold $undone]
+} else {
+  puts [format "VT ECO: hold %.2f ps after the swaps, tree swaps kept" $hold]
+}
+
+foreach {kind} {slew clock tree setup} {
   set n 0
   dict for {name entry} $swapped {
     if {[lindex $entry 1] eq $kind} {

@@ -116,6 +116,12 @@ CTS_BALANCE_ROUNDS := 20
 CTS_BALANCE_STEP   := 20
 CTS_BALANCE_ALL    := 0
 CTS_TREE_PADDING   := 1
+# Tree nets (all loads tree buffers) over this transition (ps) on placement
+# parasitics at SS get their driver moved toward their loads
+# (flow/tree_slew.tcl); on run X the worst such net read 39.9 ps here and
+# 55.9 ps at sign-off, after a detour of the detailed route
+CTS_TREE_SLEW        := 30
+CTS_TREE_SLEW_ROUNDS := 8
 # Port registers within this many ps of their clock's mean on placement
 # parasitics (flow/port_balance.tcl); early ones get up to this many buffers
 CTS_PORT_SKEW          := 30
@@ -182,6 +188,9 @@ ECO_REROUTE            := all
 # go to SLVT, as do the drivers of slew misses
 VT_SETUP_MARGIN        := 10
 VT_CLOCK_SLEW          := 45
+# Drivers of tree cell inputs over this transition (ps) at SS go to SLVT:
+# the requirement's 40 ps, less a margin for the sign-off extraction
+VT_TREE_SLEW           := 38
 # A swap on a path under this hold margin (ps) at SS or FF goes back. Run M
 # (1b1d15a) undid swaps only below zero and missed hold at sign-off's FF by
 # 0.26 ps on a scan shift path.
