@@ -187,7 +187,12 @@ ECO_REROUTE            := all
 # Threshold-voltage ECO: cells of setup paths under this margin (ps) at SS
 # go to SLVT, as do the drivers of slew misses
 VT_SETUP_MARGIN        := 10
-VT_CLOCK_SLEW          := 45
+# Leaf drivers of register clock pins over this transition (ps) at SS go to
+# SLVT. It was 45 while sign-off's TT figure was the aim; the requirement's
+# 40 ps holds at SS too. On run Y's routes the flow's extraction read
+# 43.3 ps at two u_miss_merge registers of clknet_leaf_139_clk_miss, and
+# 39.3 ps with its BUFx8 driver in SLVT (runs/tree_slew.rst)
+VT_CLOCK_SLEW          := 38
 # Drivers of tree cell inputs over this transition (ps) at SS go to SLVT:
 # the requirement's 40 ps, less a margin for the sign-off extraction
 VT_TREE_SLEW           := 38
