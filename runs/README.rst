@@ -315,6 +315,30 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.33%
+   * - *Clock transition on the tree's own nets*, experiment C (clock tree to global route of 0968893 on run X's placement, six threads)
+     - global route
+     - -12.99 (global-route repair, flow SDC with the 40 ps root gate margin, the translation gate's enable)
+     - 
+     - +7.57 (global-route repair, flow)
+     - 0
+     - 
+     - 
+   * - *Clock transition on the tree's own nets*, experiment D (the moves ahead of the final port rounds)
+     - clock tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - *Clock transition on the tree's own nets*, run Y (clean-checkout ``make signoff`` of 0968893)
+     - GDS, SIGNOFF PASS
+     - +14.9 (signoff, SS)
+     - 0
+     - +6.9 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.32%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

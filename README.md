@@ -14,7 +14,7 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run X
+The picture shows the final layout by unit (`make image-final` on run Y
 below): the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down through the middle band into the south
 centre, the prefetcher (green) and the translation logic (red) between them,
@@ -25,41 +25,41 @@ in `doc/figures/mtu_routed.png`.
 
 ## Targets and results
 
-Unless another run is named, figures come from run X: `make signoff` in a
-fresh clone of commit 02de89f, with nothing under `build/` at the start
+Unless another run is named, figures come from run Y: `make signoff` in a
+fresh clone of commit 0968893, with nothing under `build/` at the start
 (synthesis to GDS at 12 threads, the whole `signoff run signoff/mtu.toml`,
 the own checks and their bad inputs). It gives **SIGNOFF PASS** and is
-described in `runs/root_gate_enables.rst`, with the verdict lines in
-`runs/root_gate_enables_signoff_x.txt`. The hand-off views and reports
-(`make views`, `make check-views`, `make reports`) were made in the same
-clone after `make signoff` (`runs/root_gate_enables_handoff_x.txt`).
+described in `runs/tree_slew.rst`, with the verdict lines in
+`runs/tree_slew_signoff_y.txt`. The hand-off reports (`make reports`) were
+made in the same clone after `make signoff`. Run X (02de89f,
+`runs/root_gate_enables.rst`) is the run before it.
 Slack is with the sign-off extraction, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | X, sign-off bench, `workload` |
-| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | X, sign-off bench, `latency` |
-| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | X, sign-off size |
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | Y, sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | Y, sign-off bench, `latency` |
+| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | Y, sign-off size |
 | Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` (same synthesis) |
-| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | X, sign-off goals, `make check-utilization` |
-| Final utilization | at most 62% | 60.33% (60.80% with taps) | X, `make check-utilization`, sign-off placement |
-| Setup, every mode and corner | not negative | +11.2 ps (func, SS aged; +160.9 at TT, +225.8 at FF, +569.5 in shift at SS); the translation root gate's enable +69.8 ps (run W: -2.82 ps) | X, sign-off slack |
-| Hold, every mode and corner | not negative | +18.6 ps (func, SS), +14.7 ps (TT), +7.0 ps (func, FF) | X, sign-off slack |
-| Clock transition | at most 40 ps | 30.0 ps at the register clock pins at TT, as sign-off judges it; at SS 55.9 ps, 17 of 8,406 clock pins over 40 ps: the inputs of 15 leaf buffers of `clk_payload` on one net and of 2 `clk_miss` buffers (run P: 39.0 ps, none over) | X, sign-off clocks and `make reports`, open at SS |
-| Skew at port registers | at most 55.6 ps | 30.2 ps | X, sign-off clocks |
-| Data slew | at most 60 ps | 0 pins over at SS, TT and FF | X, sign-off electrical |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 422.1 ps and 145.5 ps at the `clk` registers | X, `make clock-tree`, open |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 218 segments below M5 (208 on run W, 162 on run U); 59 with the tree routed alone (run W2) | X, W, U, W2, `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | X, sign-off ir |
-| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | X, sign-off power |
-| Idle over full-load cell power | at most 15% | 10.5% (TT, workload windows on the final netlist and SPEF) | X, `make idle-power` |
-| SLVT share of cells | at most 35% | 3.94% | X, `make check-slvt` |
-| Global-route overflow, routing DRC | 0 | 0 and 0 | X, flow, sign-off routing and drc |
-| DRC and LVS | no class beyond a stock block's | pass, pass | X, sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | X, `make scan-flush` |
-| Four-state reset simulation | no control output unknown | passes in both release orders | X, `make four-state` |
-| Line and branch coverage | 90% | 100% and 100% | X, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | X, sign-off mutants |
+| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | Y, sign-off goals, `make check-utilization` |
+| Final utilization | at most 62% | 60.32% (60.80% with taps) | Y, `make check-utilization`, sign-off placement |
+| Setup, every mode and corner | not negative | +14.9 ps (func, SS aged; +168.5 at TT, +231.6 at FF, +577.2 in shift at SS); run X +11.2 ps | Y, sign-off slack |
+| Hold, every mode and corner | not negative | +21.8 ps (func, SS), +13.6 ps (TT), +6.9 ps (func, FF) | Y, sign-off slack |
+| Clock transition | at most 40 ps | 34.0 ps at the register clock pins at TT, as sign-off judges it; at SS 43.3 ps, 2 of 8,406 clock pins over 40 ps, both register clock pins of one `clk_miss` leaf net; every tree buffer input within 37.3 ps (run X: 17 over, up to 55.9 ps) | Y, sign-off clocks and `make reports`, open at SS |
+| Skew at port registers | at most 55.6 ps | 38.1 ps (run X 30.2 ps) | Y, sign-off clocks |
+| Data slew | at most 60 ps | 0 pins over at SS, TT and FF | Y, sign-off electrical |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 416.1 ps and 143.3 ps at the `clk` registers | Y, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 228 segments below M5 (218 on run X, 162 on run U); 59 with the tree routed alone (run W2) | Y, X, U, W2, `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | Y, sign-off ir |
+| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | Y, sign-off power |
+| Idle over full-load cell power | at most 15% | 10.5% (TT, workload windows on the final netlist and SPEF) | Y, `make idle-power` |
+| SLVT share of cells | at most 35% | 3.95% | Y, `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | Y, flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass, pass | Y, sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | Y, `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | Y, `make four-state` |
+| Line and branch coverage | 90% | 100% and 100% | Y, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | Y, sign-off mutants |
 
 ## Status
 
@@ -71,49 +71,62 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-**The block is signed off by the project's sign-off command: run X (the
-clean-checkout `make signoff` of 02de89f) gives SIGNOFF PASS at `mtu`**,
+**The block is signed off by the project's sign-off command: run Y (the
+clean-checkout `make signoff` of 0968893) gives SIGNOFF PASS at `mtu`**,
 28 checks passing and none failing or open (not applicable: lock, which
 finds no locked limits beside a fresh clone, frozen, antenna, rebuilt,
-levels, faults). Setup is +11.2 ps at SS aged (an ordinary register path,
-`u_translate.lookup_miss[1]_reg` to `u_miss_merge.entry_page[11][8]_reg`),
-hold +7.0 ps at FF, no data pin over 60 ps at any corner, port skew 30.2
-ps, clock transition 30.0 ps at TT as sign-off judges it. The translation root gate's enable, which
-missed by 2.82 ps on run W, keeps +69.8 ps: the repair stages now time
-the root gates' enables with the clock tree's early arrival at the gates
-in mind (`runs/root_gate_enables.rst`).
+levels, faults). Setup is +14.9 ps at SS aged (an ordinary register path,
+`u_translate.fill_page_local[0]_reg` to `u_translate.hit_data[0][11]_reg`),
+hold +6.9 ps at FF, no data pin over 60 ps at any corner, port skew 38.1
+ps, clock transition 34.0 ps at TT as sign-off judges it. Run Y moves the
+clock tree's drivers toward their loads where a tree net is slow at SS
+(`flow/tree_slew.tcl`): the 17 tree buffer inputs that run X left over
+40 ps at SS (up to 55.9 ps) are all within 37.3 ps
+(`runs/tree_slew.rst`).
 
 **Issue 12 is not done:** the project's own clock-layer check still fails
-on run X (218 non-leaf clock segments below M5), the clock transition at SS
-misses on 17 tree buffer inputs (55.9 ps against 40 ps, which sign-off does
-not judge at SS), and the clock tree aims are not met. Every other own check passes on run X (four-state reset, SLVT
-share, utilization, clock tree measured, scan flush, idle power, and the
-bad inputs of each).
+on run Y (228 non-leaf clock segments below M5), the clock transition at
+SS misses on 2 register clock pins of one leaf net (43.3 ps against 40 ps,
+which sign-off does not judge at SS; mended on run Y's routes by aa2293a,
+run Y2 below), and the clock tree aims are not met. Every other own check
+passes on run Y (four-state reset, SLVT share, utilization, clock tree
+measured, scan flush, idle power, and the bad inputs of each).
 
 Open:
 
-- clock transition at SS: 17 of 8,406 clock pins over the 40 ps limit,
-  worst 55.9 ps (`make reports` on run X; run P: 39.0 ps and none over),
-  all at the inputs of tree buffers: 15 leaf buffers of `clk_payload` on
-  one net and 2 `clk_miss` buffers. Sign-off judges the clock transition
-  at the register clock pins at TT (30.0 ps), so it passes there; the
-  requirement's 40 ps on clock nets is not met at SS. On that net one
-  `BUFx12f` at (108, 73) um drives 15 `BUFx8` leaf buffers stacked at x
-  133 um, 25 um away. The threshold-voltage ECO reads only register clock
-  pins and the clock tree stage's wire repair only wires over 40 um, so
-  no stage mends it; not mended yet.
-- own checks: the clock layer report, 218 segments below M5 on run X (208
-  on run W, 162 on run U). With every other net and cell removed, the
+- clock transition at SS: 2 of 8,406 clock pins over the 40 ps limit on
+  run Y, 43.3 ps at `u_miss_merge.entry_page[15][17]_reg` and `[15][22]`,
+  the far end of one `clk_miss` leaf net (`make reports`; run X: 17 tree
+  buffer inputs up to 55.9 ps). Sign-off judges the clock transition at
+  the register clock pins at TT (34.0 ps), so it passes there. The
+  threshold-voltage ECO took leaf drivers to SLVT only over 45 ps at SS;
+  from aa2293a it does so over 38 ps, which reads 39.3 ps there on the
+  flow's extraction. Run Y2 (run Y's routes with the ECO of aa2293a, not a
+  clean run) judges it; a clean run of aa2293a is not made yet.
+- own checks: the clock layer report, 228 segments below M5 on run Y (218
+  on run X, 162 on run U). With every other net and cell removed, the
   router still leaves 59 (run W2, `make clock-layers-alone`,
   `runs/clock_layers_alone.rst`): via stacks at the tree cells' pins that
   step about 0.6 um on M2 to M4. A clock-first route with the tree as
   fixed wiring could take the other 149 or so away; not built yet. The
   miss stays in `signoff/pending` with its attempts.
-- clock tree aims: skew 145.5 ps and insertion 422.1 ps at SS on run X
-  against 50 and 350 ps, and 3,627 hold buffers against the aim of fewer
+- clock tree aims: skew 143.3 ps and insertion 416.1 ps at SS on run Y
+  against 50 and 350 ps, and 3,468 hold buffers against the aim of fewer
   than half of run J's 4,336. The gate trees are balanced on their means;
   the spread inside each tree is left (`runs/clock_tree_balance.rst`).
 - mutant 94 survives (below).
+
+What run Y gained over run X (`runs/tree_slew.rst`): one `BUFx12f` of
+the `clk_payload` tree stood 25 um from the fifteen leaf buffers it drove,
+and the detailed route's detour on that net took their inputs to 55.9 ps
+at SS; an SLVT driver alone reads 53.6 ps there, since the wire makes most
+of it. The clock tree stage now moves the driver of any tree net over 30 ps
+on placement parasitics toward its loads, and keeps a move only where both
+of the buffer's nets improve (43 moves on run Y); the threshold-voltage ECO
+takes the drivers of tree inputs over 38 ps at SS to SLVT (none on run Y).
+Every tree buffer input of run Y is within 37.3 ps at SS; the port
+registers' spread rose from 30.2 to 38.1 ps, and setup from +11.2 to +14.9
+ps.
 
 What run X gained over run W (`runs/root_gate_enables.rst`): placement
 times ideal clocks, so it read the translation gate's enable at +26 ps
@@ -207,6 +220,10 @@ ps), with its excerpt in `runs/route_sixth_pass_handoff_p.txt`; run O's is in
 `runs/route_fifth_pass_handoff.txt`.
 
 ## Release
+
+Run Y (the clean-checkout `make signoff` of 0968893) gives SIGNOFF PASS
+as well, but is not yet a release: `signoff run --release` and the views
+check on its build had not ended when these figures were written.
 
 **Release 1.2** is commit 02de89f (tag `v1.2` on the commit that records
 it), with run X, the clean-checkout `make signoff` of 02de89f, as its run.
