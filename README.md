@@ -243,16 +243,16 @@ signed off. The items left, with their best figure and cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock transition at SS | 17 of 8,406 clock pins over 40 ps, worst 55.9 ps (run X, `make reports`); none over on run P (39.0 ps) | one `BUFx12f` (`clkbuf_3_1__f_clk_payload`, at 108, 73 um) drives 15 `BUFx8` leaf buffers stacked at x 133 um, y 65 to 80 um, 25 um away; 2 `clk_miss` buffers as well; the threshold-voltage ECO reads only register clock pins, and the clock tree stage's wire repair takes wires over 40 um, so no stage of the flow mends a slow tree buffer input |
-| Clock layers (own check) | 218 segments below M5 (run X); 162 on run U, 208 on run W; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
-| Clock skew and insertion (aims) | 145.5 and 422.1 ps (run X); 141.1 and 416.0 ps on run W | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Clock transition at SS | 2 of 8,406 clock pins over 40 ps, worst 43.3 ps, both register clock pins of one `clk_miss` leaf net (run Y, `make reports`); 17 tree buffer inputs up to 55.9 ps on run X; none over on run P (39.0 ps) | run X: a tree driver 25 um from its fifteen loads and a detour of the detailed route, mended at the clock tree stage from 0968893 (`runs/tree_slew.rst`); run Y: the threshold-voltage ECO took leaf drivers to SLVT only over 45 ps at SS, 38 ps from aa2293a |
+| Clock layers (own check) | 228 segments below M5 (run Y); 218 on run X, 162 on run U, 208 on run W; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
+| Clock skew and insertion (aims) | 143.3 and 416.1 ps (run Y); 145.5 and 422.1 ps on run X, 141.1 and 416.0 ps on run W | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
-Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W and X
-(26.3, 44.7, 36.7 and 30.2 ps). The clock transition at SS, which sign-off does not judge, was within
+Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W, X and Y
+(26.3, 44.7, 36.7, 30.2 and 38.1 ps). The clock transition at SS, which sign-off does not judge, was within
 the constraints' 40 ps at every clock pin on run P (worst 39.0 ps, `make
 reports`); on run X 17 pins are over, up to 55.9 ps (11 pins up to 45.2 ps
-on run O).
+on run O), and on run Y 2, up to 43.3 ps.
 
 Hold at FF, which missed by 0.26 ps on run M, passes on runs O and P
 (+8.5 and +8.9 ps): the route stage repairs hold on the extracted routes,
