@@ -220,3 +220,25 @@ The port registers' spread rose by 7.9 ps as the moves foretold at the
 clock tree stage, and stays inside its limit. The clock layer count is
 within the spread of earlier runs (162 to 246); the moves did not change
 what makes it.
+
+Run Y2
+------
+
+Run Y's databases up to the detailed route (``5_route.odb``, made by
+0968893), and from the VT ECO on the flow of aa2293a at 8 threads:
+``make signoff`` in a fresh clone of aa2293a with run Y's stage products
+copied in, so that make started at the VT ECO. aa2293a changes only
+``VT_CLOCK_SLEW``, which no stage before the VT ECO reads, so a clean run of
+aa2293a at 12 threads is expected to reach the same routes; that run is not
+made, and run Y2 is not a clean-checkout run.
+
+The VT ECO swapped one cell, ``clkbuf_leaf_139_clk_miss`` to SLVT, and kept
+hold at 5.05 ps (flow view). Sign-off: SIGNOFF PASS, 28 checks, with
+setup, hold and port skew as run Y (+14.9 ps at SS aged, +6.9 ps at FF,
+38.1 ps) and the clock transition at TT register pins 32.0 ps (run Y 34.0).
+``make reports``: **no clock pin over 40 ps at SS**, worst 39.3 ps at
+``u_miss_merge.entry_page[15][17]_reg`` (run Y 43.3 ps), then 37.3 ps at
+``clkbuf_0_hclk_registers/A``. The own checks (four-state reset, SLVT
+share 3.95%, utilization 60.32%, clock tree 416.1 and 143.3 ps, scan flush,
+idle power 10.5%) pass as on run Y, and the clock layer check fails at 228
+segments.

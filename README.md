@@ -87,8 +87,8 @@ clock tree's drivers toward their loads where a tree net is slow at SS
 **Issue 12 is not done:** the project's own clock-layer check still fails
 on run Y (228 non-leaf clock segments below M5), the clock transition at
 SS misses on 2 register clock pins of one leaf net (43.3 ps against 40 ps,
-which sign-off does not judge at SS; mended on run Y's routes by aa2293a,
-run Y2 below), and the clock tree aims are not met. Every other own check
+which sign-off does not judge at SS; aa2293a mends it on run Y's routes,
+run Y2: no clock pin over 40 ps at SS, worst 39.3 ps), and the clock tree aims are not met. Every other own check
 passes on run Y (four-state reset, SLVT share, utilization, clock tree
 measured, scan flush, idle power, and the bad inputs of each).
 
@@ -101,8 +101,10 @@ Open:
   the register clock pins at TT (34.0 ps), so it passes there. The
   threshold-voltage ECO took leaf drivers to SLVT only over 45 ps at SS;
   from aa2293a it does so over 38 ps, which reads 39.3 ps there on the
-  flow's extraction. Run Y2 (run Y's routes with the ECO of aa2293a, not a
-  clean run) judges it; a clean run of aa2293a is not made yet.
+  flow's extraction. On run Y2 (run Y's routes with the ECO of aa2293a, not
+  a clean run) no clock pin is over 40 ps at SS (worst 39.3 ps), and it
+  signs off as run Y does (`runs/tree_slew.rst`); a clean run of aa2293a
+  is not made yet.
 - own checks: the clock layer report, 228 segments below M5 on run Y (218
   on run X, 162 on run U). With every other net and cell removed, the
   router still leaves 59 (run W2, `make clock-layers-alone`,
@@ -210,7 +212,11 @@ models add the top's load to the last driver and not to the wire behind it,
 which reads long output wires up to 12 ps early (`pr_rsp_data` on run K,
 10.7 ps on run O).
 `make check-views-cases` and `make check-reports-cases` show both checks
-failing on bad views and a cut report. On run X the views check passes
+failing on bad views and a cut report. On run Y the views check passes
+(setup within 2.1 ps, clock-to-output within 6.4 ps, and each faster
+corner's clock-to-output earlier than the slower one's on all 776 arcs),
+and `make reports` gives 2 clock pins over 40 ps at SS and 228 clock layer
+segments. On run X the views check passes
 (setup within 2.2 ps, clock-to-output within 6.3 ps), and `make reports`
 writes every report and then fails on its clock layer report (218
 segments); the excerpt is in `runs/root_gate_enables_handoff_x.txt`. On run
