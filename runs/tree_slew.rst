@@ -221,6 +221,11 @@ clock tree stage, and stays inside its limit. The clock layer count is
 within the spread of earlier runs (162 to 246); the moves did not change
 what makes it.
 
+On the same build, ``signoff run signoff/mtu.toml --release`` (its own
+``--out``) gives SIGNOFF PASS, and ``make views`` with ``make check-views``
+passes (setup within 2.1 ps, clock-to-output within 6.4 ps of the flat
+block). Run Y is release 1.3.
+
 Run Y2
 ------
 

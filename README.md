@@ -227,9 +227,20 @@ ps), with its excerpt in `runs/route_sixth_pass_handoff_p.txt`; run O's is in
 
 ## Release
 
-Run Y (the clean-checkout `make signoff` of 0968893) gives SIGNOFF PASS
-as well, but is not yet a release: `signoff run --release` and the views
-check on its build had not ended when these figures were written.
+**Release 1.3** is commit 0968893 (tag `v1.3`), with run Y, the
+clean-checkout `make signoff` of 0968893, as its run. **It is signed off by
+the sign-off command:** run Y gives SIGNOFF PASS, and `signoff run
+signoff/mtu.toml --release` on the same build (in the clone, its own
+`--out`) gives SIGNOFF PASS as well (`runs/tree_slew_signoff_y.txt`). `make
+views`, `make check-views` and `make reports` ran in the same clone after
+`make signoff`; the views check passes (setup within 2.1 ps,
+clock-to-output within 6.4 ps of the flat block), and the views of 1.3 are
+those the top receives. Three items of the project's own issue stay open,
+none judged by sign-off: the clock transition at SS (2 register clock pins
+at 43.3 ps against the requirement's 40 ps; run Y2 of the next commit,
+aa2293a, reads 39.3 ps), the clock layer report (228 segments below M5)
+and the clock tree aims. Release 1.2 (02de89f, tag `v1.2`, run X) is the
+one before.
 
 **Release 1.2** is commit 02de89f (tag `v1.2` on the commit that records
 it), with run X, the clean-checkout `make signoff` of 02de89f, as its run.
