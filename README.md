@@ -249,14 +249,14 @@ it), with run X, the clean-checkout `make signoff` of 02de89f, as its run.
 its own `--out`) gives SIGNOFF PASS as well (`runs/root_gate_enables_signoff_x.txt`). `make views`, `make
 check-views` and `make reports` ran in the same clone after `make
 signoff`; the views check passes (setup within 2.2 ps, clock-to-output
-within 6.3 ps of the flat block). The views of 1.2 are those the top
-receives. Three items of the project's own issue stay open, none judged by
+within 6.3 ps of the flat block). Three items of the project's own issue stay open, none judged by
 sign-off: the clock transition at SS (17 tree buffer inputs up to 55.9 ps
 against the requirement's 40 ps; sign-off judges the register clock pins
 at TT), the clock layer report (218 segments below M5) and the clock tree
 aims. **Release 1.1** is commit 421c792 (tag `v1.1`), with run P, and
 **release 1.0** is commit 812be16 (tag `v1.0`), with run O; neither is
-signed off. The items left, with their best figure and cause:
+signed off. The items left after release 1.3, with their best figure and
+cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
