@@ -80,6 +80,21 @@ fabric reset came is finished by the core side, so a write takes effect once
 or not at all. The first access after the fabric reset waits, with
 ``hreadyout`` low, until that handshake is idle, and then completes normally.
 
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+The core side opens to register accesses only when the core run level is
+high and the fabric reset has ended, so a core reset that ends while
+``hresetn`` is still low (for example at power-up, with ``hclk`` starting
+after the core reset) leaves the core registers closed until the fabric
+reset ends. The first access after the fabric reset may therefore find the
+core side still closed: ID answers at once, and an access to a core register
+gets the two-cycle ERROR response with no effect until the core side has
+seen the end of the fabric reset through its synchronizer, after which every
+access completes normally with the reset values. A fabric master retries
+such an access; the bench's core-first power-up run allows up to eight
+ERROR responses before it requires a normal one.
+
 Descriptors (west)
 ------------------
 

@@ -600,16 +600,19 @@ exist. Mutant 94 therefore stays a survivor of the default draw. Should the
 fix be lost, the gate-level check, which starts every run from three random
 states, would see it only by chance, about one start in 80.
 
-*Serles-MTU interface* does not yet say what an access sees when a core
-reset ends while ``hresetn`` is low. It states the ERROR responses for a
-few cycles after a core reset alone, and after a fabric reset alone only a
-wait. The run allows up to eight ERROR responses after power-up, and that
-rule should be written into the interface.
+*Serles-MTU interface* (Clocks and resets, Both resets together) states what an access
+sees when a core reset ends while ``hresetn`` is low: ERROR responses with no
+effect until the core side has seen the end of the fabric reset. The run
+allows up to eight of them after power-up.
 
-The gate-level check has so far run only on a netlist synthesized before the
-last RTL change. There, ten runs pass from all four starts, and core_reset and
-registers fail because ``walk_link_up`` stays high for one cycle after the run
-level falls, which the RTL has since corrected.
+The gate-level check of the sign-off command (gatesim) runs twelve entries of
+the bench on the synthesized and on the final netlist, each from three random
+starts and from all ones. On run Y (the clean-checkout ``make signoff`` of
+0968893, ``runs/tree_slew.rst``) all 24 pass from every start, core_reset,
+fabric_reset with ``+power_up=core_first`` and registers among them. On a
+netlist synthesized before the last RTL change, core_reset and registers had
+failed there because ``walk_link_up`` stayed high for one cycle after the run
+level fell, which the RTL has since corrected.
 
 Local runs
 ----------
