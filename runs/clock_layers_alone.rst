@@ -73,3 +73,57 @@ This is the third attempt at the clock layers after the split of mixed
 nets (run K, 365 to 179) and one free site beside each tree cell (no
 change, ``runs/route_fifth_pass.rst``). The clock layer report stays open
 in ``signoff/pending`` with run W's 208 and this floor of 59.
+
+Run Y's segments by distance from the pin
+-----------------------------------------
+
+``scripts/clock_layer_reach.py`` on run Y's final database (the
+clean-checkout ``make signoff`` of 0968893, ``runs/tree_slew.rst``) takes
+each of the 228 segments that ``scripts/check_clock_layers.py`` reports and
+measures how far it reaches past the nearest pin of its own net (the check
+allows 0.5 um):
+
+.. list-table:: Run Y, non-leaf clock segments below M5 by reach past the nearest pin
+   :header-rows: 1
+
+   * - Reach past the pin (um)
+     - Segments
+     - Wire (um)
+   * - 0.5 to 1
+     - 105
+     - 73.3
+   * - 1 to 2
+     - 65
+     - 81.9
+   * - 2 to 5
+     - 51
+     - 124.9
+   * - over 5
+     - 7
+     - 26.4
+
+By layer and pin they are 146 on M4, 40 on M3 and 16 on M2 at the input of
+a tree cell, and 26 at its output or at a clock gate's pins. So nearly all
+of them are the last few microns into a tree cell's input, not trunk
+wiring.
+
+One of them shows how the router gets there.
+``clkbuf_2_0__f_clk_prefetch/A`` lies at x = 99.73 um. The global route
+(``5_route.guide``) brings the trunk down on M5 in the next column of
+routing cells (x = 100.32 to 100.89 um), crosses to the pin's cell on M6
+and gives the pin's cell M1 to M5 for the stack. The detailed router
+instead leaves M5 at the trunk's westmost track (x = 100.332 um) and runs
+0.60 um on M4 to the stack over the pin: two vias fewer than the planned
+M6 crossing, and 0.57 um past the allowance. The router has no per-net
+layer range or layer cost to forbid that, so the crossing stays wherever
+the trunk's column and the pin's column differ.
+
+A scratch reroute of the 289 non-leaf nets on run Y2's routes, with every
+other net held as special wiring as the sign-off command's closing notes
+describe for ECOs, took 19.6 GB at three threads and was still in its
+second pass of the detailed router after 40 minutes (676 violations after
+the first). It was stopped so as not to share the memory with the
+clean-checkout run's detailed route, and it gave no figure. Such a
+reroute lets the tree nets keep their own room only; the tracks over the
+pins that signals hold stay held, so on its own it is not expected to
+go below the 59 of run W2.
