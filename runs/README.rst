@@ -347,6 +347,14 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.32%
+   * - *Clock transition on the tree's own nets*, run Z (clean-checkout ``make signoff`` of 0e78580, the flow of aa2293a)
+     - GDS, SIGNOFF PASS
+     - +14.9 (signoff, SS)
+     - 0
+     - +6.9 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.32%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

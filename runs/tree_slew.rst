@@ -247,3 +247,67 @@ setup, hold and port skew as run Y (+14.9 ps at SS aged, +6.9 ps at FF,
 share 3.95%, utilization 60.32%, clock tree 416.1 and 143.3 ps, scan flush,
 idle power 10.5%) pass as on run Y, and the clock layer check fails at 228
 segments.
+
+Run Z
+-----
+
+The clean-checkout run of the VT ECO setting: ``make signoff`` in a fresh
+clone of 0e78580 (the flow of aa2293a; the commits after aa2293a change
+documents only), with nothing under ``build/`` at the start, 12 threads.
+Its stages up to the detailed route reproduce run Y (wire 521,984.8 um,
+setup, hold and port skew to the tenth of a picosecond), as the pinned
+thread count should, and its VT ECO swaps the one cell that run Y2's did,
+``clkbuf_leaf_139_clk_miss`` to SLVT, with hold at 5.05 ps (flow view).
+
+.. list-table:: Sign-off and reports, run Y and run Z
+   :header-rows: 1
+
+   * - Figure
+     - Run Y (0968893)
+     - Run Z (0e78580)
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - Setup, func SS aged / TT / FF; shift SS
+     - +14.9 / +168.5 / +231.6; +577.2 ps
+     - +14.9 / +168.5 / +231.6; +577.2 ps
+   * - Hold, SS / TT / FF
+     - +21.8 / +13.6 / +6.9 ps
+     - +21.8 / +13.6 / +6.9 ps
+   * - Port skew, clk at SS (limit 55.6 ps)
+     - 38.1 ps
+     - 38.1 ps
+   * - Clock transition at TT register pins, as sign-off judges it
+     - 34.0 ps
+     - 32.0 ps
+   * - Clock pins over 40 ps at SS, sign-off extraction (``make reports``)
+     - 2 of 8,406, worst 43.3 ps
+     - **0 of 8,406, worst 39.3 ps** (``u_miss_merge.entry_page[15][17]_reg``)
+   * - Data pins over 60 ps, SS, TT, FF
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Wire, power, IR drop
+     - 521,985 um, 106.8 mW, 1.75%
+     - 521,985 um, 106.8 mW, 1.75%
+   * - Final utilization (own check), SLVT share
+     - 60.32%, 3.95%
+     - 60.32%, 3.95%
+   * - Insertion and skew at the clk registers, SS (own report)
+     - 416.1 and 143.3 ps
+     - 416.1 and 143.3 ps
+   * - Non-leaf clock segments below M5 (own check)
+     - 228
+     - 228
+
+So the clock transition meets the requirement's 40 ps at every clock pin at
+SS on a clean-checkout run, and the figures that run Y2 gave on run Y's
+routes are those of a clean run. The own checks pass as on run Y except the
+clock layer check (228 segments). Verdict lines are in
+``runs/tree_slew_signoff_z.txt``.
+
+On the same build, ``signoff run signoff/mtu.toml --release`` (its own
+``--out``) gives SIGNOFF PASS, ``make views`` with ``make check-views``
+passes (setup within 2.1 ps, clock-to-output within 6.4 ps of the flat
+block, each faster corner earlier on all 776 arcs), and ``make reports``
+writes every report and fails on its clock layer report; the excerpt is in
+``runs/tree_slew_handoff_z.txt``. Run Z is release 1.4.

@@ -14,8 +14,8 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run Y
-below): the translation cache macros in the north band with the miss-merge
+The picture shows the final layout by unit (`make image-final` on run Y;
+run Z below has the same layout, with one clock buffer in SLVT): the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down through the middle band into the south
 centre, the prefetcher (green) and the translation logic (red) between them,
 the descriptor queue (blue, west) and the scoreboard (purple, east) in the
@@ -25,41 +25,41 @@ in `doc/figures/mtu_routed.png`.
 
 ## Targets and results
 
-Unless another run is named, figures come from run Y: `make signoff` in a
-fresh clone of commit 0968893, with nothing under `build/` at the start
-(synthesis to GDS at 12 threads, the whole `signoff run signoff/mtu.toml`,
-the own checks and their bad inputs). It gives **SIGNOFF PASS** and is
-described in `runs/tree_slew.rst`, with the verdict lines in
-`runs/tree_slew_signoff_y.txt`. The hand-off reports (`make reports`) were
-made in the same clone after `make signoff`. Run X (02de89f,
-`runs/root_gate_enables.rst`) is the run before it.
+Unless another run is named, figures come from run Z: `make signoff` in a
+fresh clone of commit 0e78580 (the flow of aa2293a), with nothing under
+`build/` at the start (synthesis to GDS at 12 threads, the whole `signoff
+run signoff/mtu.toml`, the own checks and their bad inputs). It gives
+**SIGNOFF PASS** and is described in `runs/tree_slew.rst`, with the verdict
+lines in `runs/tree_slew_signoff_z.txt`. The hand-off reports (`make
+reports`) were made in the same clone after `make signoff`. Run Y (0968893)
+is the run before it and reaches the same routes.
 Slack is with the sign-off extraction, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | Y, sign-off bench, `workload` |
-| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | Y, sign-off bench, `latency` |
-| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | Y, sign-off size |
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | Z, sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | Z, sign-off bench, `latency` |
+| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | Z, sign-off size |
 | Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` (same synthesis) |
-| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | Y, sign-off goals, `make check-utilization` |
-| Final utilization | at most 62% | 60.32% (60.80% with taps) | Y, `make check-utilization`, sign-off placement |
-| Setup, every mode and corner | not negative | +14.9 ps (func, SS aged; +168.5 at TT, +231.6 at FF, +577.2 in shift at SS); run X +11.2 ps | Y, sign-off slack |
-| Hold, every mode and corner | not negative | +21.8 ps (func, SS), +13.6 ps (TT), +6.9 ps (func, FF) | Y, sign-off slack |
-| Clock transition | at most 40 ps | 34.0 ps at the register clock pins at TT, as sign-off judges it; at SS 43.3 ps, 2 of 8,406 clock pins over 40 ps, both register clock pins of one `clk_miss` leaf net; every tree buffer input within 37.3 ps (run X: 17 over, up to 55.9 ps) | Y, sign-off clocks and `make reports`, open at SS |
-| Skew at port registers | at most 55.6 ps | 38.1 ps (run X 30.2 ps) | Y, sign-off clocks |
-| Data slew | at most 60 ps | 0 pins over at SS, TT and FF | Y, sign-off electrical |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 416.1 ps and 143.3 ps at the `clk` registers | Y, `make clock-tree`, open |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 228 segments below M5 (218 on run X, 162 on run U); 59 with the tree routed alone (run W2) | Y, X, U, W2, `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | Y, sign-off ir |
-| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | Y, sign-off power |
-| Idle over full-load cell power | at most 15% | 10.5% (TT, workload windows on the final netlist and SPEF) | Y, `make idle-power` |
-| SLVT share of cells | at most 35% | 3.95% | Y, `make check-slvt` |
-| Global-route overflow, routing DRC | 0 | 0 and 0 | Y, flow, sign-off routing and drc |
-| DRC and LVS | no class beyond a stock block's | pass, pass | Y, sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | Y, `make scan-flush` |
-| Four-state reset simulation | no control output unknown | passes in both release orders | Y, `make four-state` |
-| Line and branch coverage | 90% | 100% and 100% | Y, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | Y, sign-off mutants |
+| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | Z, sign-off goals, `make check-utilization` |
+| Final utilization | at most 62% | 60.32% (60.80% with taps) | Z, `make check-utilization`, sign-off placement |
+| Setup, every mode and corner | not negative | +14.9 ps (func, SS aged; +168.5 at TT, +231.6 at FF, +577.2 in shift at SS); run X +11.2 ps | Z, sign-off slack |
+| Hold, every mode and corner | not negative | +21.8 ps (func, SS), +13.6 ps (TT), +6.9 ps (func, FF) | Z, sign-off slack |
+| Clock transition | at most 40 ps | 32.0 ps at the register clock pins at TT, as sign-off judges it; at SS 0 of 8,406 clock pins over 40 ps, worst 39.3 ps (run Y: 2 over, 43.3 ps; run X: 17 over, up to 55.9 ps) | Z, sign-off clocks and `make reports` |
+| Skew at port registers | at most 55.6 ps | 38.1 ps (run X 30.2 ps) | Z, sign-off clocks |
+| Data slew | at most 60 ps | 0 pins over at SS, TT and FF | Z, sign-off electrical |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 416.1 ps and 143.3 ps at the `clk` registers | Z, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 228 segments below M5, as run Y (218 on run X, 162 on run U); 59 with the tree routed alone (run W2) | Z, X, U, W2, `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | Z, sign-off ir |
+| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | Z, sign-off power |
+| Idle over full-load cell power | at most 15% | 10.5% (TT, workload windows on the final netlist and SPEF) | Z, `make idle-power` |
+| SLVT share of cells | at most 35% | 3.95% | Z, `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | Z, flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass, pass | Z, sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | Z, `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | Z, `make four-state` |
+| Line and branch coverage | 90% | 100% and 100% | Z, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | Z, sign-off mutants |
 
 ## Status
 
@@ -71,52 +71,48 @@ for `hresetn` after a core reset (612347d), which the four-state reset
 simulation found, and the fetch words' kind bits are constants (4b4e2e8),
 which the sign-off register comparison found.
 
-**The block is signed off by the project's sign-off command: run Y (the
-clean-checkout `make signoff` of 0968893) gives SIGNOFF PASS at `mtu`**,
+**The block is signed off by the project's sign-off command: run Z (the
+clean-checkout `make signoff` of 0e78580) gives SIGNOFF PASS at `mtu`**,
 28 checks passing and none failing or open (not applicable: lock, which
 finds no locked limits beside a fresh clone, frozen, antenna, rebuilt,
 levels, faults). Setup is +14.9 ps at SS aged (an ordinary register path,
 `u_translate.fill_page_local[0]_reg` to `u_translate.hit_data[0][11]_reg`),
 hold +6.9 ps at FF, no data pin over 60 ps at any corner, port skew 38.1
-ps, clock transition 34.0 ps at TT as sign-off judges it. Run Y moves the
-clock tree's drivers toward their loads where a tree net is slow at SS
-(`flow/tree_slew.tcl`): the 17 tree buffer inputs that run X left over
-40 ps at SS (up to 55.9 ps) are all within 37.3 ps
-(`runs/tree_slew.rst`).
+ps, clock transition 32.0 ps at TT as sign-off judges it, and no clock pin
+over 40 ps at SS either (worst 39.3 ps, `make reports`), which the
+requirements ask and sign-off does not judge (`runs/tree_slew.rst`, run Z).
 
 **Issue 12 is not done:** the project's own clock-layer check still fails
-on run Y (228 non-leaf clock segments below M5), the clock transition at
-SS misses on 2 register clock pins of one leaf net (43.3 ps against 40 ps,
-which sign-off does not judge at SS; aa2293a mends it on run Y's routes,
-run Y2: no clock pin over 40 ps at SS, worst 39.3 ps), and the clock tree aims are not met. Every other own check
-passes on run Y (four-state reset, SLVT share, utilization, clock tree
-measured, scan flush, idle power, and the bad inputs of each).
+on run Z (228 non-leaf clock segments below M5, as on run Y), and the clock
+tree aims are not met. Every other own check passes on run Z (four-state
+reset, SLVT share, utilization, clock tree measured, scan flush, idle
+power, and the bad inputs of each).
 
 Open:
 
-- clock transition at SS: 2 of 8,406 clock pins over the 40 ps limit on
-  run Y, 43.3 ps at `u_miss_merge.entry_page[15][17]_reg` and `[15][22]`,
-  the far end of one `clk_miss` leaf net (`make reports`; run X: 17 tree
-  buffer inputs up to 55.9 ps). Sign-off judges the clock transition at
-  the register clock pins at TT (34.0 ps), so it passes there. The
-  threshold-voltage ECO took leaf drivers to SLVT only over 45 ps at SS;
-  from aa2293a it does so over 38 ps, which reads 39.3 ps there on the
-  flow's extraction. On run Y2 (run Y's routes with the ECO of aa2293a, not
-  a clean run) no clock pin is over 40 ps at SS (worst 39.3 ps), and it
-  signs off as run Y does (`runs/tree_slew.rst`); a clean run of aa2293a
-  is not made yet.
-- own checks: the clock layer report, 228 segments below M5 on run Y (218
-  on run X, 162 on run U). With every other net and cell removed, the
-  router still leaves 59 (run W2, `make clock-layers-alone`,
+- own checks: the clock layer report, 228 segments below M5 on runs Y and
+  Z (218 on run X, 162 on run U). With every other net and cell removed,
+  the router still leaves 59 (run W2, `make clock-layers-alone`,
   `runs/clock_layers_alone.rst`): via stacks at the tree cells' pins that
-  step about 0.6 um on M2 to M4. A clock-first route with the tree as
-  fixed wiring could take the other 149 or so away; not built yet. The
-  miss stays in `signoff/pending` with its attempts.
-- clock tree aims: skew 143.3 ps and insertion 416.1 ps at SS on run Y
+  step about 0.6 um on M2 to M4. On run Y, 202 of the 228 are the last
+  microns into a tree cell's input (105 reach at most 1 um past the pin,
+  58 more than 2 um): where the global route brings a trunk down on M5 one
+  column of routing cells away from the pin and crosses on M6, the
+  detailed router takes M4 instead, two vias fewer
+  (`scripts/clock_layer_reach.py`). A clock-first route with the tree as
+  fixed wiring could take most of the rest away; not built yet. The miss
+  stays in `signoff/pending` with its attempts.
+- clock tree aims: skew 143.3 ps and insertion 416.1 ps at SS on run Z
   against 50 and 350 ps, and 3,468 hold buffers against the aim of fewer
   than half of run J's 4,336. The gate trees are balanced on their means;
   the spread inside each tree is left (`runs/clock_tree_balance.rst`).
 - mutant 94 survives (below).
+
+What run Z gained over run Y (`runs/tree_slew.rst`): the threshold-voltage
+ECO takes register clock pins over 38 ps at SS (45 ps before, aa2293a) to
+an SLVT driver. On run Y's routes, which run Z reproduces, that is one leaf
+buffer of `clk_miss`, and its two far registers fall from 43.3 to 39.3 ps,
+so no clock pin is over 40 ps at SS; nothing else moves.
 
 What run Y gained over run X (`runs/tree_slew.rst`): one `BUFx12f` of
 the `clk_payload` tree stood 25 um from the fifteen leaf buffers it drove,
@@ -212,7 +208,12 @@ models add the top's load to the last driver and not to the wire behind it,
 which reads long output wires up to 12 ps early (`pr_rsp_data` on run K,
 10.7 ps on run O).
 `make check-views-cases` and `make check-reports-cases` show both checks
-failing on bad views and a cut report. On run Y the views check passes
+failing on bad views and a cut report. On run Z the views check passes
+(setup within 2.1 ps, clock-to-output within 6.4 ps, and each faster
+corner's clock-to-output earlier than the slower one's on all 776 arcs),
+and `make reports` gives no clock pin over 40 ps at SS (worst 39.3 ps) and
+fails on its clock layer report (228 segments); the excerpt is in
+`runs/tree_slew_handoff_z.txt`. On run Y the views check passes
 (setup within 2.1 ps, clock-to-output within 6.4 ps, and each faster
 corner's clock-to-output earlier than the slower one's on all 776 arcs),
 and `make reports` gives 2 clock pins over 40 ps at SS and 228 clock layer
@@ -226,6 +227,21 @@ ps), with its excerpt in `runs/route_sixth_pass_handoff_p.txt`; run O's is in
 `runs/route_fifth_pass_handoff.txt`.
 
 ## Release
+
+**Release 1.4** is commit 0e78580 (tag `v1.4`), with run Z, the
+clean-checkout `make signoff` of 0e78580, as its run. **It is signed off by
+the sign-off command:** run Z gives SIGNOFF PASS, and `signoff run
+signoff/mtu.toml --release` on the same build (in the clone, its own
+`--out`) gives SIGNOFF PASS as well (`runs/tree_slew_signoff_z.txt`). `make
+views`, `make check-views` and `make reports` ran in the same clone after
+`make signoff`; the views check passes (setup within 2.1 ps,
+clock-to-output within 6.4 ps of the flat block), and the views of 1.4 are
+those the top receives. No clock pin is over the requirement's 40 ps at
+SS (worst 39.3 ps). Two items of the project's own issue stay open, neither
+judged by sign-off: the clock layer report (228 segments below M5) and the
+clock tree aims. Release 1.3 (0968893, tag `v1.3`, run Y) is the one
+before; its routes are the same, and it left 2 register clock pins at 43.3
+ps at SS.
 
 **Release 1.3** is commit 0968893 (tag `v1.3`), with run Y, the
 clean-checkout `make signoff` of 0968893, as its run. **It is signed off by
@@ -255,21 +271,20 @@ against the requirement's 40 ps; sign-off judges the register clock pins
 at TT), the clock layer report (218 segments below M5) and the clock tree
 aims. **Release 1.1** is commit 421c792 (tag `v1.1`), with run P, and
 **release 1.0** is commit 812be16 (tag `v1.0`), with run O; neither is
-signed off. The items left after release 1.3, with their best figure and
+signed off. The items left after release 1.4, with their best figure and
 cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock transition at SS | 2 of 8,406 clock pins over 40 ps, worst 43.3 ps, both register clock pins of one `clk_miss` leaf net (run Y, `make reports`); 17 tree buffer inputs up to 55.9 ps on run X; none over on run P (39.0 ps) | run X: a tree driver 25 um from its fifteen loads and a detour of the detailed route, mended at the clock tree stage from 0968893 (`runs/tree_slew.rst`); run Y: the threshold-voltage ECO took leaf drivers to SLVT only over 45 ps at SS, 38 ps from aa2293a |
-| Clock layers (own check) | 228 segments below M5 (run Y); 218 on run X, 162 on run U, 208 on run W; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
-| Clock skew and insertion (aims) | 143.3 and 416.1 ps (run Y); 145.5 and 422.1 ps on run X, 141.1 and 416.0 ps on run W | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Clock layers (own check) | 228 segments below M5 (runs Z and Y); 218 on run X, 162 on run U, 208 on run W; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells; on run Y 202 are the last microns into a tree cell input, where the detailed router crosses on M4 in place of the global route's M6 (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
+| Clock skew and insertion (aims) | 143.3 and 416.1 ps (runs Z and Y); 145.5 and 422.1 ps on run X, 141.1 and 416.0 ps on run W | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
-Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W, X and Y
-(26.3, 44.7, 36.7, 30.2 and 38.1 ps). The clock transition at SS, which sign-off does not judge, was within
+Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W, X, Y and Z
+(26.3, 44.7, 36.7, 30.2, 38.1 and 38.1 ps). The clock transition at SS, which sign-off does not judge, was within
 the constraints' 40 ps at every clock pin on run P (worst 39.0 ps, `make
 reports`); on run X 17 pins are over, up to 55.9 ps (11 pins up to 45.2 ps
-on run O), and on run Y 2, up to 43.3 ps.
+on run O), on run Y 2, up to 43.3 ps, and on run Z none (39.3 ps).
 
 Hold at FF, which missed by 0.26 ps on run M, passes on runs O and P
 (+8.5 and +8.9 ps): the route stage repairs hold on the extracted routes,
