@@ -6,6 +6,7 @@
     "rtl/mtu_sram_256x128.sv",
     "rtl/mtu_clock_gate.sv",
     "rtl/mtu_sync.sv",
+    "rtl/mtu_sample.sv",
     "rtl/mtu_clock_reset.sv",
     "rtl/mtu_intake.sv",
     "rtl/mtu_translate.sv",

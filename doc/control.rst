@@ -12,11 +12,17 @@ This document says how the three units produce it.
 Clocks and resets
 -----------------
 
-Each reset port feeds a two-flop synchronizer (``mtu_sync``) in its own clock
-domain. Both edges pass through the two flops, so the run level changes only
-after a clock edge, and everything that it drives (port ANDs, synchronous
-resets and clock-gate enables) is an ordinary timed path. In scan shift
-``test_mode`` holds both run levels high through an OR after the synchronizer.
+``rst_n`` feeds a two-flop synchronizer (``mtu_sync``) in ``clk``. Both edges
+pass through the two flops, so the core run level changes only after a clock
+edge, and everything that it drives (port ANDs, synchronous resets and
+clock-gate enables) is an ordinary timed path. ``hresetn`` is taken by one
+flop in ``hclk`` (``mtu_sample``). The fabric releases it synchronously to
+``hclk``, as AMBA AHB (Clock and reset) requires, so the release is a timed
+input and the AHB-Lite port acts from the first edge at which ``hresetn`` is
+high, as the master on the same pin does. Its assertion is asynchronous, and
+the flop has a whole ``hclk`` cycle to settle before anything uses it, while
+the fabric beyond the port is in reset itself. In scan shift ``test_mode``
+holds both run levels high through an OR after the flops.
 
 .. list-table:: Reset synchronizers and run levels
    :header-rows: 1
@@ -29,7 +35,7 @@ resets and clock-gate enables) is an ordinary timed path. In scan shift
      - ``clk``
      - ``rst_n``
      - ``core_run`` = synchronizer or ``test_mode``, ``core_reset`` = not ``core_run``
-   * - ``u_clock_reset/u_fabric_reset_sync``
+   * - ``u_clock_reset/u_fabric_sample``
      - ``hclk``
      - ``hresetn``
      - ``fabric_run``, ``fabric_reset``, formed the same way
@@ -357,8 +363,8 @@ Every signal between ``clk`` and ``hclk`` in these units goes through an
      - reset synchronizer
    * - ``hresetn``
      - port
-     - ``u_clock_reset/u_fabric_reset_sync``
-     - reset synchronizer
+     - ``u_clock_reset/u_fabric_sample``
+     - one flop, released synchronously to ``hclk`` (listed with its reason)
    * - ``request``
      - ``u_registers/u_ahb`` (``hclk``)
      - ``u_registers/u_core/u_request_sync``

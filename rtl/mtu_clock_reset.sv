@@ -27,28 +27,36 @@ module mtu_clock_reset (
 );
 
   logic       core_run_synced;
-  logic       fabric_run_synced;
+  logic       fabric_run_sampled;
   logic [3:0] link_delay;
 
-  // Reset synchronizers
-  // Both edges of each reset pass through two flops, so the run levels change
-  // only after a clock edge and every path from them is an ordinary timed path.
+  // Reset synchronizer
+  // Both edges of the core reset pass through two flops, so the core run level
+  // changes only after a clock edge and every path from it is an ordinary
+  // timed path.
   mtu_sync u_core_reset_sync (
     .clk      (clk),
     .data_in  (rst_n),
     .data_out (core_run_synced)
   );
 
-  mtu_sync u_fabric_reset_sync (
+  // The fabric run level is hresetn taken by one flop at each rising edge of
+  // hclk. AMBA AHB releases hresetn synchronously to hclk, so the release is
+  // an ordinary timed input, and the AHB-Lite port acts from the first edge
+  // at which hresetn is high, as a master on the same pin does. The assertion
+  // is asynchronous, and the flop has a whole hclk cycle to settle before any
+  // flop, output or gate enable uses it, while the fabric beyond the port is
+  // in reset itself.
+  mtu_sample u_fabric_sample (
     .clk      (hclk),
     .data_in  (hresetn),
-    .data_out (fabric_run_synced)
+    .data_out (fabric_run_sampled)
   );
 
   // Run levels, held high through scan
   assign core_run = core_run_synced | test_mode;
   assign core_reset = ~core_run;
-  assign fabric_run = fabric_run_synced | test_mode;
+  assign fabric_run = fabric_run_sampled | test_mode;
   assign fabric_reset = ~fabric_run;
 
   // Link-up delay

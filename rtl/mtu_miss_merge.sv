@@ -177,6 +177,7 @@ import mtu_pkg::*;
   logic [PAGE_BITS-1:0]  probe_page [LANES];
   logic [LANES-1:0]      probe_same;
   logic [ENTRIES-1:0]    probe_match [LANES];
+  logic [ENTRIES-1:0]    entry_joinable;
 
   // Miss lanes, one per bank
   logic [LANES-1:0]      lane_valid;
@@ -373,14 +374,22 @@ import mtu_pkg::*;
   // Page compare for the miss that each lane takes in the next cycle. The
   // lookup in the cache's compare stage is matched against every entry that
   // stays busy across this edge, and against the entry that its own lane
-  // takes now, whose page register is not written yet. When the table's
-  // clock stops no entry is busy, so the stopped registers hold no match.
+  // takes now, whose page register is not written yet. An entry that holds a
+  // fault, or takes one at this edge, is left out: a miss compared from the
+  // cycle in which the fault fill is judged takes a new entry and a new walk,
+  // so only the fetches that joined before that cycle get the fault. Such an
+  // entry never walks again, so a page still has at most one entry that can
+  // walk. When the table's clock stops no entry is busy, so the stopped
+  // registers hold no match.
   always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_joinable[e] = entry_busy[e] & ~entry_release[e] & ~entry_faulting[e] & ~entry_faulted[e];
+    end
     for (int l = 0; l < LANES; l++) begin
       probe_same[l] = probe_page[l] == lane_page[l];
       for (int e = 0; e < ENTRIES; e++) begin
         probe_match[l][e] = (lane_take[l][e] & probe_same[l])
-                          | (entry_busy[e] & ~entry_release[e] & (entry_page[e] == probe_page[l]));
+                          | (entry_joinable[e] & (entry_page[e] == probe_page[l]));
       end
     end
   end
@@ -646,8 +655,10 @@ import mtu_pkg::*;
   end
 
   // Entries. At an invalidation mark an entry with a walk out is marked
-  // and will discard its fill, and an entry whose fill has returned walks
-  // again at once.
+  // and will discard its fill, and an entry whose fill has been written
+  // walks again at once. An entry in FAULT goes on retiring its fetches,
+  // which all joined before the fault fill was judged and so before the
+  // mark: no fetch joins it, and it never walks again.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_next[e] = entry_state[e];
@@ -693,8 +704,6 @@ import mtu_pkg::*;
         default: begin
           if (entry_release[e]) begin
             entry_next[e] = state(ENTRY_FREE);
-          end else if (invalidate_mark) begin
-            entry_next[e] = state(ENTRY_WAIT);
           end
         end
       endcase

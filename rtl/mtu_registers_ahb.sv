@@ -3,6 +3,9 @@
 // handshake takes it to the core half, and completes when the acknowledge comes
 // back. While the core half is closed (in reset, or just out of it) such an
 // access ends with an ERROR, so the bus never waits on a core in reset.
+// fabric_run is hresetn taken at the last rising edge of hclk, so the port is
+// in reset from the first edge at which hresetn is low and takes a transfer
+// at the first edge after the one at which it is high again.
 module mtu_registers_ahb (
   input  logic        hclk,
   input  logic        hclk_gated,
@@ -54,6 +57,8 @@ module mtu_registers_ahb (
   logic [31:0] hrdata_reg;
   logic        access_pending;
   logic        access_requested;
+  logic        write_first;
+  logic [7:0]  write_data;
   logic [3:0]  transfer_index;
   logic        transfer_write;
   logic        complete;
@@ -99,11 +104,13 @@ module mtu_registers_ahb (
       hresp_reg <= 1'b0;
       hrdata_reg <= '0;
       access_pending <= 1'b0;
+      write_first <= 1'b0;
     end else begin
       hreadyout_reg <= ~(transfer & (reject | core_register)) & ~(access_pending & ~complete);
       hresp_reg <= (transfer & reject) | abandon | (hresp_reg & ~hreadyout_reg);
       hrdata_reg <= (id_access ? BLOCK_ID : 32'd0) | (complete ? read_data : 32'd0);
       access_pending <= core_access | (access_pending & core_open_synced & ~complete);
+      write_first <= core_access & hwrite;
     end
   end
 
@@ -114,10 +121,23 @@ module mtu_registers_ahb (
     end
   end
 
+  // Write data
+  // hwdata is taken once, at the end of the first cycle of a write's data
+  // phase, and a write raises its request no earlier than the next edge, on a
+  // run level that was high at the edge that took the data. A master in reset
+  // may drive any hwdata, so a write that the fabric reset cuts before its
+  // data is taken is dropped, and one cut later carries the data written.
+  always_ff @(posedge hclk_gated) begin
+    if (write_first) begin
+      write_data <= hwdata[7:0];
+    end
+  end
+
   // Handshake request
   // The request is not cleared by the fabric reset. It stays up until the core
   // half answers or closes, so a started write is done once or not at all.
-  assign request_next = core_open_synced & ~acknowledge_synced & (request | (access_pending & fabric_run));
+  assign request_next = core_open_synced & ~acknowledge_synced
+                      & (request | (access_pending & ~write_first & fabric_run));
 
   always_ff @(posedge hclk_gated) begin
     request <= request_next;
@@ -133,7 +153,7 @@ module mtu_registers_ahb (
     if (access_pending & ~request) begin
       request_index <= transfer_index;
       request_write <= transfer_write;
-      request_data <= hwdata[7:0];
+      request_data <= write_data;
     end
   end
 

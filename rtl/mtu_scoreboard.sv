@@ -238,9 +238,12 @@ import mtu_pkg::*;
   // Free slot offer
   // The next offer is a spare found from registered state in two levels, which
   // keeps the park out of the search. Right after a park a group's lowest free
-  // slot may be the new offer, and its highest is taken instead. A spare is two
-  // cycles old when used, which is safe because the intake never allocates in
-  // two cycles running.
+  // slot may be the new offer, and its highest is taken instead. A spare is
+  // only masked against the offer that stood when it was found, so every new
+  // offer keeps the gate open for the two edges that find a spare against it:
+  // a park reloads the offer, and so does any edge at which no slot was on
+  // offer. The intake parks two edges after the offer it uses, so the next
+  // park always takes a spare that was found against the current offer.
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       group_free[group] = |slot_free[group*GROUP_SIZE +: GROUP_SIZE];
@@ -279,8 +282,8 @@ import mtu_pkg::*;
     end
   end
 
-  // The search runs two cycles past a park, so the spare settles on the
-  // lowest free slot whether or not the gate stays open.
+  // The search runs two cycles past each new offer, so the spare settles on
+  // a free slot other than the offer whether or not the gate stays open.
   always_ff @(posedge clk_gated) begin
     if (reset) begin
       spare_available <= 1'b1;
@@ -289,7 +292,7 @@ import mtu_pkg::*;
     end else begin
       spare_available <= |eligible;
       spare_slot      <= {encode(spare_group), spare_index};
-      spare_stale     <= {spare_stale[0], park_valid};
+      spare_stale     <= {spare_stale[0], park_valid | (~slot_available & spare_available)};
     end
   end
 
