@@ -192,12 +192,17 @@ for the handshake flops from the next edge.
 Handshake
 ~~~~~~~~~
 
-The hclk half loads the register index, the write flag and ``hwdata[7:0]``
-into holding flops in each cycle of the data phase until it raises
-``request``, and then leaves them alone until the request falls. No register
-has a writable bit above bit 7, so only the low byte crosses. The request is
-raised only when the handshake is idle (request and synchronized
-acknowledge both low).
+A write's ``hwdata[7:0]`` is taken once, at the end of the first cycle of its
+data phase, into ``write_data``. The hclk half loads the register index, the
+write flag and ``write_data`` into holding flops in each cycle of the data
+phase until it raises ``request``, and then leaves them alone until the
+request falls. No register has a writable bit above bit 7, so only the low
+byte crosses. The request is raised only when the handshake is idle (request
+and synchronized acknowledge both low), and for a write no earlier than the
+edge after the data was taken, on a fabric run level that was high at the
+edge that took it. A master in reset may drive any ``hwdata``, so this keeps
+a write that the fabric reset cuts from carrying data that was never
+written.
 
 In the clk half, a rising edge of the synchronized request starts a command.
 The command flops take the index, write flag and data under that start, and
@@ -208,7 +213,7 @@ request falls.
 
 When the synchronized acknowledge rises, the hclk half loads ``hrdata`` from
 ``read_data``, raises ``hreadyout`` and drops the request. A core-register
-read takes six or seven wait states at 900 and 400 MHz.
+read takes six or seven wait states at 900 and 400 MHz, and a write one more.
 
 .. list-table:: Handshake signals
    :header-rows: 1
@@ -276,11 +281,15 @@ stay high for at least eight ``clk`` cycles between two resets.
 Fabric reset
 ~~~~~~~~~~~~
 
-The fabric reset clears the AHB-Lite response flops and ``access_pending``,
-and the port ANDs force ``hreadyout`` high and ``hresp``, ``hrdata`` and
-``irq`` low. It does not clear ``request``. A request that was up stays up
-until the clk half acknowledges it or closes, so the access is performed once
-and its answer is dropped. A flop ``access_requested``, cleared by the fabric
+The fabric run level is ``hresetn`` taken at the last ``hclk`` edge, so the
+fabric reset acts from the first edge at which ``hresetn`` is low and ends at
+the first edge at which it is high, as it does for the fabric master. It
+clears the AHB-Lite response flops, ``access_pending`` and the first-cycle
+flag of a write, and the port ANDs force ``hreadyout`` high and ``hresp``,
+``hrdata`` and ``irq`` low. A transfer sampled at the next edge is taken as
+usual. The fabric reset does not clear ``request``. A request that was up
+stays up until the clk half acknowledges it or closes, so the access is
+performed once and its answer is dropped. A flop ``access_requested``, cleared by the fabric
 reset, marks a request as raised for the current access. The first access
 after the fabric reset therefore waits until the old request has been answered
 and the handshake is idle, raises its own request and completes on its own

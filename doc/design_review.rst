@@ -62,7 +62,7 @@ miss is a check that runs and fails, with its row in ``signoff/pending``.
      - high
      - ``l2_link_up`` and ``walk_link_up`` outputs. Credits only after link-up
        rises, responses to requests from before its fall are dropped, and 16
-       credits against a loop of at least five cycles.
+       credits, each returned three cycles after its request at the earliest.
      - Bench runs core_reset and workload.
    * - R6
      - An AHB read of a core register during a core reset never completes.

@@ -348,8 +348,12 @@ are the specification's port budgets in ``signoff/mtu.limits.toml``, and
      - ``hclk``
      - 610 ps
      - 610 ps
-   * - ``rst_n``, ``hresetn``
+   * - ``rst_n``
      - asynchronous
+     - 610 ps (default entry)
+     - none (inputs)
+   * - ``hresetn``
+     - asynchronous assertion, release on ``hclk``
      - 610 ps (default entry)
      - none (inputs)
 
@@ -357,12 +361,18 @@ In scan shift each port has 4 ns each way, on the same clock as above.
 
 The limits give each AHB-Lite port its own entry, so that no pattern also
 catches ``hclk`` or ``hresetn``. The two resets and the test ports take the
-default entry of 610 ps. Both edges of each reset are synchronized inside the
-block, so the block's SDC treats the resets as asynchronous inputs. It bounds
-the path from each reset pin to its synchronizer by 1,111 ps and checks no
-hold on it (``constraints/mtu_crossings.tcl``). The top therefore needs no
-timing relation between a reset and its clock, and a reset that arrives later
-than its budget only moves the block's reaction by one cycle.
+default entry of 610 ps. Both edges of ``rst_n`` are synchronized inside the
+block, and the block's SDC bounds the path from the pin to its synchronizer
+by 1,111 ps and checks no hold on it (``constraints/mtu_crossings.tcl``). The
+top needs no timing relation between ``rst_n`` and ``clk``, and a reset that
+arrives later than its budget only moves the block's reaction by one cycle.
+``hresetn`` must be released synchronously to ``hclk``, as AMBA AHB (Clock
+and reset) requires of the fabric. The AHB-Lite port takes it with one flop,
+whose path from the pin is bounded by 1,111 ps and keeps its hold check, and
+leaves reset at the first ``hclk`` edge at which ``hresetn`` is high, like
+the fabric master. Its assertion may be asynchronous. The ``clk`` half of the
+register block has its own two-flop synchronizer on ``hresetn``, with no hold
+check.
 
 Each input is driven by at least a ``BUFx4_ASAP7_75t_L`` and each output sees
 at most 10 fF. The top therefore places a buffer beside each pin. The L2 and
@@ -376,8 +386,10 @@ Resets and link-up
 any time, with three rules:
 
 - Each must stay low for at least four cycles of its clock with the clock
-  running, because the block synchronizes both edges and acts at the second
-  rising edge after a change.
+  running. The block acts on ``rst_n`` at the second rising edge of ``clk``
+  after a change, and on ``hresetn`` at the first rising edge of ``hclk``.
+- ``hresetn`` is released synchronously to ``hclk``, and a fabric master may
+  start a transfer in the first ``hclk`` cycle after the release.
 - At power-up both resets are asserted with both clocks running, so that the
   two halves of the register block start from a known handshake state.
 - ``rst_n`` stays high for at least eight ``clk`` cycles between two core
@@ -406,7 +418,8 @@ Each reset alone
 
 A reset of one domain leaves the other domain running. The table gives what
 the neighbours see, counted from the run level, which falls and rises at the
-second edge of the domain's clock after the reset changes. The full
+second ``clk`` edge after ``rst_n`` changes and at the first ``hclk`` edge at
+which ``hresetn`` has its new level. The full
 behaviour is in *Serles-MTU interface* (Core reset alone, Fabric reset
 alone).
 
@@ -436,14 +449,16 @@ alone).
        each clock after the run level rises.
    * - ``hresetn``
      - ``hreadyout`` is high, ``hresp`` OKAY, ``hrdata`` zero and ``irq``
-       low. The core keeps running with its control values, and the core
-       ports go on as before. A register access whose handshake had started
-       is finished by the core, so a write takes effect once or not at all.
-     - The first access waits with ``hreadyout`` low until the handshake is
-       idle, and then completes normally. If the core left reset while
-       ``hresetn`` was low (at power-up, for example), core registers answer
-       ERROR until the ``clk`` half has opened, a few cycles of each clock
-       after ``hresetn`` rises.
+       low, and no transfer is taken. The core keeps running with its
+       control values, and the core ports go on as before. A register access
+       whose handshake had started is finished by the core, so a write takes
+       effect with its data once or not at all.
+     - A transfer started in the first ``hclk`` cycle after the release is
+       handled normally. The first access waits with ``hreadyout`` low until
+       the handshake is idle, and then completes normally. If the core left
+       reset while ``hresetn`` was low (at power-up, for example), core
+       registers answer ERROR until the ``clk`` half has opened, a few cycles
+       of each clock after ``hresetn`` rises.
 
 Test
 ----

@@ -28,12 +28,16 @@ Clocks and resets
      - in
      - Fabric reset, active low, asynchronous to ``hclk``.
 
-Each reset is synchronized into its own clock by two flip-flops, both on
-assertion and on release, so the block acts on a change of ``rst_n`` at the
-second rising edge of ``clk`` after it and on a change of ``hresetn`` at the
-second rising edge of ``hclk``. The synchronized level is the domain's run
-level. Every valid and ready output of a domain is the AND of its register and
-that run level, so from the edge at which the run level falls no handshake
+``rst_n`` is synchronized into ``clk`` by two flip-flops, both on assertion
+and on release, so the block acts on a change of ``rst_n`` at the second
+rising edge of ``clk`` after it. The synchronized level is the core run level.
+``hresetn`` is taken by one flip-flop at each rising edge of ``hclk``, and that
+level is the fabric run level. AMBA AHB (Clock and reset) releases
+``hresetn`` synchronously to ``hclk``, so the port leaves reset at the first
+rising edge at which ``hresetn`` is high, as a master on the same reset does,
+and enters it at the first rising edge at which ``hresetn`` is low. Every
+valid and ready output of a domain is the AND of its register and that run
+level, so from the edge at which the run level falls no handshake
 completes. Either clock must run for at least four of its cycles while its
 reset is low, and at power-up both resets must be asserted while both clocks
 run. Between two core resets ``rst_n`` must stay high for at least eight
@@ -73,12 +77,20 @@ normal operation.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-While the fabric run level is low, ``hreadyout`` is high, ``hresp`` is OKAY,
-``hrdata`` is zero and ``irq`` is low. The core keeps running with its
-control values. An access whose handshake to the core had started when the
-fabric reset came is finished by the core side, so a write takes effect once
-or not at all. The first access after the fabric reset waits, with
-``hreadyout`` low, until that handshake is idle, and then completes normally.
+From the first rising edge of ``hclk`` at which ``hresetn`` is low until the
+first one at which it is high again, ``hreadyout`` is high, ``hresp`` is
+OKAY, ``hrdata`` is zero, ``irq`` is low and no transfer is taken. The core
+keeps running with its control values. An access whose handshake to the core
+had started when the fabric reset came is finished by the core side. A write
+whose data phase the reset cuts therefore takes effect with the data written
+or not at all, and a master in reset may drive any ``hwdata``.
+
+A master may start a transfer in the first ``hclk`` cycle after ``hresetn``
+rises, so that its address phase is sampled at the second rising edge with
+``hresetn`` high. That transfer, like any later one, is handled normally. The
+first access after the fabric reset waits, with ``hreadyout`` low, until any
+handshake still running from before the reset is idle, and then completes
+normally.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -283,8 +295,9 @@ L2 credit link (north)
 The L2 holds 16 credits. After ``l2_link_up`` rises the L2 returns them on
 ``l2_req_credit``, and afterwards it returns one credit for each request that
 it has taken out of its queue. The block resets its credit count to zero and
-never sends a request without a credit. The credit loop is at least five
-cycles. Each request receives exactly one completion, with the request's tag,
+never sends a request without a credit. The L2 returns the credit of a
+request sent in cycle t (``l2_req_valid`` high) in cycle t + 3 at the
+earliest. Each request receives exactly one completion, with the request's tag,
 in any order and after any delay. When ``l2_link_up`` falls the L2 drops every
 request issued before the fall and sends no completion or credit for it, and
 it returns no credit before ``l2_link_up`` rises again. A tag is not reused
@@ -344,15 +357,20 @@ Page walker (north)
      - Reserved, ignored
 
 The walker answers each request with one fill carrying the request's entry
-number, in any order and after any delay. An entry has at most one walk
-outstanding. When ``walk_link_up`` falls the walker drops every request
-issued before the fall and sends no fill for it.
+number, in any order and after any delay. ``walk_req_valid`` and
+``walk_req_data`` hold until ``walk_req_ready`` is high. An entry has at most
+one walk outstanding. When ``walk_link_up`` falls the walker drops every
+request issued before the fall and sends no fill for it.
 
 Misses to one page from any meshlet are folded into one walk. A fetch that
 misses a page that already has a walk outstanding waits for that walk's fill
-and sends no new request. A page whose fill returns a fault gives every
-fetch waiting on it a walk fault, and the translation is not kept, so a later
-miss of the page walks again.
+and sends no new request. A fill that returns a fault gives every fetch
+waiting on it a walk fault, and the translation is not kept. The fetches
+waiting on it are those whose lookup compared its tags before the cycle after
+the fill handshake (cycle W for a fill taken at edge W). A miss of the page
+compared in cycle W or later does not get that fault and sends a new walk
+request, so once the page is mapped the meshlets that follow get its
+translation.
 
 AHB-Lite and interrupt (south)
 ------------------------------
@@ -457,7 +475,8 @@ entry discards its fill and walks again. The cache is then swept clear over
 256 cycles, during which lookups wait and fills are not written, while
 descriptors still enter the queue. The invalidation completes when the sweep
 has ended, no entry is marked, the prefetch queue is empty and no L2 read is
-outstanding. At that point no read that used a translation from before the
+outstanding. An invalidation written during the sweep after a core reset runs
+no sweep of its own and completes once that sweep has ended. At that point no read that used a translation from before the
 command is still to be sent or answered. Fetches accepted before the command
 may use the old translation. A write to INVALIDATE while an invalidation or a
 context change is in progress is ignored.

@@ -228,10 +228,18 @@ free slot. Right after a park the lowest free slot of a group may be the new
 offer, because the first level still masked the old one, and then the group's
 highest free slot is taken instead. A spare is two cycles old when it is used.
 Every park was masked as the offer when the first level saw it, and no park
-falls in between, so the spare is still free. The search runs for two more
-cycles after each park, so the spare settles on the lowest free slot and the
-choice of slot does not depend on whether the gate stays open. A spare exists
-whenever a free slot other than the offer exists. The offer is also kept
+falls in between, so the spare is still free.
+
+A spare is masked only against the offer that stood when it was found, so
+each new offer needs two clock edges of search before a park may take the
+spare. The gate therefore stays open for two cycles after every new offer:
+after each park, and after an edge that puts a slot on offer when none was.
+In the second case the spare loaded at the same edge was found with nothing
+on offer and equals the new offer, and the intake parks on that offer two
+edges later at the earliest, after the search has replaced it. The spare
+settles on a free slot other than the offer, and the choice of slot does not
+depend on whether the gate stays open. A spare exists whenever a free slot
+other than the offer exists. The offer is also kept
 decoded by nibble, so that the mask costs one gate.
 
 Launch pick
@@ -328,7 +336,7 @@ flip-flops. The root gate adds the reset.
    * - Prefetch
      - ``hit0_valid``, ``hit1_valid``, queue not empty, request register
    * - Scoreboard
-     - ``park_valid``, two cycles of spare search after a park, ``cpl_valid``, ``fault_valid``, a completion or fault in the cycle before, a ready slot in the cycle before, pick, launch read, output queue head, ``event_launch``
+     - ``park_valid``, two cycles of spare search after each new offer, ``cpl_valid``, ``fault_valid``, a completion or fault in the cycle before, a ready slot in the cycle before, pick, launch read, output queue head, ``event_launch``
 
 Slots that are waiting for completions need no clock. When a completion
 arrives, its own valid opens the gate for the cycle in which the slot's count

@@ -161,7 +161,12 @@ number, the entry number and the context byte. When the fill returns, the entry
 writes the translation and replays its parked fetches through the lookup. A
 fill with the fault bit set is not written. Every fetch waiting on it is
 retired with a walk fault on the scoreboard's second decrement input, because
-such a fetch never reaches L2.
+such a fetch never reaches L2. From the cycle in which the fault is judged, a
+miss of the page no longer joins that entry but takes a new one and walks
+again, so a page that faulted once (before the operating system mapped it,
+for example) does not fault the fetches that come after. A page can then have
+one entry retiring the fault beside one that walks it, and never more than one
+entry that can walk.
 
 The table must never deadlock against the replays that would empty it. There
 can be up to 256 fetches in flight against 64 parking places, and a 17th page
@@ -212,7 +217,9 @@ Invalidation and context change
 At an invalidation command lookups are held until the command completes.
 Every miss-merge entry with a walk requested, outstanding or being written is
 marked, and a marked entry discards its fill and walks again. Every entry that
-is replaying or retiring faults walks again at once. Once any fill in progress
+is replaying walks again at once. An entry retiring a fault goes on, because
+its fetches all joined before the fault was judged and so before the command.
+Once any fill in progress
 has been written, the cache is swept, and no fill is written during the sweep.
 The command completes only when the sweep has ended, no entry is marked, the
 prefetch queue is empty and the outstanding-read counter is zero. Without the
@@ -245,7 +252,7 @@ The models found the following, and each finding is in the design above:
 
 - A replay that misses loops for ever unless its entry walks again.
 - A fault retired after an invalidation can reach a fetch accepted after it,
-  unless replaying and fault-retiring entries walk again at the command.
+  unless no fetch joins an entry that is retiring a fault.
 - A walk from before a core reset can answer the new owner of its entry,
   unless the walker drops it, as the interface requires.
 - Without the place reservation a miss would have to stall the lookup, and no
@@ -267,8 +274,10 @@ Writing them, we had to decide these points, which the RTL follows:
   update one entry in the same cycle.
 - A replaying or fault-retiring entry with no fetch left is freed, not sent to
   walk again, when a mark arrives in the same cycle.
-- A miss whose page has an entry still retiring a fault joins it and takes
-  the fault. A miss after that entry has freed walks again.
+- A miss joins an entry of its page only while the entry has not taken a
+  fault. The fetches that joined before the cycle in which the fault fill is
+  judged take the fault, and a miss compared in that cycle or later takes a
+  new entry and walks again.
 - An invalidation requested during the sweep after a core reset is accepted
   and completes after that sweep.
 
@@ -358,16 +367,13 @@ There are two modes. In ``shift`` the constraints hold ``scan_en`` and
 Resets
 ~~~~~~
 
-Both resets are synchronized into their own clock by two flip-flops on
-assertion as well as on release. The block therefore acts on a change of
-``rst_n`` at the second rising edge of ``clk`` after it, and on a change of
-``hresetn`` at the second rising edge of ``hclk``. The synchronizer output is
-the domain's run level. Every valid and ready output of the core is the AND
-of its register and the core run level, so from the edge at which the run
-level falls no handshake completes, and no port accepts a transfer while the
-logic behind it is in reset. On the fabric side AHB-Lite wants ``hreadyout``
-high in reset, so the fabric run level forces it high and holds ``hresp``,
-``hrdata`` and ``irq`` low.
+``rst_n`` is synchronized into ``clk`` by two flip-flops on assertion as well
+as on release, so the block acts on a change of ``rst_n`` at the second rising
+edge of ``clk`` after it. The synchronizer output is the core run level. Every
+valid and ready output of the core is the AND of its register and the core
+run level, so from the edge at which the run level falls no handshake
+completes, and no port accepts a transfer while the logic behind it is in
+reset.
 
 Synchronizing the assertion costs two cycles of reaction and is deliberate. A
 run level that fell at once with the reset would send an untimed edge to
@@ -377,6 +383,23 @@ setup window, and an L2 or walker not in reset would see ``l2_req_valid`` or
 could make runt pulses. Because the run level changes only after a clock edge,
 its paths to outputs, flip-flops and clock gates are ordinary single-cycle
 paths, timed like any other.
+
+The fabric is different, because every neighbour of the AHB-Lite port shares
+``hresetn`` with the block. AMBA AHB (Clock and reset) releases ``hresetn``
+synchronously to ``hclk`` and lets a master start a transfer in the first
+cycle after the release, and it wants ``hreadyout`` high in reset. A
+synchronized level that lagged the pin by two edges would drop that first
+transfer and keep answering for two edges after the fabric had gone into
+reset. ``hresetn`` is therefore taken by one flip-flop at each rising edge of
+``hclk``, and that flop's output is the fabric run level. The release arrives
+as a timed input with its own hold check, so the port leaves reset at the
+first edge at which ``hresetn`` is high, together with the master. The
+assertion is asynchronous, and the flop has a whole ``hclk`` cycle to settle
+before the ``hclk`` half, its outputs or its clock gate use it, at a time when
+every neighbour of the port is in reset. The fabric run level forces
+``hreadyout`` high and holds ``hresp``, ``hrdata`` and ``irq`` low. The
+``clk`` half of the register block, which does run on, takes ``hresetn``
+through a two-flop synchronizer of its own.
 
 All other flip-flops reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Every clock-gate enable includes its unit's reset, which
@@ -410,12 +433,17 @@ Each clock must run for at least four of its cycles while its reset is low.
        gets ERROR until the ``clk`` half has opened again, a few cycles of
        each clock after the run level rises, and then completes normally.
    * - ``hresetn``
-     - ``hreadyout`` is high, ``hresp`` OKAY, ``hrdata`` zero and ``irq``
-       low. The core keeps running with its control values, which live in
-       the ``clk`` half. A handshake that had started is finished by the core
-       side, so a write takes effect once or not at all.
-     - The first access waits with ``hreadyout`` low until the handshake is
-       idle, and then completes normally. When the core left reset while
+     - From the first ``hclk`` edge at which ``hresetn`` is low, ``hreadyout``
+       is high, ``hresp`` OKAY, ``hrdata`` zero and ``irq`` low, and no
+       transfer is taken. The core keeps running with its control values,
+       which live in the ``clk`` half. A handshake that had started is
+       finished by the core side, so a write takes effect with its data once
+       or not at all.
+     - A transfer whose address phase is sampled at the first edge after the
+       one at which ``hresetn`` is high is handled normally, so a master may
+       start in the first cycle after the release. The first access waits
+       with ``hreadyout`` low until the handshake is idle, and then completes
+       normally. When the core left reset while
        ``hresetn`` was low and its half was closed (at power-up, for
        example), an access to a core register gets ERROR until that half
        has opened, a few cycles of each clock after ``hresetn`` rises.
@@ -763,12 +791,12 @@ translation macros face their compare logic across a 20 um channel.
 Credit loop
 ~~~~~~~~~~~
 
-A credit spent in cycle t goes out with its request, comes back from the L2 D
-cycles after the L2 sees the request, passes the credit port register and is
-counted, and can be spent again in cycle t + D + 3. The credit loop of at least
-five cycles that the interface states means D of at least 3, so each credit
-serves at most one request in six cycles and one request per cycle needs at
-least six credits. With the 16 that the interface specifies, the full rate
+A credit spent in cycle t goes out with its request (``l2_req_valid`` high in
+cycle t), comes back from the L2 in cycle t + D, passes the credit port
+register and is counted, and can be spent again in cycle t + D + 3. The
+interface lets the L2 return the credit of a request sent in cycle t in cycle
+t + 3 at the earliest, so D is at least 3, each credit serves at most one
+request in six cycles and one request per cycle needs at least six credits. With the 16 that the interface specifies, the full rate
 holds while D stays at or below 13, a loop of up to 15 cycles.
 
 Slot count against L2 latency

@@ -137,7 +137,7 @@ the cycle before).
      - Its places are replayed. A replay that misses sends it back to WAIT.
    * - FAULT
      - Its places are retired with a walk fault on ``fault_valid``, one per
-       cycle.
+       cycle. No miss joins it, and an invalidation mark leaves it in FAULT.
 
 A REPLAY or FAULT entry whose count is zero, and which no miss joins in that
 cycle, becomes FREE. So an entry lives until every fetch parked on it has
@@ -155,8 +155,12 @@ in flip-flops. The lanes therefore make their choices a cycle ahead:
 - The page compare (16 x 36 bits for each lane) runs in cycle 5 against the
   probe page of the cache's compare stage, which is the page that the lane
   sees in cycle 6. It matches every entry that stays busy across the edge,
-  and the result is registered as a match vector, its entry number and a
-  found flag.
+  except one in FAULT or one whose fault fill is judged in that cycle, and
+  the result is registered as a match vector, its entry number and a found
+  flag. The fetches that joined before the fault was judged take it, and a
+  miss compared from that cycle on takes a new entry and walks again. A page
+  can therefore have an entry in FAULT beside one that walks it, but only
+  one entry that can walk, because FAULT never leads back to WAIT.
 - The entry that the lane takes in cycle 5 has its page written only at the
   edge, so for that entry the probe page is compared with the lane's own
   page instead. For example, when a miss of page P takes entry 3 in cycle 5,
@@ -190,8 +194,6 @@ The pick sees the entry states one cycle late, and the route stage looks at
 them three cycles after the pick. A place may therefore be picked just
 after its entry went back to WAIT, on a replay miss or at an invalidation
 mark. It is then replayed like any other, and at worst it misses once more.
-A place of an entry that went from FAULT to WAIT at a mark is replayed
-instead of retired, which is what the mark is for.
 
 The fill port has a one-word buffer. ``walk_fill_ready`` is high only while
 the buffer is empty and a walk is outstanding, so a fill can only arrive
@@ -292,8 +294,9 @@ Invalidation
 request while one runs is ignored. The sequence is:
 
 #. Mark. In the cycle after the command, every entry in REQUEST, WALK or
-   FILL is marked. Every entry in REPLAY or FAULT goes back to WAIT and walks
-   again, unless it frees in that cycle. Lookups are held from the command on.
+   FILL is marked. Every entry in REPLAY goes back to WAIT and walks again,
+   unless it frees in that cycle. Entries in FAULT go on retiring. Lookups
+   are held from the command on.
 #. Drain. The fill in the cache, if any, finishes its write. It is one of the
    marked FILL entries, so it will walk again.
 #. Sweep. All 256 sets of all eight macros are written invalid, one set per
@@ -305,9 +308,11 @@ request while one runs is ignored. The sequence is:
 A marked entry clears its mark when it discards its fill, or at
 ``fill_done`` for a marked FILL entry. Marking REQUEST entries is
 conservative: their walk may leave after the command, and walking once more
-costs little. The conversion of FAULT entries is what stops a fault from
-before the command reaching a fetch accepted after it, and the conversion of
-REPLAY entries saves each of their parked fetches a miss after the sweep.
+costs little. A FAULT entry keeps only fetches that joined before its fault
+was judged, and so before the command, and no later miss joins it. That is
+what stops a fault from before the command reaching a fetch accepted after
+it. The conversion of REPLAY entries saves each of their parked fetches a
+miss after the sweep.
 Fetches whose lookups had started before the command may still hit the old
 translation. Their reads are in the prefetch queue or in L2 by the time the
 256-cycle sweep ends, which is why the final wait on ``prefetch_idle`` covers
@@ -367,8 +372,8 @@ counterexample behind them is described in *Serles-MTU protocol models*.
      - What the design does
    * - Replays loop for ever after an eviction or an invalidation
      - A replay that misses sends its entry back to WAIT, so it walks again
-       and its fetches replay on the new fill. At a mark, REPLAY and FAULT
-       entries walk again at once.
+       and its fetches replay on the new fill. At a mark, REPLAY entries walk
+       again at once.
    * - Invalidation completes with old reads still to come
      - Completion waits for the end of the sweep, no marked entry and
        ``prefetch_idle``. Lookups are held from the command to completion.
