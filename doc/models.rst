@@ -6,7 +6,7 @@ reads and writes its state, were checked in two Murphi models before the RTL
 of ``mtu_translate`` and ``mtu_miss_merge`` was written. Both are in
 ``model/murphi`` and are checked with Rumur. ``make model`` generates,
 compiles and runs both in ``build/model`` and fails if either finds an error,
-misses a cover or runs past ten minutes. It is not part of CI. The design
+misses a cover or runs past five minutes. It is not part of CI. The design
 itself is described in *Serles-MTU translation cache and miss-merge table*.
 
 Message model
@@ -83,9 +83,13 @@ The model leaves out the second bank and with it the second miss lane, the
 conflict between the vertex and index fetches and the two-lane choice of
 free entries and places. It compares a miss's page with the entries at the
 lane, where the RTL compares it a cycle earlier against the probe page. Both
-give the same match, because the RTL's compare covers exactly the entries
-that are busy in the lane's cycle. The sweep is two cycles instead of 256,
-which is harder on the design, not easier. The fetch fields other than the page, the
+give the same match. The RTL's compare covers exactly the entries that are
+busy in the lane's cycle, and it leaves out an entry that is in FAULT or is
+judging its fault fill in the compare cycle, which is an entry in FAULT in
+the lane's cycle. A page faults in this model only once the command has
+remapped it, so no entry is in FAULT at a mark. The message model covers
+that case. The sweep is two cycles instead of 256, which is harder on the
+design, not easier. The fetch fields other than the page, the
 attributes, the context byte, the core reset (the message model has it), the
 clock gates and the LFSR are left out. The prefetch unit is reduced to
 ``read_queue_ready`` and the set of reads still outstanding, and
@@ -102,7 +106,7 @@ Properties
      - Messages
      - Pipeline
      - Kind
-   * - One busy entry per page
+   * - At most one entry per page outside FAULT, and one walk per page
      - yes
      - yes
      - ownership
@@ -127,6 +131,10 @@ Properties
      - yes
      - yes
      - data
+   * - A fetch never retires with a fault that was judged before its miss
+     - yes
+     - yes
+     - data
    * - No tag twice in a set, and a fill never finds its own page
      - yes
      - yes
@@ -138,7 +146,7 @@ Properties
      - data
    * - Faults are never cached
      - yes
-     - no
+     - yes
      - data
    * - No read of an old translation is outstanding when the command
        completes, and no fill is written during a sweep
@@ -151,9 +159,11 @@ Properties
      - liveness
 
 A fetch counts as accepted after the command once the command pulse has
-reached the cache. The pipeline model also covers five situations, and a
-cover that is never hit fails the run: a lookup takes the held fill, a fill
-evicts a page that is replaying, a new fetch waits for a parking place, a
+reached the cache. A fetch's miss is its lookup in the message model and its
+cycle in the miss lane in the pipeline model. The pipeline model also covers
+six situations, and a cover that is never hit fails the run: a lookup takes
+the held fill, a fill evicts a page that is replaying, a miss of a page whose
+entry is in FAULT takes a new entry, a new fetch waits for a parking place, a
 new fetch waits for a walker entry, and an invalidation marks a walk.
 
 Runs
@@ -174,53 +184,53 @@ threads.
      - Result
    * - messages
      - none
-     - 715,668
-     - 19 s
+     - 623,342
+     - 18 s
      - no error
    * - pipeline
      - none
-     - 4,225,608
-     - 238 s
+     - 4,233,964
+     - 236 s
      - no error, every cover hit
    * - messages
      - ``REPLAY_MISS_WALKS``
-     - 139,121
-     - 2 s
+     - 108,379
+     - 1 s
      - deadlock
    * - messages
-     - ``MARK_CONVERTS_FILLED``
-     - 49,745
-     - 1 s
-     - old fault after the command
+     - ``FAULT_IGNORES_MARK``
+     - 9,947
+     - 0 s
+     - two entries of one page can walk
    * - messages
      - ``WALKER_DROPS``
-     - 746
+     - 701
      - 0 s
-     - fill for an entry not walking
+     - message for an entry not walking
    * - pipeline
      - ``REPLAY_MISS_WALKS``
-     - 3,668,495
-     - 194 s
+     - 3,676,851
+     - 198 s
      - liveness fails
    * - pipeline
      - ``RESERVE_PLACES``
-     - 21,193
+     - 21,536
      - 0 s
      - a miss finds no entry
    * - pipeline
      - ``RESERVE_ENTRIES``
-     - 493,858
-     - 10 s
+     - 531,205
+     - 12 s
      - a miss finds no entry
    * - pipeline
      - ``SETTLE_WAITS_FOR_READS``
-     - 89,090
+     - 86,502
      - 2 s
      - old read outstanding at completion
    * - pipeline
      - ``HOLD_FILL``
-     - 4,223,744
-     - 89 s
+     - 4,232,100
+     - 98 s
      - no error, held-fill cover not hit
 
 What the models found
@@ -232,11 +242,21 @@ What the models found
    no walk ever leaves (messages: deadlock; pipeline: liveness, with a third
    page's fill evicting P in the cycles between P's fill and its first
    replay). The entry now goes back to WAIT on a replay miss.
-#. A fault from before an invalidation reaches a fetch accepted after it. P
-   faults, one fetch retires, the command remaps P, and after completion a
-   new fetch of P joins the entry that is still retiring faults. At the mark
-   every REPLAY or FAULT entry now walks again. In the RTL the 256-cycle
-   sweep would let the retirements finish first, but we do not rely on it.
+#. A fault reaches fetches that missed after it was judged. P faults and its
+   entry retires the fault one fetch at a time. A fetch of P that misses in
+   the meantime and joins the entry takes the same fault, even when it was
+   accepted after an invalidation that remapped P. While misses of P keep
+   arriving the entry never frees, and every later fetch of P faults. A miss
+   therefore never joins an entry in FAULT, nor one whose fault fill is
+   judged in the cycle of its page compare. It takes a new entry and P is
+   walked again, while the entry in FAULT retires only the fetches that
+   missed before the fault was judged.
+#. With that rule an entry in FAULT that went back to WAIT at a mark would
+   sit beside the new entry of its page, and both would walk P (messages).
+   An entry in FAULT therefore goes on retiring through the mark and never
+   walks again. Its fetches all missed before the fault was judged, and so
+   before the mark. A fetch accepted after the command takes a new entry and
+   never sees the old fault.
 #. A walk from before a core reset answers the new owner of its entry. The
    walker must drop every walk issued before link-up fell, as the interface
    requires.
@@ -280,10 +300,16 @@ What we had to decide
   their request may already have left. One more walk is cheap.
 - The fill buffer is not judged in the cycle of a mark, so that a fill and a
   mark never update one entry in the same cycle.
-- An entry in REPLAY or FAULT with no fetch left is freed rather than sent to
-  walk again when a mark arrives in the same cycle.
-- A miss whose page has an entry in FAULT joins it and takes the fault. A
-  miss after that entry has freed walks again.
+- An entry in REPLAY or FAULT with no fetch left is freed. In the cycle of a
+  mark this wins over sending a REPLAY entry to walk again.
+- A miss joins the entry of its page only if that entry is not in FAULT and
+  is not judging its fault fill in the cycle of the page compare (cycle 5).
+  The fetches whose compare came earlier take the fault. A later miss takes a
+  new entry and walks, so a page can have an entry in FAULT beside one that
+  walks it again, but only one entry per page can walk (WAIT, REQUEST, WALK,
+  FILL or REPLAY).
+- An entry in FAULT ignores a mark, while an entry in REPLAY goes back to
+  WAIT.
 - A new lookup reserves a walker entry as well as a place, so no fetch waits
   for an entry.
 - An invalidation requested during the sweep after reset is accepted and
@@ -328,7 +354,17 @@ cycle W+10.
        while the faults retire.
      - Meshlets accepted before the write launch with a walk fault or P's
        new frame. Meshlets accepted after it completes launch with the new
-       frame and no fault.
+       frame and no fault. At most one walk of P is outstanding at any
+       time.
+   * - Fault while misses arrive
+     - Every descriptor's index block is on page P, which is not cached. The
+       walker answers 40 cycles after each request, with a fault for the
+       first walk of P and a frame for every later one. Send descriptors at
+       the full rate.
+     - The meshlets whose index fetch missed P before the fault fill was
+       judged launch with the index walk fault, about 20 of them. P is
+       walked again while they retire, and every later meshlet launches with
+       P's frame. At most one walk of P is outstanding at any time.
    * - Core reset with walks out
      - Two walks outstanding. Reset the core alone. The walker drops both.
        After link-up rises, a descriptor misses a new page.

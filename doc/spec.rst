@@ -161,9 +161,9 @@ number, the entry number and the context byte. When the fill returns, the entry
 writes the translation and replays its parked fetches through the lookup. A
 fill with the fault bit set is not written. Every fetch waiting on it is
 retired with a walk fault on the scoreboard's second decrement input, because
-such a fetch never reaches L2. From the cycle in which the fault is judged, a
-miss of the page no longer joins that entry but takes a new one and walks
-again, so a page that faulted once (before the operating system mapped it,
+such a fetch never reaches L2. A miss of the page whose compare falls in the
+cycle in which the fault is judged, or later, no longer joins that entry but
+takes a new one and walks again, so a page that faulted once (before the operating system mapped it,
 for example) does not fault the fetches that come after. A page can then have
 one entry retiring the fault beside one that walks it, and never more than one
 entry that can walk.
@@ -218,7 +218,8 @@ At an invalidation command lookups are held until the command completes.
 Every miss-merge entry with a walk requested, outstanding or being written is
 marked, and a marked entry discards its fill and walks again. Every entry that
 is replaying walks again at once. An entry retiring a fault goes on, because
-its fetches all joined before the fault was judged and so before the command.
+its fetches were all compared before the fault was judged and so before the
+command.
 Once any fill in progress
 has been written, the cache is swept, and no fill is written during the sweep.
 The command completes only when the sweep has ended, no entry is marked, the
@@ -275,9 +276,10 @@ Writing them, we had to decide these points, which the RTL follows:
 - A replaying or fault-retiring entry with no fetch left is freed, not sent to
   walk again, when a mark arrives in the same cycle.
 - A miss joins an entry of its page only while the entry has not taken a
-  fault. The fetches that joined before the cycle in which the fault fill is
-  judged take the fault, and a miss compared in that cycle or later takes a
-  new entry and walks again.
+  fault. The fetches whose page compare came before the cycle in which the
+  fault fill is judged take the fault (the last of them joins in that cycle),
+  and a miss compared in that cycle or later takes a new entry and walks
+  again.
 - An invalidation requested during the sweep after a core reset is accepted
   and completes after that sweep.
 
@@ -952,6 +954,24 @@ Changes after freeze
        without a partner: synthesis ties the unreset constant-1 flop high,
        while the comparison starts unreset registers at 0. The function is
        unchanged.
+   * - The scoreboard keeps its gate open for two cycles after an offer
+       that follows a time with no slot on offer, as it does after a park
+     - The spare loaded at that edge was found with nothing on offer, so it
+       was the new offer itself. With the gate closed the next park took it
+       again, and two meshlets shared one slot and its completion tags.
+   * - A miss no longer joins an entry that holds a fault or takes one in
+       that cycle, and an entry in FAULT stays in FAULT at an invalidation
+       mark
+     - Each join kept the faulting entry from freeing, so while misses of
+       the page kept arriving every later meshlet on the page took the old
+       fault and the page was never walked again.
+   * - The hclk half of the register block takes ``hresetn`` through one
+       flop instead of a two-flop synchronizer, and takes a write's data
+       once, in the first cycle of its data phase
+     - With the two-edge lag, a transfer started in the first cycle after
+       the fabric reset was answered OKAY and dropped, ``hreadyout`` stayed
+       low for two edges of the reset, and a write cut by the reset could
+       take the data that the master drove in reset.
 
 Unit documents
 --------------

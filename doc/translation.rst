@@ -157,8 +157,9 @@ in flip-flops. The lanes therefore make their choices a cycle ahead:
   sees in cycle 6. It matches every entry that stays busy across the edge,
   except one in FAULT or one whose fault fill is judged in that cycle, and
   the result is registered as a match vector, its entry number and a found
-  flag. The fetches that joined before the fault was judged take it, and a
-  miss compared from that cycle on takes a new entry and walks again. A page
+  flag. The fetches whose compare came before the fault was judged take it
+  (the last of them joins in that cycle), and a miss compared from that
+  cycle on takes a new entry and walks again. A page
   can therefore have an entry in FAULT beside one that walks it, but only
   one entry that can walk, because FAULT never leads back to WAIT.
 - The entry that the lane takes in cycle 5 has its page written only at the
@@ -308,8 +309,8 @@ request while one runs is ignored. The sequence is:
 A marked entry clears its mark when it discards its fill, or at
 ``fill_done`` for a marked FILL entry. Marking REQUEST entries is
 conservative: their walk may leave after the command, and walking once more
-costs little. A FAULT entry keeps only fetches that joined before its fault
-was judged, and so before the command, and no later miss joins it. That is
+costs little. A FAULT entry keeps only fetches that were compared before its
+fault was judged, and so before the command, and no later miss joins it. That is
 what stops a fault from before the command reaching a fetch accepted after
 it. The conversion of REPLAY entries saves each of their parked fetches a
 miss after the sweep.

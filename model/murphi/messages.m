@@ -12,7 +12,7 @@ const
   -- Design choices, each true in the design. Setting one false
   -- reproduces the counterexample that led to it.
   REPLAY_MISS_WALKS: true;
-  MARK_CONVERTS_FILLED: true;
+  FAULT_IGNORES_MARK: true;
   WALKER_DROPS: true;
 
 type
@@ -32,6 +32,7 @@ type
     page: page_t;
     entry: entry_t;
     accepted: generation_t;
+    fault_before_miss: boolean;
   end;
 
   entry_r: record
@@ -73,12 +74,19 @@ begin
   undefine fetches[f].page;
   undefine fetches[f].entry;
   undefine fetches[f].accepted;
+  undefine fetches[f].fault_before_miss;
 end;
 
-function entry_for(p: page_t): boolean;
+-- An entry in FAULT takes no more fetches and never walks again
+function joinable(e: entry_t): boolean;
+begin
+  return entries[e].state != E_FREE & entries[e].state != E_FAULT;
+end;
+
+function joinable_for(p: page_t): boolean;
 begin
   for e: entry_t do
-    if entries[e].state != E_FREE & entries[e].page = p then
+    if joinable(e) & entries[e].page = p then
       return true;
     end;
   end;
@@ -134,6 +142,13 @@ begin
   return phase = P_IDLE & fetches[f].state = F_LOOKUP & free_entry_exists();
 end;
 
+procedure park(f: fetch_t; e: entry_t);
+begin
+  fetches[f].state := F_PARKED;
+  fetches[f].entry := e;
+  fetches[f].fault_before_miss := entries[e].state = E_FAULT;
+end;
+
 procedure clear_entry(e: entry_t);
 begin
   entries[e].state := E_FREE;
@@ -160,6 +175,7 @@ ruleset r: boolean; faulting: boolean do
       undefine fetches[f].page;
       undefine fetches[f].entry;
       undefine fetches[f].accepted;
+      undefine fetches[f].fault_before_miss;
     end;
     for e: entry_t do
       clear_entry(e);
@@ -205,29 +221,27 @@ ruleset f: fetch_t; e: entry_t do
   rule "lookup miss merges"
     may_look(f)
     & !cache[fetches[f].page].valid
-    & entries[e].state != E_FREE
+    & joinable(e)
     & entries[e].page = fetches[f].page
   ==>
   begin
-    fetches[f].state := F_PARKED;
-    fetches[f].entry := e;
+    park(f, e);
   end;
 end;
 
--- Lookup miss takes a free entry
+-- Lookup miss takes a free entry, also when its page has an entry in FAULT
 ruleset f: fetch_t; e: entry_t do
   rule "lookup miss allocates"
     may_look(f)
     & !cache[fetches[f].page].valid
-    & !entry_for(fetches[f].page)
+    & !joinable_for(fetches[f].page)
     & entries[e].state = E_FREE
   ==>
   begin
+    park(f, e);
     entries[e].state := E_WAIT;
     entries[e].page := fetches[f].page;
     entries[e].marked := false;
-    fetches[f].state := F_PARKED;
-    fetches[f].entry := e;
   end;
 end;
 
@@ -344,6 +358,8 @@ ruleset f: fetch_t do
     & entries[fetches[f].entry].state = E_FAULT
   ==>
   begin
+    assert !fetches[f].fault_before_miss
+      "a fetch took a fault that was judged before its miss";
     deliver(f, FAULT);
   end;
 end;
@@ -383,8 +399,10 @@ ruleset p: page_t; v: value_t do
       switch entries[e].state
       case E_WALK, E_FILL:
         entries[e].marked := true;
-      case E_REPLAY, E_FAULT:
-        if MARK_CONVERTS_FILLED then
+      case E_REPLAY:
+        entries[e].state := E_WAIT;
+      case E_FAULT:
+        if !FAULT_IGNORES_MARK then
           entries[e].state := E_WAIT;
         end;
       else
@@ -429,6 +447,7 @@ begin
     undefine fetches[f].page;
     undefine fetches[f].entry;
     undefine fetches[f].accepted;
+    undefine fetches[f].fault_before_miss;
   end;
   for e: entry_t do
     clear_entry(e);
@@ -445,10 +464,10 @@ end;
 
 -- Properties
 
-invariant "one entry per page"
+invariant "one entry per page outside FAULT"
   forall a: entry_t do
     forall b: entry_t do
-      a = b | entries[a].state = E_FREE | entries[b].state = E_FREE
+      a = b | !joinable(a) | !joinable(b)
       | entries[a].page != entries[b].page
     end
   end;
@@ -463,6 +482,14 @@ invariant "a parked fetch belongs to a busy entry of its page"
 invariant "a message only for a walking entry"
   forall e: entry_t do
     channel[e].kind = M_NONE | entries[e].state = E_WALK
+  end;
+
+invariant "one walk per page"
+  forall a: entry_t do
+    forall b: entry_t do
+      a = b | channel[a].kind = M_NONE | channel[b].kind = M_NONE
+      | entries[a].page != entries[b].page
+    end
   end;
 
 invariant "one fill at a time in the cache"

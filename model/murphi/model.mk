@@ -3,7 +3,7 @@
 MODEL_DIR     := model/murphi
 MODEL_BUILD   := build/model
 MODEL_THREADS := 2
-MODEL_SECONDS := 600
+MODEL_SECONDS := 300
 MODELS        := messages pipeline
 
 # The pipeline idles between edges by design, so only liveness catches a stall

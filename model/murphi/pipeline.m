@@ -85,6 +85,7 @@ type
     page: page_t;
     accepted: generation_t;
     value: value_t;
+    fault_before_miss: boolean;
   end;
 
   walk_r: record
@@ -170,20 +171,26 @@ begin
   return d.fetches[f].page;
 end;
 
-function entry_busy_for(p: page_t): boolean;
+-- An entry in FAULT takes no more fetches and never walks again
+function joinable(e: entry_t): boolean;
+begin
+  return d.entries[e].state != E_FREE & d.entries[e].state != E_FAULT;
+end;
+
+function joinable_for(p: page_t): boolean;
 begin
   for e: entry_t do
-    if d.entries[e].state != E_FREE & d.entries[e].page = p then
+    if joinable(e) & d.entries[e].page = p then
       return true;
     end;
   end;
   return false;
 end;
 
-function entry_of(p: page_t): entry_t;
+function joinable_of(p: page_t): entry_t;
 begin
   for e: entry_t do
-    if d.entries[e].state != E_FREE & d.entries[e].page = p then
+    if joinable(e) & d.entries[e].page = p then
       return e;
     end;
   end;
@@ -280,6 +287,8 @@ begin
          | (d.command & d.remapped = d.fetches[f].page)
     "fetch accepted after a remap got the old translation";
   if value = FAULT then
+    assert !d.fetches[f].fault_before_miss
+      "a fetch took a fault that was judged before its miss";
     n.fetches[f].state := F_IDLE;
     undefine n.fetches[f].page;
     undefine n.fetches[f].accepted;
@@ -287,6 +296,7 @@ begin
     n.fetches[f].state := F_READING;
     n.fetches[f].value := value;
   end;
+  undefine n.fetches[f].fault_before_miss;
 end;
 
 -- Start states: after a core reset the cache holds any old contents and
@@ -377,6 +387,7 @@ ruleset first: page_t; second: page_t; valid_ways: 0..WAYS; allowed: generation_
       undefine d.fetches[f].page;
       undefine d.fetches[f].accepted;
       undefine d.fetches[f].value;
+      undefine d.fetches[f].fault_before_miss;
     end;
     for q: page_t do
       d.mapping[q] := 0;
@@ -474,6 +485,7 @@ var
   lane_fetch: fetch_t;
   lane_page: page_t;
   lane_place: place_t;
+  lane_entry: entry_t;
   merge: array[entry_t] of boolean;
   allocate: array[entry_t] of boolean;
   load: array[entry_t] of boolean;
@@ -607,7 +619,7 @@ begin
 
   -- miss lane: a new miss parks in the free place chosen a cycle ahead,
   -- and joins the entry of its page or takes the free entry chosen a cycle
-  -- ahead
+  -- ahead. An entry that took its fault at an earlier edge is not joined.
   lane := !stuck & d.result.valid & !d.result.hit & !d.result.replay;
   if lane then
     lane_fetch := d.result.fetch;
@@ -618,15 +630,17 @@ begin
     n.places[lane_place].fetch := lane_fetch;
     n.places[lane_place].state := P_PARKED;
     n.places[lane_place].ready := false;
-    if entry_busy_for(lane_page) then
-      merge[entry_of(lane_page)] := true;
-      n.places[lane_place].entry := entry_of(lane_page);
+    if joinable_for(lane_page) then
+      lane_entry := joinable_of(lane_page);
+      merge[lane_entry] := true;
     else
       assert d.entry_choice.valid "a miss found neither its page nor a free entry";
       assert d.entries[d.entry_choice.entry].state = E_FREE "a miss was offered a busy entry";
-      allocate[d.entry_choice.entry] := true;
-      n.places[lane_place].entry := d.entry_choice.entry;
+      lane_entry := d.entry_choice.entry;
+      allocate[lane_entry] := true;
     end;
+    n.places[lane_place].entry := lane_entry;
+    n.fetches[lane_fetch].fault_before_miss := d.entries[lane_entry].state = E_FAULT;
   end;
 
   -- the next miss's place and entry: the lowest free ones, without those
@@ -869,8 +883,6 @@ begin
     case E_FAULT:
       if free_now then
         clear_entry(n.entries[e]);
-      elsif d.mark then
-        n.entries[e].state := E_WAIT;
       end;
     end;
     if n.entries[e].state != E_FREE then
@@ -992,10 +1004,18 @@ invariant "every active fetch is in exactly one place"
     d.fetches[f].state != F_ACTIVE | located(f) = 1
   end;
 
-invariant "one entry per page"
+invariant "one entry per page outside FAULT"
   forall a: entry_t do
     forall b: entry_t do
-      a = b | d.entries[a].state = E_FREE | d.entries[b].state = E_FREE
+      a = b | !joinable(a) | !joinable(b)
+      | d.entries[a].page != d.entries[b].page
+    end
+  end;
+
+invariant "one walk per page"
+  forall a: entry_t do
+    forall b: entry_t do
+      a = b | !d.walker[a].outstanding | !d.walker[b].outstanding
       | d.entries[a].page != d.entries[b].page
     end
   end;
@@ -1018,6 +1038,11 @@ invariant "no tag twice in a set"
       a = b | !d.ways[a].valid | !d.ways[b].valid
       | d.ways[a].page != d.ways[b].page
     end
+  end;
+
+invariant "faults are never cached"
+  forall w: way_t do
+    !d.ways[w].valid | d.ways[w].value != FAULT
   end;
 
 invariant "every reserved place exists"
@@ -1053,6 +1078,14 @@ cover "a fill evicts a page that is replaying"
   & exists e: entry_t do
       d.entries[e].state = E_REPLAY & d.entries[e].page = d.ways[d.fill.victim].page
     end;
+
+cover "a miss of a page in FAULT takes a new entry"
+  exists a: entry_t do
+    exists b: entry_t do
+      d.entries[a].state = E_FAULT & joinable(b)
+      & d.entries[a].page = d.entries[b].page
+    end
+  end;
 
 cover "a new fetch waits for a parking place"
   d.offer.valid & d.free_places = 0 & d.sequencer = Q_IDLE;
