@@ -272,7 +272,7 @@ check-power-cases:
 	  sed -E -f tests/cases/idle_power/no_activity.sed $(POWER_BUILD)/run/idle.saif > $(POWER_BUILD)/cases/silent.saif; \
 	  expect --load-saif $(POWER_BUILD)/run/load.saif --idle-saif $(POWER_BUILD)/cases/silent.saif
 
-# Four-state reset, SLVT share, utilization, clock tree and clock layers
+# Four-state reset, SLVT share, utilization and the clock tree, layers and transition
 OWN_BUILD         := build/own_checks
 SLVT_NETLIST      ?= $(FLOW_BUILD)/6_final.v
 UTIL_START_ODB    ?= $(FLOW_BUILD)/2_floorplan.odb
@@ -280,9 +280,12 @@ UTIL_FINAL_ODB    ?= $(FLOW_BUILD)/6_final.odb
 CLOCK_TREE_DB     ?= $(FLOW_BUILD)/6_final.odb
 CLOCK_TREE_SPEF   ?= $(FLOW_BUILD)/6_final.spef
 CLOCK_LAYERS_DB   ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_SLEW_DB     ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_SLEW_SPEF   ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+CLOCK_SLEW_REPORT ?= $(OWN_BUILD)/clock_transition_SS.rpt
 OWN_CASES         := tests/cases
 
-.PHONY: four-state check-slvt check-utilization clock-tree check-clock-layers own-checks check-own-cases
+.PHONY: four-state check-slvt check-utilization clock-tree check-clock-layers check-clock-transition own-checks check-own-cases
 
 four-state:
 	scripts/check_four_state.sh
@@ -299,6 +302,18 @@ clock-tree:
 check-clock-layers:
 	$(OPENROAD) -python scripts/check_clock_layers.py $(CLOCK_LAYERS_DB)
 
+# The sign-off command judges clock slew at TT only, so the 40 ps limit at SS
+# is checked here, on the sign-off run's extraction of this database and with
+# the clock gate copies of the sequential Liberty that the reports read
+check-clock-transition: | libs
+	@test -s $(CLOCK_SLEW_SPEF) || { \
+	  echo "FAIL  clock transition at SS: no sign-off extraction $(CLOCK_SLEW_SPEF)"; exit 1; }
+	@grep -qs "$$(sha256sum < $(CLOCK_SLEW_DB) | cut -d' ' -f1)" $(SIGNOFF_OUT)/report.json || { \
+	  echo "FAIL  clock transition at SS: no sign-off run in $(SIGNOFF_OUT) read $(CLOCK_SLEW_DB)"; exit 1; }
+	@$(MAKE) --no-print-directory -s $(call handoff_libs,$(SLOW_LIBS))
+	CLOCK_SLEW_DB=$(CLOCK_SLEW_DB) CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SPEF) CLOCK_SLEW_REPORT=$(CLOCK_SLEW_REPORT) \
+	SLOW_LIBS="$(call handoff_libs,$(SLOW_LIBS))" $(OPENROAD) scripts/check_clock_transition.tcl
+
 # The non-leaf clock nets routed alone on the global routes, then judged by
 # the clock layer check: an analysis, not a stage of the flow
 CLOCK_ALONE := $(FLOW_BUILD)/clock_alone
@@ -312,7 +327,8 @@ clock-layers-alone: $(FLOW_BUILD)/5_global_repair.odb
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
-	@failed=""; for check in four-state check-slvt check-utilization clock-tree check-clock-layers scan-flush idle-power; do \
+	@failed=""; for check in four-state check-slvt check-utilization clock-tree check-clock-layers check-clock-transition \
+	    scan-flush idle-power; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; echo "PASS  own checks"
 
@@ -353,7 +369,13 @@ check-own-cases:
 	  expect $(OPENROAD) -python scripts/check_clock_layers.py $(OWN_CASES)/clock_layers/$$case.def clk; \
 	$(OPENROAD) -python scripts/check_clock_layers.py $(OWN_CASES)/clock_layers/trunk_m6.def clk \
 	  > $(OWN_BUILD)/cases/trunk_m6.log 2>&1 || { echo "FAIL  trunk_m6: the good trunk fails"; exit 1; }; \
-	echo "PASS  trunk_m6: the M6 trunk passes"
+	echo "PASS  trunk_m6: the M6 trunk passes"; \
+	case=clock_nets_doubled; reason="clock pins over 40 ps"; \
+	  python3 $(OWN_CASES)/clock_transition/scale_clock_nets.py 2 $(CLOCK_SLEW_SPEF) $(OWN_BUILD)/cases/$$case.spef \
+	    > $(OWN_BUILD)/cases/scale_clock_nets.log 2>&1 || { \
+	    echo "FAIL  $$case: $$(tail -1 $(OWN_BUILD)/cases/scale_clock_nets.log)"; exit 1; }; \
+	  expect $(MAKE) --no-print-directory check-clock-transition CLOCK_SLEW_SPEF=$(OWN_BUILD)/cases/$$case.spef \
+	    CLOCK_SLEW_REPORT=$(OWN_BUILD)/cases/$$case.rpt
 
 # Every result from a clean checkout: the flow to GDS, the sign-off command
 # and the project's own checks. It takes hours and runs outside CI.
