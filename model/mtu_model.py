@@ -512,6 +512,14 @@ class Case:
             self.table.add(version, context, page, translation, bad)
         return page
 
+    def add_version(self, version):
+        """Adds a page table version that maps every page so far as version 0 does."""
+        contexts = sorted({context for old, context in self.variants if old == 0})
+        for (old, context, page), translation in list(self.table.entries.items()):
+            if old == 0:
+                self.table.add(version, context, page, translation)
+        self.variants += [(version, context) for context in contexts]
+
     def row(self, vertex_page, index_page):
         number = len(self.rows)
         vertex_line, vertex_lines = PAIRS[number % len(PAIRS)]
@@ -598,6 +606,9 @@ def case_merge():
 def case_faults():
     # Rows 0-399 mixed, 400-423 vertex hit with a fresh faulting index page,
     # 424-447 the mirror, 448-463 every pairing of fault and read error.
+    # Rows 464-467 warm four vertex pages of bank 0, and rows 468-767 put
+    # their index blocks on a page that faults in version 0 and is mapped in
+    # version 1, which leaves every other page as it was.
     case = Case("faults", 4)
     good = [case.page(number % 2) for number in range(8)]
     faulting = [case.page(number % 2, fault=True) for number in range(6)]
@@ -615,6 +626,13 @@ def case_faults():
             case.row(kinds[vertex_kind][0], kinds[index_kind][1])
     while len(case.rows) < 464:
         case.row(faulting[2], bad[3])
+    case.add_version(1)
+    mapped_late = case.page(1, fault_versions={0})
+    vertex = good[0::2]
+    for page in vertex:
+        case.row(page, good[1])
+    for number in range(300):
+        case.row(vertex[number % 4], mapped_late)
     return case
 
 
@@ -641,7 +659,7 @@ def case_core_reset():
 
 
 def case_fabric_reset():
-    case = Case("fabric_reset", 7, variants=((0, 0x33),))
+    case = Case("fabric_reset", 7, variants=((0, 0x33), (0, 0x80), (0, 0x21)))
     vertex = [case.page(0) for _ in range(8)]
     index = [case.page(1) for _ in range(8)]
     for _ in range(904):
@@ -714,7 +732,9 @@ def case_model_cases():
     768-771 and 772-779 each take a fresh index page of bank 1, and rows
     780-783, 784-795 and 796-821 use the index page of 772-779 again. Rows
     796-817 and 819-821 share one vertex page and row 818 has its own, so
-    that the shared page parks in places 0 to 21 and 23 to 25.
+    that the shared page parks in places 0 to 21 and 23 to 25. Rows 822-903
+    put their vertex blocks on eight fresh pages of one set of bank 0 and
+    their index blocks on eight of one set of bank 1.
     """
     case = Case("model_cases", 11)
     set_five = 5 << 1
@@ -812,6 +832,16 @@ def case_model_cases():
     single = case.page(0)
     for number in range(26):
         case.row(single if number == 22 else shared, index)
+    crowded = []
+    for bank in range(2):
+        low = case.rng.getrandbits(9) & ~1 | bank
+        while low in case.sets:
+            low = case.rng.getrandbits(9) & ~1 | bank
+        case.sets.add(low)
+        crowded.append([case.page(bank, low_bits=low) for _ in range(8)])
+    while len(case.rows) < len(PAIRS):
+        number = len(case.rows)
+        case.row(crowded[0][number % 8], crowded[1][3 * number % 8])
     return case
 
 

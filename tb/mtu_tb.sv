@@ -6,7 +6,6 @@ module mtu_tb;
   localparam int MAX_ROWS = 1024;
   localparam logic [31:0] BLOCK_ID = 32'h4D54_5531;
   localparam logic [63:0] SLOT_FIELD = 64'h0000_7F80_0000_0000;
-  localparam int SLOTS = 118;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -32,6 +31,11 @@ module mtu_tb;
   real    period_ns = 1.111;
   int     errors = 0;
   longint watchdog_cycles = 100000;
+
+  // The bench cannot set SB_ENTRIES, so a block built at another size runs
+  // with +slots=N. +stream=N sets the meshlets of each slot stream round.
+  int     slots = 118;
+  int     stream_length = 1000;
 
   // Clocks and the bench's sample and drive strobes
   logic   clk = 0;
@@ -173,7 +177,6 @@ module mtu_tb;
   int     payload_reads;
   int     payload_pending;
   int     payload_queued;
-  logic   fabric_run;
   logic   core_sync1 = 0;
   logic   core_sync2 = 0;
 
@@ -242,8 +245,7 @@ module mtu_tb;
     .hreadyout  (hreadyout),
     .hrdata     (hrdata),
     .hresp      (hresp),
-    .irq        (irq),
-    .fabric_run (fabric_run)
+    .irq        (irq)
   );
 
   mtu_tb_payload u_payload (
@@ -400,6 +402,8 @@ module mtu_tb;
   bit     inst_completed [MAX_MESHLETS][2];
   bit     inst_error [MAX_MESHLETS][2];
   longint inst_completion [MAX_MESHLETS][2];
+  longint inst_accept_cycle [MAX_MESHLETS];
+  logic [3:0] inst_status [MAX_MESHLETS];
   int     row_live [MAX_ROWS];
   int     shape_live [2][1024];
   int     slot_owner [256];
@@ -427,6 +431,7 @@ module mtu_tb;
 
   int     accepted = 0;
   int     live_count = 0;
+  int     live_peak = 0;
   int     lost_count = 0;
   int     launches = 0;
   int     launches_since_reset = 0;
@@ -451,6 +456,9 @@ module mtu_tb;
   int     desc_gap_percent = 0;
   bit     desc_taken = 0;
   bit     desc_handshake_before = 0;
+  int     stream_rows [$];
+  int     stream_next = 0;
+  int     stream_left = 0;
   int     launch_percent = 100;
   bit     launch_hold = 0;
   bit     launch_bursty = 0;
@@ -521,6 +529,8 @@ module mtu_tb;
     inst_live[id] = 1;
     inst_mask[id] = accept_mask;
     inst_slot[id] = -1;
+    inst_accept_cycle[id] = cycle;
+    inst_status[id] = '0;
     for (int kind = 0; kind < 2; kind++) begin
       inst_requested[id][kind] = 0;
       inst_completed[id][kind] = 0;
@@ -530,12 +540,30 @@ module mtu_tb;
     shape_live[0][vertex_shape(descriptor)] = id;
     shape_live[1][index_shape(descriptor)] = id;
     live_count++;
+    if (live_count > live_peak) live_peak = live_count;
     last_accept_cycle = cycle;
   endfunction
 
   function automatic bit resolved(int id);
     for (int kind = 0; kind < 2; kind++) begin
       if (inst_requested[id][kind] && !inst_completed[id][kind]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A meshlet holds its slot until it is ready to launch: every block read
+  // and completed, or with no read at all where the case lets it fault
+  function automatic bit finished(int id);
+    bit fault_allowed;
+    for (int kind = 0; kind < 2; kind++) begin
+      if (inst_requested[id][kind] && !inst_completed[id][kind]) return 0;
+      if (!inst_requested[id][kind]) begin
+        fault_allowed = 0;
+        for (int variant = 0; variant < variants; variant++) begin
+          if ((inst_mask[id] & (1 << variant)) && expected_request(inst_row[id], variant, kind)[63]) fault_allowed = 1;
+        end
+        if (!fault_allowed) return 0;
+      end
     end
     return 1;
   endfunction
@@ -576,7 +604,7 @@ module mtu_tb;
       if (inst_slot[id] != slot) fail($sformatf("row %0d requests on slots %0d and %0d", row, inst_slot[id], slot));
     end else begin
       owner = slot_owner[slot];
-      if (owner >= 0 && owner != id && inst_live[owner] && !resolved(owner)) begin
+      if (owner >= 0 && owner != id && inst_live[owner] && !finished(owner)) begin
         fail($sformatf("row %0d takes slot %0d held by row %0d", row, slot, inst_row[owner]));
       end
       slot_owner[slot] = id;
@@ -640,6 +668,7 @@ module mtu_tb;
       end
     end
     if (word[95:92] != status) fail($sformatf("launch of row %0d has status %b, expected %b", row, word[95:92], status));
+    inst_status[id] = word[95:92];
     if (count == 1 && word != wanted) fail($sformatf("launch %h of row %0d differs from the model's %h", word, row, wanted));
     inst_live[id] = 0;
     row_live[row] = -1;
@@ -828,12 +857,27 @@ module mtu_tb;
     end
   end
 
+  // A stream offers the next row of its pool that is not in flight
+  function automatic void stream_refill();
+    int row;
+    for (int step = 0; step < stream_rows.size(); step++) begin
+      row = stream_rows[stream_next];
+      stream_next = (stream_next + 1) % stream_rows.size();
+      if (row_live[row] < 0 && !(desc_valid && desc_row == row)) begin
+        desc_queue.push_back(row);
+        stream_left--;
+        return;
+      end
+    end
+  endfunction
+
   // Descriptor source and launch sink
   always @(posedge drive) begin
     if (desc_valid && desc_taken) begin
       desc_valid = 0;
       desc_taken = 0;
     end
+    if (stream_left > 0 && desc_queue.size() == 0) stream_refill();
     if (!desc_valid && desc_queue.size() > 0 && armed && int'(next_random() % 100) >= desc_gap_percent) begin
       desc_row = desc_queue.pop_front();
       desc_valid = 1;
@@ -931,12 +975,16 @@ module mtu_tb;
   logic [31:0] ahb_read_data;
   bit          ahb_error;
   int          ahb_waits;
-  bit          ahb_aborted;
+  bit          ahb_first_cycle;
 
   initial forever begin
     wait (ahb_request == 1);
-    u_ahb.transfer(ahb_write, ahb_address, ahb_size, ahb_data, NONSEQ, ahb_read_data, ahb_error, ahb_waits, ahb_aborted);
-    if (ahb_aborted) fail($sformatf("AHB transfer to %h aborted", ahb_address));
+    u_ahb.transfer(ahb_write, ahb_address, ahb_size, ahb_data, NONSEQ);
+    if (!u_ahb.last.done) fail($sformatf("AHB transfer to %h cut by a fabric reset", ahb_address));
+    ahb_read_data = u_ahb.last.read_data;
+    ahb_error = u_ahb.last.error;
+    ahb_waits = u_ahb.last.waits;
+    ahb_first_cycle = u_ahb.last.first_cycle;
     ahb_request = 0;
   end
 
@@ -953,6 +1001,11 @@ module mtu_tb;
     error = ahb_error;
     waits = ahb_waits;
   endtask
+
+  // Both transfers of a pipelined pair completed with OKAY
+  function automatic bit pair_clean();
+    return u_ahb.pair_first.done && u_ahb.pair_second.done && !u_ahb.pair_first.error && !u_ahb.pair_second.error;
+  endfunction
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
     bit error;
@@ -1052,6 +1105,7 @@ module mtu_tb;
       return;
     end
     repeat (20) @(posedge clk);
+    @(posedge hclk);
     #0.3 hresetn = 1;
     repeat (3) @(posedge clk);
     #0.41 rst_n = 1;
@@ -1076,11 +1130,12 @@ module mtu_tb;
     hclk_start = 1;
     repeat (16) @(posedge hclk);
     #0.3 hresetn = 1;
-    wait (fabric_run == 1);
 
     // First cycle after the fabric reset
     ahb(0, ID, 3'd2, '0, value, error, waits);
-    if (error || value != BLOCK_ID || waits != 0) fail($sformatf("ID after power-up: error %b value %h waits %0d", error, value, waits));
+    if (error || value != BLOCK_ID || waits != 0 || !ahb_first_cycle) begin
+      fail($sformatf("ID after power-up: error %b value %h waits %0d, started in the first cycle %b", error, value, waits, ahb_first_cycle));
+    end
     tries = 0;
     forever begin
       ahb(0, CONTEXT, 3'd2, '0, value, error, waits);
@@ -1214,7 +1269,7 @@ module mtu_tb;
     int     lowest;
     int     ready_count;
     longint start;
-    bit     slot_used [SLOTS];
+    bit     slot_used [256];
     watchdog_cycles = 45000;
     l2_latency_min = 150;
     l2_latency_max = 150;
@@ -1275,23 +1330,23 @@ module mtu_tb;
     grants_before = group_grant;
     launch_hold = 1;
     first = accepted;
-    for (int slot = 0; slot < SLOTS; slot++) slot_used[slot] = 0;
-    for (int position = 0; position <= SLOTS; position++) begin
+    for (int slot = 0; slot < slots; slot++) slot_used[slot] = 0;
+    for (int position = 0; position <= slots; position++) begin
       send(3104 + position, 1);
       wait_accepted(first + position + 1, 400);
       id = first + position;
       start = cycle;
       while (inst_slot[id] < 0 && cycle - start < 300) @(posedge drive);
-      if (position == SLOTS) begin
-        if (inst_slot[id] >= 0) fail($sformatf("descriptor %0d of the fill got slot %0d with %0d slots in use", position, inst_slot[id], SLOTS));
+      if (position == slots) begin
+        if (inst_slot[id] >= 0) fail($sformatf("descriptor %0d of the fill got slot %0d with %0d slots in use", position, inst_slot[id], slots));
         break;
       end
-      if (inst_slot[id] < 0 || inst_slot[id] >= SLOTS) begin
+      if (inst_slot[id] < 0 || inst_slot[id] >= slots) begin
         fail($sformatf("descriptor %0d of the fill got no slot (%0d) with %0d slots in use", position, inst_slot[id], position));
         break;
       end
       lowest = -1;
-      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      for (int slot = slots - 1; slot >= 0; slot--) begin
         if (!slot_used[slot]) lowest = slot;
       end
       if (position > 0 && inst_slot[id] != lowest) fail($sformatf("descriptor %0d of the fill got slot %0d, expected the lowest free slot %0d", position, inst_slot[id], lowest));
@@ -1312,14 +1367,14 @@ module mtu_tb;
       if (ready_count == live_count) break;
       @(posedge drive);
     end
-    if (ready_count != SLOTS + 1 || live_count != SLOTS + 1) fail($sformatf("%0d of %0d held meshlets have both blocks read", ready_count, live_count));
+    if (ready_count != slots + 1 || live_count != slots + 1) fail($sformatf("%0d of %0d held meshlets have both blocks read", ready_count, live_count));
     cycles(20);
     order_slots.delete();
     order_record = 1;
     launch_hold = 0;
     drain(4000);
     order_record = 0;
-    if (order_slots.size() != SLOTS + 1) fail($sformatf("%0d launches in the burst of %0d", order_slots.size(), SLOTS + 1));
+    if (order_slots.size() != slots + 1) fail($sformatf("%0d launches in the burst of %0d", order_slots.size(), slots + 1));
     check_pick_order(grants_before);
     check_counters(1);
   endtask
@@ -1378,6 +1433,13 @@ module mtu_tb;
   endtask
 
   task automatic run_faults();
+    logic [35:0] page;
+    longint fault_fill;
+    int     first;
+    int     fills_before;
+    int     faulted;
+    int     late;
+    int     missed;
     watchdog_cycles = 40000;
     l2_latency_min = 10;
     l2_latency_max = 60;
@@ -1426,6 +1488,52 @@ module mtu_tb;
     reg_expect(IRQ_STATUS, 32'h0, 32'hC, "IRQ_STATUS after clearing");
     cycles(20);
     if (irq) fail("irq high after IRQ_STATUS bit 3 was cleared");
+
+    // A page that faults on its first walk and is mapped from then on, under
+    // index fetches at the full rate. The meshlets that joined the walk take
+    // its fault, and a miss compared from the cycle after the fault fill on
+    // walks again, so every meshlet accepted after the fill reads the frame.
+    // A meshlet accepted within ten cycles before the fill may go either way.
+    page = desc_mem[1 + 468][81:46];
+    l2_latency_min = 30;
+    l2_latency_max = 30;
+    walk_latency_min = 40;
+    walk_latency_max = 40;
+    send(464, 4);
+    drain(2000);
+    accept_mask = (1 << variant_of(0, 0)) | (1 << variant_of(1, 0));
+    first = accepted;
+    fills_before = fills_total;
+    send(468, 300);
+    while (u_walker.walks_of(page) == 0 && cycle < watchdog_cycles) @(posedge drive);
+    page_version = 1;
+    while (fills_total == fills_before && cycle < watchdog_cycles) @(posedge drive);
+    fault_fill = last_fill_cycle;
+    drain(4000);
+    page_version = 0;
+    accept_mask = 1 << variant_of(0, 0);
+    faulted = 0;
+    late = -1;
+    missed = -1;
+    for (int id = first; id < accepted; id++) begin
+      if (inst_status[id][1]) begin
+        faulted++;
+        if (inst_accept_cycle[id] > fault_fill && late < 0) late = id;
+      end else if (inst_accept_cycle[id] + 10 <= fault_fill && missed < 0) begin
+        missed = id;
+      end
+    end
+    if (late >= 0) begin
+      fail($sformatf("row %0d, accepted %0d cycles after the fault fill of page %h, launched with that fault (%0d of %0d meshlets faulted)",
+                     inst_row[late], inst_accept_cycle[late] - fault_fill, page, faulted, accepted - first));
+    end
+    if (missed >= 0) begin
+      fail($sformatf("row %0d, accepted %0d cycles before the fault fill of page %h, launched without the fault",
+                     inst_row[missed], fault_fill - inst_accept_cycle[missed], page));
+    end
+    if (u_walker.walks_of(page) != 2) fail($sformatf("page %h walked %0d times, expected once with a fault and once mapped", page, u_walker.walks_of(page)));
+    if (faulted == 0) fail($sformatf("no meshlet took the fault of page %h", page));
+    check_counters(1);
   endtask
 
   task automatic run_backpressure();
@@ -1542,13 +1650,87 @@ module mtu_tb;
     check_counters(1);
   endtask
 
+  // A time after the hdrive strobe of an hclk edge and before the next
+  // hsample strobe, at which hresetn changes
+  function automatic real inside_hclk_cycle();
+    return 0.15 + 0.01 * real'(pick(0, 215));
+  endfunction
+
+  // A read of LAUNCH_COUNT and, back to back, a write of written to address,
+  // with a fabric reset anywhere from the read's first data cycle to just
+  // past the write. The first access after the reset is waiting when hresetn
+  // rises: a read of ID (first_kind 0) or of address (1), or a write of 0xF
+  // to IRQ_ENABLE (2). may_old and may_new give what address may hold.
+  task automatic cut_write(input logic [11:0] address, input logic [31:0] written, input int first_kind,
+                           output bit may_old, output bit may_new, output logic [31:0] first_value);
+    int          taken_before;
+    int          edges;
+    bit          pair_done;
+    bit          error;
+    int          waits;
+    string       name;
+    name = $sformatf("first access after a fabric reset cut a write of %h to %h", written, address);
+    pair_done = 0;
+    taken_before = u_ahb.taken_count;
+    u_ahb.set_reset_data(next_random() % 2 == 0);
+    fork
+      begin
+        u_ahb.transfer_pair(0, LAUNCH_COUNT, '0, 1, address, written);
+        pair_done = 1;
+      end
+    join_none
+
+    // Cut point
+    while (u_ahb.taken_count == taken_before) @(posedge hclk);
+    repeat (pick(0, 16)) @(posedge hclk);
+    #(inside_hclk_cycle()) hresetn = 0;
+    wait (pair_done == 1);
+    if (u_ahb.pair_first.done && u_ahb.pair_first.error) fail("read of LAUNCH_COUNT before a cut write got an ERROR response");
+    if (u_ahb.pair_second.done && u_ahb.pair_second.error) fail($sformatf("write of %h to %h got an ERROR response", written, address));
+
+    // A write whose address was never taken, or whose reset came before the
+    // first edge of its data phase, is dropped
+    may_new = u_ahb.pair_second.taken && (u_ahb.pair_second.done || u_ahb.pair_second.waits > 0);
+    may_old = !u_ahb.pair_second.done;
+
+    // Release, with the first access already waiting
+    edges = pick(4, 8);
+    fork
+      begin
+        repeat (edges) @(posedge hclk);
+        #(inside_hclk_cycle()) hresetn = 1;
+      end
+    join_none
+    case (first_kind)
+      0: begin
+        ahb(0, ID, 3'd2, '0, first_value, error, waits);
+        if (error || first_value != BLOCK_ID || waits != 0) fail($sformatf("%s: ID read gives error %b data %h after %0d wait cycles", name, error, first_value, waits));
+      end
+      1: begin
+        ahb(0, address, 3'd2, '0, first_value, error, waits);
+        if (error) fail($sformatf("%s: read of %h got an ERROR response", name, address));
+      end
+      default: begin
+        ahb(1, IRQ_ENABLE, 3'd2, 32'hF, first_value, error, waits);
+        if (error) fail($sformatf("%s: write of IRQ_ENABLE got an ERROR response", name));
+      end
+    endcase
+    if (!ahb_first_cycle) fail($sformatf("%s did not start in the first cycle after the reset", name));
+  endtask
+
   task automatic run_fabric_reset();
     logic [31:0] value;
+    logic [31:0] first_value;
+    logic [31:0] written;
+    logic [31:0] enables;
+    logic [31:0] irq_status;
+    logic [7:0]  context_id;
+    logic [7:0]  other_context;
     int launches_before;
-    bit error;
-    int waits;
-    bit aborted;
-    watchdog_cycles = 30000;
+    int kind;
+    bit may_old;
+    bit may_new;
+    watchdog_cycles = 80000;
     l2_latency_min = 40;
     l2_latency_max = 40;
     walk_latency_min = 20;
@@ -1571,7 +1753,7 @@ module mtu_tb;
 
     // Fabric reset during a write to IRQ_ENABLE; the core keeps running
     fork
-      u_ahb.transfer(1, IRQ_ENABLE, 3'd2, 32'hA, NONSEQ, value, error, waits, aborted);
+      u_ahb.transfer(1, IRQ_ENABLE, 3'd2, 32'hA, NONSEQ);
     join_none
     @(posedge hsample);
     while (!u_ahb.data_phase) @(posedge hsample);
@@ -1580,8 +1762,8 @@ module mtu_tb;
     repeat (12) @(posedge hclk);
     if (launches == launches_before) fail("no launch while the fabric was in reset");
     #0.7 hresetn = 1;
-    wait (fabric_run == 1);
     reg_expect(CONTEXT, 32'h33, '1, "CONTEXT in the first cycle after a fabric reset");
+    if (!ahb_first_cycle) fail("read of CONTEXT after a fabric reset did not start in the first cycle");
     reg_read(IRQ_ENABLE, value);
     if (value != 32'h5 && value != 32'hA) fail($sformatf("IRQ_ENABLE %h after a fabric reset cut its write", value));
 
@@ -1593,20 +1775,81 @@ module mtu_tb;
     #0.55 hresetn = 0;
     repeat (6) @(posedge hclk);
     #1.3 hresetn = 1;
-    wait (fabric_run == 1);
     reg_expect(IRQ_ENABLE, 32'h3, '1, "IRQ_ENABLE after a fabric reset");
     reg_expect(CONTEXT, 32'h33, '1, "CONTEXT after a fabric reset");
     reg_expect(STATUS, 32'h0, 32'h6, "STATUS after a fabric reset");
     drain(20000);
     check_counters(1);
+
+    // CONTEXT writes cut at random points. The block is idle, so a write
+    // that is performed changes the context at once, and two meshlets after
+    // it walk with the context in force.
+    context_id = 8'h33;
+    for (int trial = 0; trial < 40; trial++) begin
+      other_context = context_id == 8'h80 ? 8'h21 : 8'h80;
+      cut_write(CONTEXT, 32'(other_context), trial % 2, may_old, may_new, first_value);
+      poll_clear(STATUS, 32'h4, 4000, "STATUS context change bit after a cut CONTEXT write");
+      reg_read(CONTEXT, value);
+      reg_read(IRQ_STATUS, irq_status);
+      if (!((may_old && value == 32'(context_id)) || (may_new && value == 32'(other_context)))) begin
+        fail($sformatf("CONTEXT reads %h after a fabric reset cut its write of %h over %h, old value allowed %b, new %b (trial %0d)",
+                       value, other_context, context_id, may_old, may_new, trial));
+      end else if (irq_status[1] != (value != 32'(context_id))) begin
+        fail($sformatf("IRQ_STATUS %h with CONTEXT %h after a cut write of %h over %h: a context change ran with data never written (trial %0d)",
+                       irq_status, value, other_context, context_id, trial));
+      end
+      context_id = value[7:0];
+      context_a = context_id;
+      context_b = context_id;
+      accept_mask = 1 << variant_of(0, context_id);
+      irq_clear(4'h2);
+      send(600 + 2 * trial, 2);
+      drain(2000);
+    end
+    reg_write(CONTEXT, 32'h33);
+    context_a = 8'h33;
+    context_b = 8'h33;
+    accept_mask = 1 << variant_of(0, 8'h33);
+    poll_clear(STATUS, 32'h4, 4000, "STATUS context change bit");
+    irq_clear(4'h2);
+
+    // IRQ_ENABLE writes cut at random points while meshlets and payload
+    // traffic go on. IRQ_STATUS bit 0 is set, so irq follows IRQ_ENABLE
+    // bit 0 outside the reset.
+    reg_write(INVALIDATE, 32'h1);
+    poll_clear(INVALIDATE, 32'h1, 4000, "INVALIDATE");
+    irq_model[0] = 1;
+    enables = 32'h5;
+    reg_write(IRQ_ENABLE, enables);
+    for (int trial = 0; trial < 120; trial++) begin
+      kind = trial % 3;
+      send(5 * trial, 5);
+      do written = 32'(pick(1, 15)); while (written == enables);
+      cut_write(IRQ_ENABLE, written, kind, may_old, may_new, first_value);
+      if (kind == 2) begin
+        reg_read(IRQ_ENABLE, value);
+        if (value != 32'hF) fail($sformatf("IRQ_ENABLE reads %h after a write of 0xF in the first cycle after a fabric reset (trial %0d)", value, trial));
+      end else begin
+        if (kind == 1) value = first_value;
+        else reg_read(IRQ_ENABLE, value);
+        if (!((may_old && value == enables) || (may_new && value == written))) begin
+          fail($sformatf("IRQ_ENABLE reads %h after a fabric reset cut its write of %h over %h, old value allowed %b, new %b (trial %0d)",
+                         value, written, enables, may_old, may_new, trial));
+        end
+      end
+      enables = value;
+    end
+    write_percent = 0;
+    read_percent = 0;
+    drain(20000);
+    irq_clear(4'h1);
+    check_counters(1);
   endtask
 
   task automatic run_registers();
     logic [31:0] value;
-    logic [31:0] second;
     bit error;
     int waits;
-    bit aborted;
     int misses;
     int first_held;
     watchdog_cycles = 40000;
@@ -1682,18 +1925,21 @@ module mtu_tb;
         u_ahb.set_stall(0);
       end
     join_none
-    u_ahb.transfer(1, IRQ_ENABLE, 3'd2, 32'h9, NONSEQ, value, error, waits, aborted);
+    u_ahb.transfer(1, IRQ_ENABLE, 3'd2, 32'h9, NONSEQ);
+    if (!u_ahb.last.done || u_ahb.last.error) fail($sformatf("write after a held address phase: done %b error %b", u_ahb.last.done, u_ahb.last.error));
     reg_expect(IRQ_ENABLE, 32'h9, '1, "IRQ_ENABLE after a held address phase");
-    u_ahb.transfer(1, IRQ_ENABLE, 3'd2, 32'h6, SEQ, value, error, waits, aborted);
-    if (error) fail("SEQ write got an ERROR response");
+    u_ahb.transfer(1, IRQ_ENABLE, 3'd2, 32'h6, SEQ);
+    if (!u_ahb.last.done || u_ahb.last.error) fail($sformatf("SEQ write: done %b error %b", u_ahb.last.done, u_ahb.last.error));
     reg_expect(IRQ_ENABLE, 32'h6, '1, "IRQ_ENABLE after a SEQ write");
-    u_ahb.transfer_pair(1, IRQ_ENABLE, 32'h3, 0, IRQ_ENABLE, '0, value, second, error);
-    if (error || second != 32'h3) fail($sformatf("read after a pipelined write returns %h, error %b", second, error));
-    u_ahb.transfer_pair(0, IRQ_ENABLE, '0, 1, IRQ_ENABLE, 32'hC, value, second, error);
-    if (error || value != 32'h3) fail($sformatf("read before a pipelined write returns %h, error %b", value, error));
+    u_ahb.transfer_pair(1, IRQ_ENABLE, 32'h3, 0, IRQ_ENABLE, '0);
+    if (!pair_clean() || u_ahb.pair_second.read_data != 32'h3) fail($sformatf("read after a pipelined write returns %h, both OKAY %b", u_ahb.pair_second.read_data, pair_clean()));
+    u_ahb.transfer_pair(0, IRQ_ENABLE, '0, 1, IRQ_ENABLE, 32'hC);
+    if (!pair_clean() || u_ahb.pair_first.read_data != 32'h3) fail($sformatf("read before a pipelined write returns %h, both OKAY %b", u_ahb.pair_first.read_data, pair_clean()));
     reg_expect(IRQ_ENABLE, 32'hC, '1, "IRQ_ENABLE after a pipelined write");
-    u_ahb.transfer_pair(0, ID, '0, 0, CONTEXT, '0, value, second, error);
-    if (error || value != BLOCK_ID || second != 32'h0) fail($sformatf("pipelined reads of ID and CONTEXT return %h %h", value, second));
+    u_ahb.transfer_pair(0, ID, '0, 0, CONTEXT, '0);
+    if (!pair_clean() || u_ahb.pair_first.read_data != BLOCK_ID || u_ahb.pair_second.read_data != 32'h0) begin
+      fail($sformatf("pipelined reads of ID and CONTEXT return %h %h, both OKAY %b", u_ahb.pair_first.read_data, u_ahb.pair_second.read_data, pair_clean()));
+    end
     reg_write(IRQ_ENABLE, 32'h0);
 
     // Counters, one meshlet at a time
@@ -1999,6 +2245,7 @@ module mtu_tb;
 
   task automatic run_model_cases();
     int     row;
+    int     first;
     int     count_before;
     int     offset;
     int     reached;
@@ -2279,6 +2526,32 @@ module mtu_tb;
     drain(4000);
 
     check_counters(1);
+
+    // Every slot held while descriptors wait at the head of the queue. L2
+    // reads take 2 x slots + 40 or 4 x slots cycles, the mesh stage takes
+    // every launch, and the pages crowd a few sets, so lookups miss, walk
+    // for 1 to 400 cycles and replay.
+    stream_rows.delete();
+    for (int row = 80; row < 272; row++) stream_rows.push_back(row);
+    for (int row = 822; row < rows; row++) stream_rows.push_back(row);
+    walk_latency_min = 1;
+    walk_latency_max = 400;
+    walk_in_order = 0;
+    l2_in_order = 1;
+    watchdog_cycles = cycle + 40 * stream_length + 20000;
+    for (int round_number = 0; round_number < 4; round_number++) begin
+      l2_latency_min = round_number % 2 == 0 ? 2 * slots + 40 : 4 * slots;
+      l2_latency_max = l2_latency_min;
+      first = accepted;
+      count_before = launches;
+      live_peak = 0;
+      stream_left = stream_length;
+      while (stream_left > 0 && cycle < watchdog_cycles) @(posedge drive);
+      drain(10000);
+      if (live_peak <= slots) fail($sformatf("at most %0d meshlets in flight in a stream that should hold all %0d slots", live_peak, slots));
+      if (launches - count_before != accepted - first) fail($sformatf("%0d launches for %0d descriptors", launches - count_before, accepted - first));
+    end
+    check_counters(1);
   endtask
 
   // Main
@@ -2286,6 +2559,8 @@ module mtu_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", max_errors));
+    void'($value$plusargs("slots=%d", slots));
+    void'($value$plusargs("stream=%d", stream_length));
     void'($value$plusargs("power_up=%s", power_order));
     debug = $test$plusargs("debug");
     random_state = 32'h6A09E667 ^ seed;
