@@ -7,7 +7,8 @@ fix. Every fix is part of *Serles-MTU specification*. Rows R1 to R12 come from
 the first review, rows S1 to S6 from a second review of the revised plan, and
 rows C1 to C6 from a review of the changed clock structure (balanced gate
 trees and macros clocked ahead of their registers, *Serles-MTU
-specification*, Clock tree and gating).
+specification*, Clock tree and gating). Rows F1 to F3 are faults that
+simulation found in the RTL after layout, against the interface.
 A check marked open in the last column does not exist yet, and a listed
 miss is a check that runs and fails, with its row in ``signoff/pending``.
 
@@ -226,3 +227,36 @@ miss is a check that runs and fails, with its row in ``signoff/pending``.
      - The macro buffer is a ``BUFx12f`` (``CTS_MACRO_BUFFER``) placed at the
        macro's clock pin.
      - Sign-off clock transition at every corner on run K.
+   * - F1
+     - Every slot is held by a meshlet with reads outstanding and the next
+       descriptor waits. A launch frees a slot, the offer takes it while
+       the scoreboard's gate then closes, and the spare still holds the same
+       slot, so the next park gives it to a second meshlet and their
+       completion tags collide.
+     - high
+     - The gate stays open for two cycles after every new offer, so the
+       spare is always found against the offer that stands.
+     - Bench run model_cases (slot phase).
+   * - F2
+     - A page faults on its first walk and is mapped later, while misses of
+       it keep arriving. Each new miss joins the entry that is retiring the
+       fault and keeps it from freeing, so every later meshlet on the page
+       faults and the page is never walked again.
+     - high
+     - A miss no longer joins an entry in FAULT or one taking its fault in
+       that cycle, and FAULT stays in FAULT at an invalidation mark, so a
+       page keeps one entry that can walk.
+     - Bench run faults (last phase) and invalidate. Protocol models.
+   * - F3
+     - The fabric master, released by ``hresetn``, starts a write in the
+       first cycle after the release. The two-flop fabric run level is still
+       low at its address phase, so the write gets OKAY and is dropped. A
+       write cut by the reset in its wait states takes the data that the
+       master drives in reset, and ``hreadyout`` stays low for two edges of
+       the reset.
+     - high
+     - The ``hclk`` half takes ``hresetn`` through one flop, which AMBA AHB's
+       synchronous release allows, and a write's data once, in the first
+       data-phase cycle, with its request an edge later.
+     - Bench run fabric_reset (cut writes, first access after each release,
+       port outputs in reset).

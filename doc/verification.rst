@@ -140,8 +140,12 @@ Checks in every run
    * - AHB-Lite
      - OKAY with ``hreadyout`` high whenever no transfer is in its data phase,
        ERROR in exactly two cycles, no transfer waits more than 40 ``hclk``
-       cycles. From the second ``hclk`` edge after ``hresetn`` falls,
-       ``hreadyout`` is high, ``hresp`` OKAY, ``hrdata`` zero and ``irq`` low.
+       cycles. From the first ``hclk`` edge at which ``hresetn`` is low until
+       the first at which it is high again, ``hreadyout`` is high, ``hresp``
+       OKAY, ``hrdata`` zero and ``irq`` low. The manager shares ``hresetn``
+       with the block: in reset it drives IDLE and ``hwdata`` zero, then a new
+       value each cycle, and it may start a transfer in the first cycle after
+       the release. Every response is checked.
    * - Counters
      - At the end of each run LAUNCH_COUNT, FAULT_COUNT and WALK_COUNT equal
        the bench's counts since the last core reset, MISS_COUNT is not below
@@ -207,10 +211,16 @@ thread).
        and the other on a fresh faulting page, the walker latency stepping
        from 18 to 41 cycles against a fixed L2 latency of 30, so that the
        completion and the fault retirement meet in one cycle. Then every
-       pairing of fault and error.
+       pairing of fault and error. Last, 300 descriptors at the full rate
+       whose index blocks lie on a page that faults on its first walk and is
+       mapped after it.
      - Exact launch status bits. IRQ_STATUS bits 2 and 3, ``irq`` with each
-       enabled and after clearing.
-     - R8. A completion and a walk fault in one cycle.
+       enabled and after clearing. In the last phase no meshlet accepted
+       after the fault fill takes the fault, every one accepted ten or more
+       cycles before it does, the page is walked exactly twice and later
+       index reads carry the mapped frame.
+     - R8, F2. A completion and a walk fault in one cycle. Protocol model
+       case: fault while misses arrive.
    * - backpressure
      - Four bursts of 200 descriptors with 600 idle cycles between them.
        ``launch_ready`` in random runs, ``pr_rsp_ready`` half the time,
@@ -236,16 +246,22 @@ thread).
      - Power-up with the core first (``+power_up=core_first``): ``rst_n``
        is released after five ``clk`` edges, ``hclk`` starts twelve
        ``clk`` cycles later, and ``hresetn`` is held for 16 ``hclk``
-       cycles after that. Then traffic throughout. A fabric reset during
-       the data phase of a write to IRQ_ENABLE, and another after an odd
-       number of writes.
+       cycles after that. Then traffic throughout. 40 fabric resets that cut
+       a CONTEXT write and 120 that cut an IRQ_ENABLE write, each write
+       following a LAUNCH_COUNT read back to back, the reset falling at a
+       random point from the read's data phase to past the write, with
+       ``hwdata`` zero or random in reset. After each release the first
+       access (a read of ID, a read of the cut register, or a write of 0xF
+       to IRQ_ENABLE) starts in the first cycle.
      - After power-up, ID in the first cycle, then core registers with at
        most eight ERROR responses before they answer, with their reset
        values, and a write that reads back. Outputs in reset. Launches
-       continue during the reset. An access in the first cycle after it.
-       IRQ_ENABLE holds the old or the new value, CONTEXT keeps its value
-       and no context change starts.
-     - R4, R6, S2. Power-up order of the two resets.
+       continue during the reset. Each cut register holds the old or the
+       written value, and a write cut before its first data-phase edge is
+       dropped. IRQ_STATUS bit 1 is set exactly when CONTEXT changed, and
+       later walks carry the context in force. The first access after each
+       release completes normally with its data and effect.
+     - R4, R6, S2, F3. Power-up order of the two resets.
    * - registers
      - Every register, reset values, writes to read-only registers and
        unused bits, ERROR for each other size, unaligned addresses, unmapped
@@ -309,7 +325,11 @@ thread).
        several slot groups. Last, bursts of vertex fetches parked on fresh
        pages of bank 0 with every fill held, each fill then released alone:
        four, eight after a quiet core reset, four, twelve, and 26 on two
-       pages, one of which holds places 0 to 21 and 23 to 25.
+       pages, one of which holds places 0 to 21 and 23 to 25. Last, four
+       rounds of 1,000 meshlets on pages crowded into two sets, offered every
+       cycle with ``launch_ready`` high, at an L2 latency of 2 x 118 + 40 or
+       4 x 118 cycles and walker latencies of 1 to 400, so that every slot is
+       held and the next descriptor waits for one.
      - One walk per page around the fill, and every offset from -6 to +6
        between the second handshake and the fill reached in both forms. A
        lookup two edges before the fill adds nothing to MISS_COUNT. No
@@ -322,8 +342,9 @@ thread).
        two-level round robin of the launch pick. The vertex reads of each
        released fill leave in round-robin order of their parking places,
        starting after the last place served, or at place 0 after a core
-       reset (see `Replay order`_).
-     - R7, S1, S4. Protocol model cases: fill and lookup race, replay after
+       reset (see `Replay order`_). In the last phase no slot is taken while
+       a meshlet holds it, no tag is reused and every meshlet launches once.
+     - R7, S1, S4, F1. Protocol model cases: fill and lookup race, replay after
        eviction, full parking places, seventeen pages, immediate fill.
        Order of the launch pick and of replays.
 
@@ -1270,8 +1291,21 @@ Known misses
   pages, hits, one page shared by both blocks, a lookup two edges before
   its page's fill). Otherwise the bench checks that it is not below
   WALK_COUNT.
-- Walk requests are checked at the handshake only. The interface does not
-  say that ``walk_req_data`` holds while ``walk_req_ready`` is low.
+- Walk requests are checked at the handshake only. The interface says that
+  ``walk_req_valid`` and ``walk_req_data`` hold until ``walk_req_ready`` is
+  high, and the bench does not check it.
+- The bench's L2 returns a credit 1 to 30 of its cycles after it takes the
+  request (``backpressure``). Whether the shortest delay is earlier than the
+  interface's cycle t + 3 is not checked, so those runs may test the block
+  beyond the interface.
+- The slot phase of model_cases catches a slot given twice at 118 slots. The
+  bench cannot set ``SB_ENTRIES``, so the 192-slot size was run only from a
+  copy of the RTL with that default and ``+slots=192 +stream=3500``, which
+  failed on the RTL before the mend in 7 of 8 seeds and passes after it. At
+  the committed length of 1,000 meshlets per round the fault is rare at 192.
+- The fault phase of faults accepts either outcome for meshlets accepted
+  within ten cycles before the fault fill, a looser window than the join
+  cycle that the interface states.
 - The payload reset window is taken as nine edges up to the one at which the
   run level falls, one more than the interface states, to allow for either
   count of the boundary.
