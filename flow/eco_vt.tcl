@@ -179,6 +179,95 @@ foreach net [$block getNets] {
 }
 puts "VT ECO: $count tree drivers to SLVT"
 
+# Port skew: sign-off wants every register on a port path of a clock within
+# 5% of the period of the mean arrival of that clock's port registers. The
+# clock tree stage balances them on placement parasitics (flow/port_balance.tcl),
+# and a detour of the routed tree can leave a few late. A late register has
+# the cells of its clock path swapped to SLVT from its leaf up, one cell a
+# round. This session reads within 2 ps of sign-off on run AA (64.4 against
+# 66.2 ps), so it aims 8 ps inside the limit. An early register is left.
+proc port_clock_pins {clock} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk hclk}} {
+      lappend inputs $port
+    }
+  }
+  set cells [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1] {
+    catch {dict set cells [get_full_name [[get_property $path endpoint] instance]] 1}
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    catch {dict set cells [get_full_name [[get_property $path startpoint] instance]] 1}
+  }
+  set pins {}
+  foreach cell [dict keys $cells] {
+    set pin [get_pins -quiet $cell/CLK]
+    if {$pin ne "" && [get_full_name [get_property $pin clocks]] eq $clock} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc late_port_pins {pins target} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set late {}
+  set worst 0.0
+  foreach pin $pins arrival $arrivals {
+    set worst [expr {max($worst, abs($arrival - $mean))}]
+    if {$arrival - $mean > $target} {
+      lappend late $pin
+    }
+  }
+  return [list $late $mean $worst]
+}
+
+set port_clock $::env(ROOT_GATE_CLOCK)
+set port_pins [port_clock_pins $port_clock]
+set port_target [expr {0.05 * [get_property [get_clocks $port_clock] period] - 8.0}]
+if {![llength $port_pins]} {
+  error "VT ECO: no port register on $port_clock"
+}
+set count 0
+for {set round 1} {$round <= 6} {incr round} {
+  lassign [late_port_pins $port_pins $port_target] late mean worst
+  puts [format "VT ECO: port round %d, %d of %d port registers of %s over %.1f ps, worst %.1f ps" \
+          $round [llength $late] [llength $port_pins] $port_clock $port_target $worst]
+  set swapped_now 0
+  foreach pin $late {
+    set register [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]
+    set net [[[[ord::get_db_block] findInst $register] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set cell [get_cells -quiet [string map {[ \\[ ] \\]} [$driver getName]]]
+      if {$cell ne "" && [swap_to_slvt $cell port]} {
+        incr swapped_now
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  incr count $swapped_now
+  if {!$swapped_now} {
+    break
+  }
+}
+lassign [late_port_pins $port_pins $port_target] late mean worst
+puts [format "VT ECO: %d port clock cells to SLVT, %d port registers over %.1f ps, worst %.1f ps" \
+        $count [llength $late] $port_target $worst]
+
 # Setup: every cell of the paths under the margin at SS, three rounds
 for {set round 1} {$round <= 3} {incr round} {
   set count 0
@@ -214,8 +303,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_
 puts "VT ECO: $undone swaps undone for hold"
 
 # A tree driver swapped to SLVT clocks its registers a few picoseconds
-# earlier, which no data path above shows: the tree swaps all go back if
-# hold at SS or FF then stands under VT_HOLD_MARGIN
+# earlier, which no data path above shows: the tree and port swaps all go
+# back if hold at SS or FF then stands under VT_HOLD_MARGIN
 set hold [get_property [lindex [find_timing_paths -path_delay min] 0] slack]
 if {![string is double -strict $hold]} {
   error "VT ECO: no hold slack after the swaps ($hold)"
@@ -224,18 +313,18 @@ if {$hold < $::env(VT_HOLD_MARGIN)} {
   set undone 0
   dict for {name entry} $swapped {
     lassign $entry master reason
-    if {$reason eq "tree"} {
+    if {$reason in {tree port}} {
       replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex [get_lib_cells */$master] 0]
       dict unset swapped $name
       incr undone
     }
   }
-  puts [format "VT ECO: hold %.2f ps under the margin, %d tree swaps undone" $hold $undone]
+  puts [format "VT ECO: hold %.2f ps under the margin, %d tree and port swaps undone" $hold $undone]
 } else {
-  puts [format "VT ECO: hold %.2f ps after the swaps, tree swaps kept" $hold]
+  puts [format "VT ECO: hold %.2f ps after the swaps, tree and port swaps kept" $hold]
 }
 
-foreach {kind} {slew clock tree setup} {
+foreach {kind} {slew clock tree port setup} {
   set n 0
   dict for {name entry} $swapped {
     if {[lindex $entry 1] eq $kind} {

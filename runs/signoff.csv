@@ -9,13 +9,13 @@ mtu,bench_meshlets_per_kcycle,500
 mtu,cell_area_um2,9848.7
 mtu,core_area_um2,42158.4
 mtu,die_area_um2,43999.4
-mtu,excepted_endpoints,216
-mtu,exceptions,10
+mtu,excepted_endpoints,214
+mtu,exceptions,11
 mtu,hold_slack_ns,0.006517
 mtu,max_delays_ns,1.111
 mtu,period_ns,1.111
 mtu,power_mw,106.475
 mtu,setup_slack_ns,0.01586
 mtu,synth_cells,50266
-mtu,timed_endpoints,30617
+mtu,timed_endpoints,30651
 mtu,wire_length_um,528574
