@@ -1719,6 +1719,7 @@ module mtu_tb;
   endtask
 
   task automatic run_fabric_reset();
+    bit write_done;
     logic [31:0] value;
     logic [31:0] first_value;
     logic [31:0] written;
@@ -1752,8 +1753,12 @@ module mtu_tb;
     wait_accepted(100, 2000);
 
     // Fabric reset during a write to IRQ_ENABLE; the core keeps running
+    write_done = 0;
     fork
-      u_ahb.transfer(1, IRQ_ENABLE, 3'd2, 32'hA, NONSEQ);
+      begin
+        u_ahb.transfer(1, IRQ_ENABLE, 3'd2, 32'hA, NONSEQ);
+        write_done = 1;
+      end
     join_none
     @(posedge hsample);
     while (!u_ahb.data_phase) @(posedge hsample);
@@ -1761,6 +1766,7 @@ module mtu_tb;
     launches_before = launches;
     repeat (12) @(posedge hclk);
     if (launches == launches_before) fail("no launch while the fabric was in reset");
+    if (!write_done) fail("the write cut by the fabric reset has not ended in reset");
     #0.7 hresetn = 1;
     reg_expect(CONTEXT, 32'h33, '1, "CONTEXT in the first cycle after a fabric reset");
     if (!ahb_first_cycle) fail("read of CONTEXT after a fabric reset did not start in the first cycle");
