@@ -7,20 +7,19 @@ own clocks, resets, bumps, ports and scan chains, and every figure in these
 notes is for one copy. The ports and registers are specified in *Serles-MTU
 interface*, and the structure behind them in *Serles-MTU specification*.
 
-The views handed to the top come from run Z (*Clock transition on the
-tree's own nets*, Serles-MTU runs), the clean-checkout ``make signoff`` of
-release 1.4, which the project's sign-off command passes (SIGNOFF PASS, and
-its release bars): setup +14.9 ps at SS aged, hold +6.9 ps at FF, no data
-pin over 60 ps at any corner, port skew 38.1 ps, no clock pin over 40 ps at
-SS (worst 39.3 ps; 32.0 ps at TT, where sign-off judges it), DRC, LVS and
-IR pass, with 3,468 hold buffers. Two items stay open that sign-off does not
-judge: 228 non-leaf clock segments run below M5, and the clock tree's skew
-and insertion at SS (143.3 and 416.1 ps) are over their aims. Run Y
-(release 1.3) has the same routes and left 2 register clock pins at 43.3
-ps at SS. Run X (release
-1.2) had 17 tree buffer inputs up to 55.9 ps at SS. The tables below give runs K, O and P where they have not been measured
-again; run P (release 1.1) had 20 data slew misses at SS and run O
-(release 1.0) failed port skew on ``clk``. Figures from an earlier run name it. Figures that rest on the
+The views handed to the top come from run AA (*Layout of the functional
+mends*, Serles-MTU runs), the layout of release 1.5, which the project's
+sign-off command passes (SIGNOFF PASS, and its release bars): setup +13.1 ps
+at SS aged, hold +8.5 ps at FF, no data pin over 60 ps at any corner, port
+skew 45.5 ps, no clock pin over 40 ps at SS (worst 37.4 ps; 25.7 ps at TT,
+where sign-off judges it), DRC, LVS and IR pass, with 3,382 hold buffers.
+Two items stay open that sign-off does not judge: 219 non-leaf clock
+segments run below M5, and the clock tree's skew and insertion at SS (189.3
+and 405.2 ps) are over their aims. Run Z (release 1.4) is the layout before
+the RTL mends of issue 25, which changed the AHB-Lite port's reset
+behaviour (`Resets and link-up`_). The tables below give earlier runs where
+they have not been measured again. Figures from an earlier run name it.
+Figures that rest on the
 typical-only SRAM models are estimates, and `Estimates`_ lists them.
 
 Placement
@@ -514,7 +513,7 @@ Views
 ``make views`` builds the views from the final database and GDS of one run
 (``6_final.odb`` and ``6_final.gds``) into ``views/`` in the flow's build
 folder, and ``make reports`` writes the reports that go with them. The
-views handed to the top come from run Z.
+views handed to the top come from run AA.
 
 .. list-table::
    :header-rows: 1

@@ -377,7 +377,7 @@ import mtu_pkg::*;
   // takes now, whose page register is not written yet. An entry that holds a
   // fault, or takes one at this edge, is left out: a miss compared from the
   // cycle in which the fault fill is judged takes a new entry and a new walk,
-  // so only the fetches that joined before that cycle get the fault. Such an
+  // so the fault goes only to fetches compared before that cycle. Such an
   // entry never walks again, so a page still has at most one entry that can
   // walk. When the table's clock stops no entry is busy, so the stopped
   // registers hold no match.

@@ -355,6 +355,14 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.32%
+   * - *Layout of the functional mends*, run AA (flow of 1ced544 from an empty ``build/``, VT ECO and ``make signoff`` of c51b4b8)
+     - GDS, SIGNOFF PASS
+     - +13.1 (signoff, SS)
+     - 0
+     - +8.5 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.23%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

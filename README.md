@@ -14,8 +14,8 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run Y;
-run Z below has the same layout, with one clock buffer in SLVT): the translation cache macros in the north band with the miss-merge
+The picture shows the final layout by unit (`make image-final` on run AA):
+the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down through the middle band into the south
 centre, the prefetcher (green) and the translation logic (red) between them,
 the descriptor queue (blue, west) and the scoreboard (purple, east) in the
@@ -25,74 +25,84 @@ in `doc/figures/mtu_routed.png`.
 
 ## Targets and results
 
-Unless another run is named, figures come from run Z: `make signoff` in a
-fresh clone of commit 0e78580 (the flow of aa2293a), with nothing under
-`build/` at the start (synthesis to GDS at 12 threads, the whole `signoff
-run signoff/mtu.toml`, the own checks and their bad inputs). It gives
-**SIGNOFF PASS** and is described in `runs/tree_slew.rst`, with the verdict
-lines in `runs/tree_slew_signoff_z.txt`. The hand-off reports (`make
-reports`) were made in the same clone after `make signoff`. Run Y (0968893)
-is the run before it and reaches the same routes.
+Unless another run is named, figures come from run AA, the layout of the
+functional mends of issue 25 (`runs/functional_mends.rst`): `make gds` in a
+fresh clone of commit 1ced544 with nothing under `build/` at the start
+(synthesis to GDS at 12 threads), then, in the same clone at commit c51b4b8,
+which changes no input of an earlier stage, the threshold-voltage ECO, the
+final stage and `make signoff` (the whole `signoff run signoff/mtu.toml`, the
+own checks and their bad inputs). It gives **SIGNOFF PASS**, with the
+verdict lines in `runs/functional_mends_signoff_aa.txt`. The hand-off views
+and reports were made in the same clone after `make signoff`. Run Z (0e78580)
+is the last layout before the RTL change.
 Slack is with the sign-off extraction, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | Z, sign-off bench, `workload` |
-| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | Z, sign-off bench, `latency` |
-| Synthesized cells | 50,000 (1.5 times allowed) | 50,266 (39,940 logic cells) | Z, sign-off size |
-| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,051.0 um2 | K, `make synth` (same synthesis) |
-| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.16% | Z, sign-off goals, `make check-utilization` |
-| Final utilization | at most 62% | 60.32% (60.80% with taps) | Z, `make check-utilization`, sign-off placement |
-| Setup, every mode and corner | not negative | +14.9 ps (func, SS aged; +168.5 at TT, +231.6 at FF, +577.2 in shift at SS); run X +11.2 ps | Z, sign-off slack |
-| Hold, every mode and corner | not negative | +21.8 ps (func, SS), +13.6 ps (TT), +6.9 ps (func, FF) | Z, sign-off slack |
-| Clock transition | at most 40 ps | 32.0 ps at the register clock pins at TT, as sign-off judges it; at SS 0 of 8,406 clock pins over 40 ps, worst 39.3 ps (run Y: 2 over, 43.3 ps; run X: 17 over, up to 55.9 ps) | Z, sign-off clocks and `make reports` |
-| Skew at port registers | at most 55.6 ps | 38.1 ps (run X 30.2 ps) | Z, sign-off clocks |
-| Data slew | at most 60 ps | 0 pins over at SS, TT and FF | Z, sign-off electrical |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 416.1 ps and 143.3 ps at the `clk` registers | Z, `make clock-tree`, open |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 228 segments below M5, as run Y (218 on run X, 162 on run U); 59 with the tree routed alone (run W2) | Z, X, U, W2, `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | Z, sign-off ir |
-| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | Z, sign-off power |
-| Idle over full-load cell power | at most 15% | 10.5% (TT, workload windows on the final netlist and SPEF) | Z, `make idle-power` |
-| SLVT share of cells | at most 35% | 3.95% | Z, `make check-slvt` |
-| Global-route overflow, routing DRC | 0 | 0 and 0 | Z, flow, sign-off routing and drc |
-| DRC and LVS | no class beyond a stock block's | pass, pass | Z, sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,688 flops); flush passes in order | Z, `make scan-flush` |
-| Four-state reset simulation | no control output unknown | passes in both release orders | Z, `make four-state` |
-| Line and branch coverage | 90% | 100% and 100% | Z, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | Z, sign-off mutants |
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | AA, sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | AA, sign-off bench, `latency` |
+| Synthesized cells | 50,000 (1.5 times allowed) | 50,182 (39,850 logic cells) | AA, sign-off size |
+| Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,045.1 um2 | AA, `make synth` |
+| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.14% | AA, sign-off goals, `make check-utilization` |
+| Final utilization | at most 62% | 60.23% (60.71% with taps) | AA, `make check-utilization`, sign-off placement |
+| Setup, every mode and corner | not negative | +13.1 ps (func, SS aged, `launch_ready` to the scoreboard's launch register; +184.4 at TT, +245.0 at FF, +596.0 in shift at SS); run Z +14.9 ps | AA, sign-off slack |
+| Hold, every mode and corner | not negative | +15.6 ps (func, SS), +14.5 ps (TT), +8.5 ps (func, FF) | AA, sign-off slack |
+| Clock transition | at most 40 ps | 25.7 ps at the register clock pins at TT, as sign-off judges it; at SS no clock pin over 40 ps, worst 37.4 ps (own check on the sign-off extraction; run Z 39.3 ps) | AA, sign-off clocks, `make check-clock-transition` |
+| Skew at port registers | at most 55.6 ps | 45.5 ps (66.2 ps before the VT ECO's port step; run Z 38.1 ps) | AA, sign-off clocks |
+| Data slew | at most 60 ps | 0 pins over at SS, TT and FF | AA, sign-off electrical |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 405.2 ps and 189.3 ps at the `clk` registers (run Z 416.1 and 143.3 ps) | AA, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 219 segments below M5 (228 on runs Z and Y, 218 on run X); 59 with the tree routed alone (run W2) | AA, Z, W2, `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | AA, sign-off ir |
+| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | AA, sign-off power |
+| Idle over full-load cell power | at most 15% | 10.5% (TT, workload windows on the final netlist and SPEF) | AA, `make idle-power` |
+| SLVT share of cells | at most 35% | 3.50% | AA, `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | AA, flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass, pass | AA, sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,697 flops); flush passes in order | AA, `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | AA, `make four-state` |
+| Line and branch coverage | 90% | 99.8% and 99.7% | AA, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | AA, sign-off mutants |
 
 ## Status
 
 The RTL is frozen from commit e34aea6 (`doc/spec.rst`, RTL freeze), with an
 outline of 166.968 x 263.520 um (die, 43,999.4 um2) around a core of
-162.648 x 259.200 um. Two changes followed, each with its reason in
+162.648 x 259.200 um. Five changes followed, each with its reason in
 `doc/spec.rst` (Changes after freeze): the register block's core half waits
 for `hresetn` after a core reset (612347d), which the four-state reset
-simulation found, and the fetch words' kind bits are constants (4b4e2e8),
-which the sign-off register comparison found.
+simulation found; the fetch words' kind bits are constants (4b4e2e8), which
+the sign-off register comparison found; and the three mends of issue 25
+(1ced544), which simulation found: the scoreboard keeps its gate open for
+two edges after every new slot offer, a miss no longer joins a miss-merge
+entry that holds a walk fault, and the AHB-Lite port takes `hresetn`
+through one flop and a write's data once, in the first data-phase cycle.
+Each has a bench phase that fails on the RTL before it (b0f323a) and passes
+now (`doc/verification.rst`; design review rows F1 to F3). Issue 26's
+three interface rules are in `doc/interface.rst`.
 
-**The block is signed off by the project's sign-off command: run Z (the
-clean-checkout `make signoff` of 0e78580) gives SIGNOFF PASS at `mtu`**,
-28 checks passing and none failing or open (not applicable: lock, which
-finds no locked limits beside a fresh clone, frozen, antenna, rebuilt,
-levels, faults). Setup is +14.9 ps at SS aged (an ordinary register path,
-`u_translate.fill_page_local[0]_reg` to `u_translate.hit_data[0][11]_reg`),
-hold +6.9 ps at FF, no data pin over 60 ps at any corner, port skew 38.1
-ps, clock transition 32.0 ps at TT as sign-off judges it, and no clock pin
-over 40 ps at SS either (worst 39.3 ps, `make reports`), which the
-requirements ask and sign-off does not judge (`runs/tree_slew.rst`, run Z).
+**The block is signed off by the project's sign-off command: run AA gives
+SIGNOFF PASS at `mtu`**, 28 checks passing and none failing or open (not
+applicable: lock, which finds no locked limits beside a fresh clone,
+frozen, antenna, rebuilt, levels, faults). Setup is +13.1 ps at SS aged
+(`launch_ready` to `u_scoreboard.launch_data[79]_reg`, on the port budget),
+hold +8.5 ps at FF, no data pin over 60 ps at any corner, port skew 45.5
+ps, clock transition 25.7 ps at TT as sign-off judges it, and no clock pin
+over 40 ps at SS (worst 37.4 ps), which the requirements ask and sign-off
+does not judge; the own check `make check-clock-transition` now fails on
+any such pin. The first sign-off of run AA failed port skew (66.2 ps): five
+completion-tag registers sat behind a detoured chain of wire repeaters, and
+the threshold-voltage ECO now takes the clock path of a late port register
+to SLVT (6d61b86, `runs/functional_mends.rst`).
 
-**Issue 12 is not done:** the project's own clock-layer check still fails
-on run Z (228 non-leaf clock segments below M5, as on run Y), and the clock
-tree aims are not met. Every other own check passes on run Z (four-state
-reset, SLVT share, utilization, clock tree measured, scan flush, idle
-power, and the bad inputs of each).
+Every own check passes on run AA except the clock layer check (219
+non-leaf clock segments below M5), and the clock tree aims are not met.
+The hand-off SDC carries the corrected reason of the `hclk`-to-`clk` bound.
 
 Open:
 
-- own checks: the clock layer report, 228 segments below M5 on runs Y and
-  Z (218 on run X, 162 on run U). With every other net and cell removed,
-  the router still leaves 59 (run W2, `make clock-layers-alone`,
+- own checks: the clock layer report, 219 segments below M5 on run AA
+  (228 on runs Z and Y, 218 on run X). With every other net and cell
+  removed, the router still leaves 59 (run W2, `make clock-layers-alone`,
   `runs/clock_layers_alone.rst`): via stacks at the tree cells' pins that
   step about 0.6 um on M2 to M4. On run Y, 202 of the 228 are the last
   microns into a tree cell's input (105 reach at most 1 um past the pin,
@@ -102,11 +112,24 @@ Open:
   (`scripts/clock_layer_reach.py`). A clock-first route with the tree as
   fixed wiring could take most of the rest away; not built yet. The miss
   stays in `signoff/pending` with its attempts.
-- clock tree aims: skew 143.3 ps and insertion 416.1 ps at SS on run Z
-  against 50 and 350 ps, and 3,468 hold buffers against the aim of fewer
-  than half of run J's 4,336. The gate trees are balanced on their means;
-  the spread inside each tree is left (`runs/clock_tree_balance.rst`).
+- clock tree aims: skew 189.3 ps and insertion 405.2 ps at SS on run AA
+  (143.3 and 416.1 ps on run Z) against 50 and 350 ps, and 3,382 hold
+  buffers in the hold stage against the aim of fewer than half of run J's
+  4,336. The gate trees are balanced on their means; the spread inside each
+  tree is left (`runs/clock_tree_balance.rst`).
 - mutant 94 survives (below).
+- the `hresetn` flop of the AHB-Lite port is listed to the sign-off crossing
+  check with scheme `other`, which takes it on its reason and does not
+  verify it, because the check has no one-stage synchronizer; the bench
+  checks the port at both edges of the fabric reset.
+- the bench does not check that `walk_req_valid` and `walk_req_data` hold
+  until `walk_req_ready`, nor that its L2 returns credits no earlier than
+  the interface allows, and it runs 192 slots only from a copy of the RTL
+  (`doc/verification.rst`).
+
+What run AA changed (`runs/functional_mends.rst`): the RTL of issue 25,
+synthesized and laid out again at the frozen outline with the flow of run
+Z, and the threshold-voltage ECO's port step, five clock cells to SLVT.
 
 What run Z gained over run Y (`runs/tree_slew.rst`): the threshold-voltage
 ECO takes register clock pins over 38 ps at SS (45 ps before, aa2293a) to
@@ -311,7 +334,7 @@ stops it), the floorplan and scan check and its bad inputs, and
 | `make floorplan` / `make pdn` / `make place` | OpenROAD stages, one database each under `build/flow/` |
 | `make scan` / `cts` / `hold` / `global-route` / `route` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, global routing with a second slew and setup repair on fresh routes, detailed routing with a slew and hold repair on the extracted routes and a second detailed route in the same session, the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `FINAL_INPUT=5_route` leaves the ECO out, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
 | `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the project's own checks with their bad inputs; hours, outside CI |
-| `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, scan flush, idle power |
+| `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, clock transition at SS on the sign-off extraction, scan flush, idle power |
 | `make check-own-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
 | `make image-final` | the pictures of the final layout in `doc/figures/` |
 | `make clock-layers-alone` | the non-leaf clock nets routed alone on the global routes and judged by the clock layer check (an analysis, `runs/clock_layers_alone.rst`); about 40 minutes at three threads |
