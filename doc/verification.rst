@@ -628,9 +628,10 @@ allows up to eight of them after power-up.
 
 The gate-level check of the sign-off command (gatesim) runs twelve entries of
 the bench on the synthesized and on the final netlist, each from three random
-starts and from all ones. On run Y (the clean-checkout ``make signoff`` of
-0968893, ``runs/tree_slew.rst``) all 24 pass from every start, core_reset,
-fabric_reset with ``+power_up=core_first`` and registers among them. On a
+starts and from all ones. On run AA (the layout of the functional mends,
+``runs/functional_mends.rst``) all 24 pass from every start, core_reset,
+fabric_reset with ``+power_up=core_first`` and registers among them, with
+the new phases of fabric_reset, faults and model_cases. On a
 netlist synthesized before the last RTL change, core_reset and registers had
 failed there because ``walk_link_up`` stayed high for one cycle after the run
 level fell, which the RTL has since corrected.

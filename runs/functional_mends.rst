@@ -127,6 +127,13 @@ segments), and the spread inside the gate trees is wider than on run Z
 skew figure), with port skew held by the clock tree stage and the ECO.
 Verdict lines are in ``runs/functional_mends_signoff_aa.txt``.
 
+On the same build, ``signoff run signoff/mtu.toml --release`` (its own
+``--out``) gives SIGNOFF PASS, ``make views`` with ``make check-views``
+passes (setup within 1.8 ps, clock-to-output within 6.3 ps of the flat
+block, each faster corner earlier on all 776 arcs), and ``make reports``
+writes every report and fails on its clock layer report; the excerpt is in
+``runs/functional_mends_handoff_aa.txt``. Run AA is release 1.5.
+
 Not checked or still open
 -------------------------
 

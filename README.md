@@ -231,7 +231,12 @@ models add the top's load to the last driver and not to the wire behind it,
 which reads long output wires up to 12 ps early (`pr_rsp_data` on run K,
 10.7 ps on run O).
 `make check-views-cases` and `make check-reports-cases` show both checks
-failing on bad views and a cut report. On run Z the views check passes
+failing on bad views and a cut report. On run AA the views check passes
+(setup within 1.8 ps, clock-to-output within 6.3 ps, and each faster
+corner's clock-to-output earlier than the slower one's on all 776 arcs),
+and `make reports` gives no clock pin over 40 ps at SS (worst 37.4 ps) and
+fails on its clock layer report (219 segments); the excerpt is in
+`runs/functional_mends_handoff_aa.txt`. On run Z the views check passes
 (setup within 2.1 ps, clock-to-output within 6.4 ps, and each faster
 corner's clock-to-output earlier than the slower one's on all 776 arcs),
 and `make reports` gives no clock pin over 40 ps at SS (worst 39.3 ps) and
@@ -250,6 +255,23 @@ ps), with its excerpt in `runs/route_sixth_pass_handoff_p.txt`; run O's is in
 `runs/route_fifth_pass_handoff.txt`.
 
 ## Release
+
+**Release 1.5** is commit c51b4b8 (tag `v1.5`), with run AA as its run:
+the flow of 1ced544 from an empty `build/`, and in the same clone at
+c51b4b8, which changes no input of an earlier stage, the VT ECO, the final
+stage and `make signoff`. **It is signed off by the sign-off command:** run
+AA gives SIGNOFF PASS, and `signoff run signoff/mtu.toml --release` on the
+same build (its own `--out`) gives SIGNOFF PASS as well
+(`runs/functional_mends_signoff_aa.txt`). `make views`, `make check-views`
+and `make reports` ran in the same clone; the views check passes (setup
+within 1.8 ps, clock-to-output within 6.3 ps of the flat block, each faster
+corner earlier on all 776 arcs), and the views of 1.5 are those the top
+receives (`runs/functional_mends_handoff_aa.txt`). It carries the mends of
+issue 25, so the AHB-Lite port now leaves reset with the fabric master and
+takes a transfer in the first cycle after `hresetn` rises. Two items of the
+project's own issue stay open, neither judged by sign-off: the clock layer
+report (219 segments below M5) and the clock tree aims. The commit after it
+(ae9da98) records the run and corrects one RTL comment.
 
 **Release 1.4** is commit 0e78580 (tag `v1.4`), with run Z, the
 clean-checkout `make signoff` of 0e78580, as its run. **It is signed off by
@@ -294,20 +316,23 @@ against the requirement's 40 ps; sign-off judges the register clock pins
 at TT), the clock layer report (218 segments below M5) and the clock tree
 aims. **Release 1.1** is commit 421c792 (tag `v1.1`), with run P, and
 **release 1.0** is commit 812be16 (tag `v1.0`), with run O; neither is
-signed off. The items left after release 1.4, with their best figure and
+signed off. The items left after release 1.5, with their best figure and
 cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock layers (own check) | 228 segments below M5 (runs Z and Y); 218 on run X, 162 on run U, 208 on run W; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells; on run Y 202 are the last microns into a tree cell input, where the detailed router crosses on M4 in place of the global route's M6 (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
-| Clock skew and insertion (aims) | 143.3 and 416.1 ps (runs Z and Y); 145.5 and 422.1 ps on run X, 141.1 and 416.0 ps on run W | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Clock layers (own check) | 219 segments below M5 (run AA); 228 on runs Z and Y, 218 on run X, 162 on run U, 208 on run W; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells; on run Y 202 are the last microns into a tree cell input, where the detailed router crosses on M4 in place of the global route's M6 (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
+| Clock skew and insertion (aims) | 189.3 and 405.2 ps (run AA); 143.3 and 416.1 ps (runs Z and Y); 145.5 and 422.1 ps on run X, 141.1 and 416.0 ps on run W | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
-Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W, X, Y and Z
-(26.3, 44.7, 36.7, 30.2, 38.1 and 38.1 ps). The clock transition at SS, which sign-off does not judge, was within
-the constraints' 40 ps at every clock pin on run P (worst 39.0 ps, `make
-reports`); on run X 17 pins are over, up to 55.9 ps (11 pins up to 45.2 ps
-on run O), on run Y 2, up to 43.3 ps, and on run Z none (39.3 ps).
+Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W, X, Y, Z and AA
+(26.3, 44.7, 36.7, 30.2, 38.1, 38.1 and 45.5 ps; run AA after the VT ECO's
+port step, 66.2 ps before it). The clock transition at SS, which sign-off
+does not judge, was within the constraints' 40 ps at every clock pin on run
+P (worst 39.0 ps, `make reports`); on run X 17 pins are over, up to 55.9 ps
+(11 pins up to 45.2 ps on run O), on run Y 2, up to 43.3 ps, and on runs Z
+and AA none (39.3 and 37.4 ps). `make check-clock-transition` now fails on
+any such pin.
 
 Hold at FF, which missed by 0.26 ps on run M, passes on runs O and P
 (+8.5 and +8.9 ps): the route stage repairs hold on the extracted routes,
