@@ -422,8 +422,8 @@ Each reset alone
    * - ``mtu_clock_reset``
      - ``core_run`` low from the second ``clk`` edge, every ``clk`` gate
        open, ``link_up`` low until four cycles after the run level rises.
-     - ``fabric_run`` low from the second ``hclk`` edge, the ``hclk`` gate
-       open.
+     - ``fabric_run`` low from the first ``hclk`` edge at which ``hresetn``
+       is low, the ``hclk`` gate open.
    * - ``mtu_payload``
      - Readies and ``pr_rsp_valid`` low from the edge at which the run level
        falls. Held requests, the response buffer and the slot count are

@@ -136,8 +136,10 @@ miss is a check that runs and fails, with its row in ``signoff/pending``.
        neighbours inside their setup window and makes runt pulses on gate
        enables, with no timing check on either.
      - high
-     - Both resets are synchronized on assertion as well as release. The
-       block acts at the second edge after a reset, and the run level's paths
+     - ``rst_n`` is synchronized on assertion as well as release and acts at
+       the second ``clk`` edge. ``hresetn``, which the fabric releases
+       synchronously, is taken by one ``hclk`` flop and acts at the first
+       edge. Either run level changes only after a clock edge, and its paths
        are ordinary timed paths.
      - Bench runs core_reset and fabric_reset. Four-state reset simulation
        (``make four-state``).

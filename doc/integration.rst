@@ -381,8 +381,7 @@ top's longest path.
 Resets and link-up
 ------------------
 
-``rst_n`` and ``hresetn`` are independent and may be asserted and released at
-any time, with three rules:
+``rst_n`` and ``hresetn`` are independent, with four rules:
 
 - Each must stay low for at least four cycles of its clock with the clock
   running. The block acts on ``rst_n`` at the second rising edge of ``clk``

@@ -26,7 +26,7 @@ Clocks and resets
      - Fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``. AHB-Lite and ``irq`` use its rising edge.
    * - ``hresetn``
      - in
-     - Fabric reset, active low, asynchronous to ``hclk``.
+     - Fabric reset, active low, asserted asynchronously, released synchronously to ``hclk``.
 
 ``rst_n`` is synchronized into ``clk`` by two flip-flops, both on assertion
 and on release, so the block acts on a change of ``rst_n`` at the second
