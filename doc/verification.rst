@@ -21,13 +21,14 @@ Bench structure
        scoreboard, the reset-level checks and the test programs.
    * - ``mtu_tb_l2``
      - The L2 end of the credit link: 16 credits after link-up, one credit
-       back for each request taken, completions after a set or random
-       latency in or out of order, read errors for frames marked bad, and
-       the link-up rules.
+       back for each request taken and never before cycle t + 3,
+       completions after a set or random latency in or out of order, read
+       errors for frames marked bad, and the link-up rules.
    * - ``mtu_tb_walker``
      - The page walker: fills from the case's page table, by version and
-       context, in any order, with random ``walk_req_ready`` and the link-up
-       rules.
+       context, in any order, with ``walk_req_ready`` low at random and in
+       stalls of several cycles, the hold check of waiting requests and the
+       link-up rules.
    * - ``mtu_tb_ahb``
      - The AHB-Lite manager, with single and pipelined transfers, and the
        bus-level checks of the subordinate.
@@ -119,13 +120,17 @@ Checks in every run
    * - Credits and tags
      - No request without a credit, and no tag reused before its completion.
        The bench's L2 returns credits only after it sees link-up rise and
-       drops every read, credit and completion when link-up falls.
+       drops every read, credit and completion when link-up falls. It
+       returns the credit of a request sent in cycle t in cycle t + 3 at the
+       earliest, and a credit that it would return earlier fails the run.
    * - Walks
      - No entry walked again before its fill, no page walked while a walk of
        it is outstanding, the context is the one in force, and the page is
-       one of the case. Fills carry random reserved bits, and random frame
-       and attributes when they fault. The walker drops outstanding walks
-       when link-up falls.
+       one of the case. A request seen with ``walk_req_ready`` low keeps
+       ``walk_req_valid`` high and ``walk_req_data`` unchanged at the next
+       edge, unless the core run level has fallen. Fills carry random
+       reserved bits, and random frame and attributes when they fault. The
+       walker drops outstanding walks when link-up falls.
    * - Descriptors
      - ``desc_ready`` is low in the cycle after every handshake.
    * - Launch
@@ -197,11 +202,13 @@ thread).
    * - merge
      - 900 descriptors on a window of four pages that slides over 40 pages.
        Walker latency 20 to 300 cycles with fills out of order and
-       ``walk_req_ready`` high 70% of the time. L2 latency 10 to 100 out of
-       order.
+       ``walk_req_ready`` high 70% of the time, and low for one to six
+       cycles at a time. L2 latency 10 to 100 out of order, credits back
+       after 3 to 8 cycles.
        Then 24 single meshlets whose two pages lie in one bank and are
        cached.
-     - Each page walked exactly once. For the single meshlets, both
+     - Each page walked exactly once. Some walk request waits three cycles
+       or more for ``walk_req_ready``. For the single meshlets, both
        requests are hits, and the block whose request leaves first
        alternates from one meshlet to the next.
      - Misses folded into one walk. S1, S4. Bank conflict order.
@@ -225,14 +232,16 @@ thread).
      - Four bursts of 200 descriptors with 600 idle cycles between them.
        ``launch_ready`` in random runs, ``pr_rsp_ready`` half the time,
        random gaps in descriptors, random walker and L2 latencies up to
-       200 cycles, credits back after 1 to 30 cycles, payload traffic on 64
-       words.
+       200 cycles, credits back after 3 to 30 cycles, ``walk_req_ready``
+       low for one to eight cycles at a time, payload traffic on 64 words.
      - Stable launch word and response under backpressure.
      - R2 (completions and credits while idle between bursts).
    * - core_reset
      - Two core resets in mid-traffic with walks and reads outstanding and
        traffic on every port, the second during an AHB read of MISS_COUNT.
-       The page table changes at each reset.
+       Before each reset the walker holds ``walk_req_ready`` low until a
+       walk request waits, so that the falling run level drops it. The page
+       table changes at each reset.
      - Outputs in reset, link-up timing, ERROR for core registers and OKAY
        for ID during the reset, the interrupted read completes. A
        descriptor, a payload write and read of one word and an AHB access
@@ -1292,18 +1301,23 @@ Known misses
   pages, hits, one page shared by both blocks, a lookup two edges before
   its page's fill). Otherwise the bench checks that it is not below
   WALK_COUNT.
-- Walk requests are checked at the handshake only. The interface says that
-  ``walk_req_valid`` and ``walk_req_data`` hold until ``walk_req_ready`` is
-  high, and the bench does not check it.
-- The bench's L2 returns a credit 1 to 30 of its cycles after it takes the
-  request (``backpressure``). Whether the shortest delay is earlier than the
-  interface's cycle t + 3 is not checked, so those runs may test the block
-  beyond the interface.
-- The slot phase of model_cases catches a slot given twice at 118 slots. The
-  bench cannot set ``SB_ENTRIES``, so the 192-slot size was run only from a
-  copy of the RTL with that default and ``+slots=192 +stream=3500``, which
-  failed on the RTL before the mend in 7 of 8 seeds and passes after it. At
-  the committed length of 1,000 meshlets per round the fault is rare at 192.
+- The slot phase of model_cases catches a slot given twice at 118 slots, and
+  no bench entry runs it at 192. The sign-off bench rules forbid a parameter
+  override in the design's bench. An extra bench (``[[extra_bench]]``) that
+  sets ``SB_ENTRIES`` would be built in the mutant check against the
+  flattened design at its default size, where the parameter no longer
+  exists, and Verilator stops there (``PINNOTFOUND``), so the mutant check
+  could not run. The 192-slot size was therefore run only from a copy of
+  the RTL with that default and ``+slots=192 +stream=3500``, which failed on
+  the RTL before the mend in 7 of 8 seeds and passes after it, and from a
+  copy of the bench that sets the parameter, which passes with seeds 1, 2
+  and 11. At the committed length of 1,000 meshlets per round the fault is
+  rare at 192.
+- From an all-ones start (``+verilator+rand+reset+1``) every run stops at
+  the second ``clk`` edge on the assertion in ``mtu_translate`` that a fill
+  never finds its own page. The synchronized reset has not reached the unit
+  yet, so the assertion judges power-up contents. Runs from zeros and from
+  random starts (seeds 5 and 9) pass, and the assertion stays as it is.
 - The fault phase of faults accepts either outcome for meshlets accepted
   within ten cycles before the fault fill, a looser window than the join
   cycle that the interface states.

@@ -155,6 +155,7 @@ module mtu_tb;
   int         walk_latency_min = 40;
   int         walk_latency_max = 40;
   int         walk_ready_percent = 100;
+  int         walk_stall_max = 1;
   logic       walk_in_order = 1;
   logic       hold_fills = 0;
   int         page_version = 0;
@@ -173,6 +174,7 @@ module mtu_tb;
   int     walks_total;
   int     fills_total;
   longint last_fill_cycle;
+  int     walk_wait_longest;
   int     payload_writes;
   int     payload_reads;
   int     payload_pending;
@@ -208,6 +210,7 @@ module mtu_tb;
     .drive            (drive),
     .cycle            (cycle),
     .armed            (armed),
+    .core_run         (core_sync2),
     .walk_link_up     (walk_link_up),
     .walk_req_valid   (walk_req_valid),
     .walk_req_ready   (walk_req_ready),
@@ -218,6 +221,7 @@ module mtu_tb;
     .latency_min      (walk_latency_min),
     .latency_max      (walk_latency_max),
     .ready_percent    (walk_ready_percent),
+    .stall_max        (walk_stall_max),
     .in_order         (walk_in_order),
     .hold_fills       (hold_fills),
     .version          (page_version),
@@ -227,7 +231,8 @@ module mtu_tb;
     .outstanding_peak (walks_peak),
     .walks_total      (walks_total),
     .fills_total      (fills_total),
-    .last_fill_cycle  (last_fill_cycle)
+    .last_fill_cycle  (last_fill_cycle),
+    .longest_wait     (walk_wait_longest)
   );
 
   mtu_tb_ahb u_ahb (
@@ -1387,18 +1392,20 @@ module mtu_tb;
     l2_latency_min = 10;
     l2_latency_max = 100;
     l2_in_order = 0;
-    credit_delay_min = 2;
+    credit_delay_min = 3;
     credit_delay_max = 8;
     walk_latency_min = 20;
     walk_latency_max = 300;
     walk_in_order = 0;
     walk_ready_percent = 70;
+    walk_stall_max = 6;
     launch_percent = 90;
     desc_gap_percent = 20;
     power_up();
 
     send(0, rows);
     drain(50000);
+    if (walk_wait_longest < 3) fail($sformatf("walk requests waited at most %0d cycles for walk_req_ready", walk_wait_longest));
     for (int line = 1; line <= page_lines; line++) begin
       if (u_walker.walks_of(page_mem[line][73:38]) != 1) begin
         fail($sformatf("page %h walked %0d times", page_mem[line][73:38], u_walker.walks_of(page_mem[line][73:38])));
@@ -1448,6 +1455,7 @@ module mtu_tb;
     walk_latency_max = 80;
     walk_in_order = 0;
     walk_ready_percent = 80;
+    walk_stall_max = 6;
     launch_percent = 80;
     desc_gap_percent = 10;
     power_up();
@@ -1541,12 +1549,13 @@ module mtu_tb;
     l2_latency_min = 5;
     l2_latency_max = 200;
     l2_in_order = 0;
-    credit_delay_min = 1;
+    credit_delay_min = 3;
     credit_delay_max = 30;
     walk_latency_min = 5;
     walk_latency_max = 150;
     walk_in_order = 0;
     walk_ready_percent = 60;
+    walk_stall_max = 8;
     launch_bursty = 1;
     desc_gap_percent = 30;
     write_percent = 30;
@@ -1569,16 +1578,18 @@ module mtu_tb;
 
   task automatic run_core_reset();
     logic [31:0] value;
+    longint start;
     watchdog_cycles = 40000;
     l2_latency_min = 20;
     l2_latency_max = 300;
     l2_in_order = 0;
-    credit_delay_min = 2;
+    credit_delay_min = 3;
     credit_delay_max = 10;
     walk_latency_min = 50;
     walk_latency_max = 400;
     walk_in_order = 0;
     walk_ready_percent = 80;
+    walk_stall_max = 6;
     launch_percent = 80;
     desc_gap_percent = 20;
     write_percent = 30;
@@ -1592,6 +1603,12 @@ module mtu_tb;
       send(round * 300, 300);
       wait_accepted(round * 300 + 120, 5000);
       while ((walks_outstanding < 2 || l2_outstanding < 4) && cycle < watchdog_cycles) @(posedge drive);
+
+      // A walk request waits for walk_req_ready when the run level falls
+      walk_ready_percent = 0;
+      start = cycle;
+      while (!walk_req_valid && cycle < start + 2000) after_drive();
+      if (!walk_req_valid) fail("no walk request waiting before the core reset");
 
       // Reset in mid-traffic, the second time during an AHB read
       read_done = 1;
@@ -1616,6 +1633,7 @@ module mtu_tb;
       ahb_during_core_reset();
       cycles(10);
       core_reset_release();
+      walk_ready_percent = 80;
 
       // Traffic in the first cycle after the reset
       u_payload.push_write(10'd5, {4{next_random()}}, cycle);

@@ -27,6 +27,7 @@ module mtu_tb_l2 (
 );
 
   localparam int CREDITS = 16;
+  localparam int CREDIT_EARLIEST = 3;
 
   typedef struct packed {
     logic [8:0] tag;
@@ -34,8 +35,13 @@ module mtu_tb_l2 (
     longint     due;
   } read_t;
 
+  typedef struct packed {
+    longint sent;
+    longint due;
+  } credit_t;
+
   read_t       reads[$];
-  longint      credit_due[$];
+  credit_t     credit_due[$];
   bit          tag_busy[512];
   bit          bad_frame[logic [27:0]];
   bit          link_seen = 0;
@@ -104,7 +110,7 @@ module mtu_tb_l2 (
     end else begin
       if (!link_seen) begin
         link_seen = 1;
-        for (int index = 0; index < CREDITS; index++) credit_due.push_back(cycle + first_credit_delay + index);
+        for (int index = 0; index < CREDITS; index++) credit_due.push_back('{sent: -1, due: cycle + first_credit_delay + index});
       end
       if (l2_req_valid) begin
         tag = l2_req_data[46:38];
@@ -116,7 +122,7 @@ module mtu_tb_l2 (
         reads.push_back('{tag: tag,
                           error: bad_frame.exists(l2_req_data[33:6]),
                           due: cycle + pick(latency_min, latency_max)});
-        credit_due.push_back(cycle + pick(credit_delay_min, credit_delay_max));
+        credit_due.push_back('{sent: cycle, due: cycle + pick(credit_delay_min, credit_delay_max)});
       end
 
       // Credit and completion driven last cycle are registered at this edge
@@ -125,7 +131,8 @@ module mtu_tb_l2 (
     end
   end
 
-  // Credits and completions, at most one of each per cycle
+  // Credits and completions, at most one of each per cycle. A request's
+  // credit comes in cycle t + 3 at the earliest.
   always @(posedge drive) begin
     int chosen;
     int eligible;
@@ -136,9 +143,13 @@ module mtu_tb_l2 (
     if (link_seen && l2_link_up) begin
       chosen = -1;
       for (int index = 0; index < credit_due.size(); index++) begin
-        if (credit_due[index] <= cycle && (chosen < 0 || credit_due[index] < credit_due[chosen])) chosen = index;
+        if (credit_due[index].due <= cycle && (chosen < 0 || credit_due[index].due < credit_due[chosen].due)) chosen = index;
       end
       if (chosen >= 0 && !hold_credits) begin
+        if (credit_due[chosen].sent >= 0 && cycle < credit_due[chosen].sent + CREDIT_EARLIEST) begin
+          fail($sformatf("credit of the request in cycle %0d returned in cycle %0d, earlier than cycle %0d",
+                         credit_due[chosen].sent, cycle, credit_due[chosen].sent + CREDIT_EARLIEST));
+        end
         credit_due.delete(chosen);
         l2_req_credit = 1;
       end

@@ -5,6 +5,7 @@ module mtu_tb_walker (
   input  logic        drive,
   input  longint      cycle,
   input  logic        armed,
+  input  logic        core_run,
 
   input  logic        walk_link_up,
   input  logic        walk_req_valid,
@@ -17,6 +18,7 @@ module mtu_tb_walker (
   input  int          latency_min,
   input  int          latency_max,
   input  int          ready_percent,
+  input  int          stall_max,
   input  logic        in_order,
   input  logic        hold_fills,
   input  int          version,
@@ -27,7 +29,8 @@ module mtu_tb_walker (
   output int          outstanding_peak,
   output int          walks_total,
   output int          fills_total,
-  output longint      last_fill_cycle
+  output longint      last_fill_cycle,
+  output int          longest_wait
 );
 
   typedef struct packed {
@@ -41,6 +44,10 @@ module mtu_tb_walker (
   walk_t       walks[$];
   walk_t       current;
   bit          fill_active = 0;
+  bit          request_waiting = 0;
+  logic [47:0] waiting_data = '0;
+  int          wait_cycles = 0;
+  int          stall_left = 0;
   bit          entry_busy[16];
   int          page_walks[logic [35:0]];
   logic [37:0] table_entry[logic [47:0]];
@@ -107,6 +114,7 @@ module mtu_tb_walker (
     fills_total = 0;
     last_fill_cycle = 0;
     outstanding_peak = 0;
+    longest_wait = 0;
   end
 
   assign outstanding = walks.size() + int'(fill_active);
@@ -119,6 +127,18 @@ module mtu_tb_walker (
     logic [47:0] key;
     logic [37:0] translation;
     logic [63:0] fill;
+
+    // A waiting request holds its valid and data. The run level gates
+    // walk_req_valid, so a core reset may drop it at the edge where it falls.
+    if (armed && request_waiting && core_run && (!walk_req_valid || walk_req_data != waiting_data)) begin
+      fail($sformatf("walk request %h not held in cycle %0d after walk_req_ready was low: valid %b data %h",
+                     waiting_data, cycle, walk_req_valid, walk_req_data));
+    end
+    request_waiting = armed && walk_req_valid && !walk_req_ready;
+    waiting_data = walk_req_data;
+    wait_cycles = request_waiting ? wait_cycles + 1 : 0;
+    if (wait_cycles > longest_wait) longest_wait = wait_cycles;
+
     if (armed && !walk_link_up && walk_req_valid && walk_req_ready) begin
       fail($sformatf("walk %h taken while walk_link_up is low", walk_req_data));
     end
@@ -170,7 +190,16 @@ module mtu_tb_walker (
   always @(posedge drive) begin
     int chosen;
     int eligible;
-    walk_req_ready = int'(next_random() % 100) < ready_percent;
+
+    // Ready low in stalls of 1 to stall_max cycles
+    if (stall_left > 0) begin
+      stall_left--;
+      walk_req_ready = 0;
+    end else begin
+      walk_req_ready = int'(next_random() % 100) < ready_percent;
+      if (!walk_req_ready) stall_left = pick(1, stall_max) - 1;
+    end
+
     if (!walk_link_up) fill_active = 0;
     if (!fill_active && walk_link_up && armed) begin
       chosen = -1;

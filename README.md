@@ -122,10 +122,11 @@ Open:
   check with scheme `other`, which takes it on its reason and does not
   verify it, because the check has no one-stage synchronizer; the bench
   checks the port at both edges of the fabric reset.
-- the bench does not check that `walk_req_valid` and `walk_req_data` hold
-  until `walk_req_ready`, nor that its L2 returns credits no earlier than
-  the interface allows, and it runs 192 slots only from a copy of the RTL
-  (`doc/verification.rst`).
+- no bench entry runs 192 slots: the design's bench may not override
+  `SB_ENTRIES`, and an extra bench that does would not build in the mutant
+  check, which takes the flattened design at its default size. The size
+  was run from copies of the RTL and of the bench
+  (`doc/verification.rst`, Known misses).
 
 What run AA changed (`runs/functional_mends.rst`): the RTL of issue 25,
 synthesized and laid out again at the frozen outline with the flow of run
