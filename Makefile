@@ -26,7 +26,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS
 
 OPENROAD := /usr/bin/time -f '%e s elapsed, %M kB' openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place scan cts hold global-route route eco eco-vt final gds signoff congestion early flow-ci check-floorplan check-cases model image image-final clean-flow libs print-env ci
+.PHONY: all synth floorplan pdn place scan cts hold global-route route clock-layers eco eco-vt final gds signoff congestion early flow-ci check-floorplan check-cases model image image-final clean-flow libs print-env ci
 
 all: place
 
@@ -82,6 +82,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 hold: $(FLOW_BUILD)/4_hold.odb
 global-route: $(FLOW_BUILD)/5_global_repair.odb
 route: $(FLOW_BUILD)/5_route.odb
+clock-layers: $(FLOW_BUILD)/5_clock_layers.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 eco-vt: $(FLOW_BUILD)/5_eco_vt.odb
 final: $(FLOW_BUILD)/6_final.odb
@@ -118,9 +119,23 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_setup.odb flow/eco.tcl flow/eco_cel
 	ECO_INPUT=5_eco_setup ECO_OUTPUT=5_eco ECO_REPAIR=hold SIGNOFF_ROLE=fast FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) -log $(LOGS)/5_eco_hold.log flow/eco.tcl
 
+# Clock layer repair on the detailed route. The non-leaf clock nets with wire
+# below M5 are routed again in a scratch copy with every other net held and
+# M1 to M4 blocked away from their pins, then spliced back
+# (flow/clock_layers.sh).
+CLOCK_LAYER_PASSES     ?= 3
+CLOCK_LAYER_ITERATIONS ?= 10
+export CLOCK_LAYER_PASSES CLOCK_LAYER_ITERATIONS
+
+$(FLOW_BUILD)/5_clock_layers.odb: $(FLOW_BUILD)/5_route.odb flow/clock_layers.sh flow/clock_layers.tcl \
+    scripts/clock_layers_hold.py scripts/clock_layers_splice.py scripts/check_clock_layers.py
+	@mkdir -p $(LOGS)
+	flow/clock_layers.sh $< $@ $(FLOW_BUILD)/clock_layers > $(LOGS)/5_clock_layers.log 2>&1 || \
+	  { tail -20 $(LOGS)/5_clock_layers.log; exit 1; }
+
 # Threshold-voltage ECO on the routed database: masters swapped to SLVT in
 # place, no routing
-VT_INPUT ?= 5_route
+VT_INPUT ?= 5_clock_layers
 export VT_INPUT VT_SETUP_MARGIN VT_CLOCK_SLEW VT_TREE_SLEW VT_HOLD_MARGIN
 
 $(FLOW_BUILD)/5_eco_vt.odb: $(FLOW_BUILD)/$(VT_INPUT).odb flow/eco_vt.tcl flow/load.tcl | libs

@@ -115,6 +115,21 @@ def shapes(wire):
             raise RuntimeError(f"wire opcode {opcode} not understood")
 
 
+def segments_outside(net, lowest, highest):
+    """The net's wire segments outside the routing levels lowest to highest,
+    less those below them that stay near one of its pins."""
+    dbu = net.getBlock().getDbUnitsPerMicron()
+    boxes = pin_boxes(net, PIN_MARGIN_UM * dbu)
+    for layer, x0, y0, x1, y1 in shapes(net.getWire()):
+        level = layer.getRoutingLevel()
+        if lowest <= level <= highest:
+            continue
+        if level < lowest and any(bx0 <= x0 and by0 <= y0 and x1 <= bx1 and y1 <= by1
+                                  for bx0, by0, bx1, by1 in boxes):
+            continue
+        yield layer, x0, y0, x1, y1
+
+
 def main(path, ports):
     if not os.path.isfile(path):
         raise RuntimeError(f"{path} does not exist")
@@ -141,15 +156,9 @@ def main(path, ports):
         if wire is None:
             unrouted.append(net.getName())
             continue
-        boxes = pin_boxes(net, PIN_MARGIN_UM * dbu)
         for layer, x0, y0, x1, y1 in shapes(wire):
             length_by_layer[layer.getName()] += max(x1 - x0, y1 - y0) / dbu
-            level = layer.getRoutingLevel()
-            if lowest <= level <= highest:
-                continue
-            if level < lowest and any(bx0 <= x0 and by0 <= y0 and x1 <= bx1 and y1 <= by1
-                                      for bx0, by0, bx1, by1 in boxes):
-                continue
+        for layer, x0, y0, x1, y1 in segments_outside(net, lowest, highest):
             violations.append(f"{net.getName()} {layer.getName()} ({x0 / dbu:.3f}, {y0 / dbu:.3f}) to "
                               f"({x1 / dbu:.3f}, {y1 / dbu:.3f})")
 
