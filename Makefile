@@ -125,10 +125,12 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_setup.odb flow/eco.tcl flow/eco_cel
 # (flow/clock_layers.sh).
 CLOCK_LAYER_PASSES     ?= 3
 CLOCK_LAYER_ITERATIONS ?= 10
-export CLOCK_LAYER_PASSES CLOCK_LAYER_ITERATIONS
+CLOCK_LAYER_DRC_ROUNDS ?= 3
+export CLOCK_LAYER_PASSES CLOCK_LAYER_ITERATIONS CLOCK_LAYER_DRC_ROUNDS
 
 $(FLOW_BUILD)/5_clock_layers.odb: $(FLOW_BUILD)/5_route.odb flow/clock_layers.sh flow/clock_layers.tcl \
-    scripts/clock_layers_hold.py scripts/clock_layers_splice.py scripts/check_clock_layers.py
+    flow/clock_layers_drc.tcl scripts/clock_layers_hold.py scripts/clock_layers_splice.py \
+    scripts/clock_layers_drc.py scripts/check_clock_layers.py
 	@mkdir -p $(LOGS)
 	flow/clock_layers.sh $< $@ $(FLOW_BUILD)/clock_layers > $(LOGS)/5_clock_layers.log 2>&1 || \
 	  { tail -20 $(LOGS)/5_clock_layers.log; exit 1; }

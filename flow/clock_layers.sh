@@ -5,7 +5,9 @@
 # below M5. A net can still drop into another net's opening from M5, so the
 # later passes take what the earlier ones left. Nets that a blocked pass
 # leaves with a routing violation are skipped from then on and routed once
-# more at the end without the blockages.
+# more at the end without the blockages. That router does not judge corner
+# spacing against held wiring, so the result is checked as plain routing at
+# the end and any violation it added is routed again.
 set -euo pipefail
 input=$1
 output=$2
@@ -15,6 +17,11 @@ openroad=(openroad -no_init -no_splash -exit -threads "$THREADS")
 rm -rf "$work"
 mkdir -p "$work"
 : > "$work/failed.txt"
+
+# The input's own check runs beside the first pass
+CLOCK_LAYER_DRC_DB=$input CLOCK_LAYER_DRC_REPORT=$work/input_drc.rpt \
+  openroad -no_init -no_splash -exit -threads 4 flow/clock_layers_drc.tcl > "$work/input_drc.log" 2>&1 &
+input_check=$!
 current=$input
 for pass in $(seq 1 "$CLOCK_LAYER_PASSES"); do
   dir=$work/pass$pass
@@ -34,7 +41,54 @@ if [ -s "$work/failed.txt" ]; then
   mkdir -p "$dir"
   "${openroad[@]}" -python scripts/clock_layers_hold.py "$current" "$dir" --free "$work/failed.txt"
   CLOCK_LAYER_WORK=$dir "${openroad[@]}" flow/clock_layers.tcl > "$dir/route.log" 2>&1
-  "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir" "$output"
-else
-  cp "$current" "$output"
+  "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir" "$dir/spliced.odb"
+  current=$dir/spliced.odb
 fi
+
+# Violations the repair added, against the input's own check. Each round
+# routes the nets involved again with the violation's box blocked.
+cat "$work"/pass*/nets.txt > "$work/rerouted.txt"
+if [ -f "$work/free/nets.txt" ]; then
+  cat "$work/free/nets.txt" >> "$work/rerouted.txt"
+fi
+wait "$input_check"
+if [ -s "$work/rerouted.txt" ]; then
+  : > "$work/keepout.txt"
+  for round in $(seq 1 "$CLOCK_LAYER_DRC_ROUNDS") last; do
+    dir=$work/drc$round
+    mkdir -p "$dir"
+    CLOCK_LAYER_DRC_DB=$current CLOCK_LAYER_DRC_REPORT=$dir/check.rpt \
+      "${openroad[@]}" flow/clock_layers_drc.tcl > "$dir/check.log" 2>&1
+    status=0
+    python3 scripts/clock_layers_drc.py "$work/input_drc.rpt" "$dir/check.rpt" "$work/rerouted.txt" \
+      "$dir/retry.txt" "$dir/keepout.txt" "$dir/pairs.txt" || status=$?
+    if [ "$status" -eq 0 ]; then
+      break
+    fi
+    if [ "$status" -ne 1 ] || [ "$round" = last ]; then
+      echo "clock layer repair: routing violations added and not mended"
+      exit 1
+    fi
+
+    # The rerouted nets again, blocked, with the violations' boxes kept out
+    cat "$dir/keepout.txt" >> "$work/keepout.txt"
+    "${openroad[@]}" -python scripts/clock_layers_hold.py "$current" "$dir" --nets "$dir/retry.txt" \
+      --keepout "$work/keepout.txt"
+    CLOCK_LAYER_WORK=$dir "${openroad[@]}" flow/clock_layers.tcl > "$dir/route.log" 2>&1
+    "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
+    current=$dir/spliced.odb
+
+    # A net that cannot keep out goes unblocked, together with the other
+    # nets of its violations, so that the router judges the pair itself
+    if [ -s "$dir/failed.txt" ]; then
+      mkdir -p "$dir/free"
+      grep -F -w -f "$dir/failed.txt" "$dir/pairs.txt" | tr ' ' '\n' | sort -u > "$dir/free.txt"
+      cat "$dir/free.txt" >> "$work/rerouted.txt"
+      "${openroad[@]}" -python scripts/clock_layers_hold.py "$current" "$dir/free" --free "$dir/free.txt"
+      CLOCK_LAYER_WORK=$dir/free "${openroad[@]}" flow/clock_layers.tcl > "$dir/free/route.log" 2>&1
+      "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir/free" "$dir/free/spliced.odb"
+      current=$dir/free/spliced.odb
+    fi
+  done
+fi
+cp "$current" "$output"

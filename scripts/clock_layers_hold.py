@@ -2,11 +2,14 @@
 nets with wire below M5 lose their wiring, every other net is held as
 special wiring, and M1 to M4 are blocked except near those nets' pins.
 
-    openroad -python -exit scripts/clock_layers_hold.py ROUTED.odb WORK_DIR [--skip NETS.txt] [--free NETS.txt]
+    openroad -python -exit scripts/clock_layers_hold.py ROUTED.odb WORK_DIR
+        [--skip NETS.txt] [--nets NETS.txt] [--free NETS.txt] [--keepout BOXES.txt]
 
 WORK_DIR gets routed.def, held.def and nets.txt. Nets listed with --skip
-are left as they are. With --free, the listed nets are freed instead and
-nothing is blocked, for nets that a blocked pass could not route cleanly.
+are left as they are, and --nets names the nets to route instead of those
+with wire below M5. With --free, the listed nets are freed and nothing is
+blocked, for nets that a blocked pass could not route cleanly. --keepout
+blocks each "layer x0 y0 x1 y1" box (um) as well.
 The scratch copy is read from a DEF,
 since the router crashes on a database read from an .odb whose nets were
 made special in the session.
@@ -165,7 +168,7 @@ def read_names(path):
         return {line.strip() for line in stream if line.strip()}
 
 
-def main(routed, work, skip_list=None, free_list=None):
+def main(routed, work, skip_list=None, free_list=None, net_list=None, keepout_list=None):
     database = odb.dbDatabase.create()
     if odb.read_db(database, routed) is None:
         raise RuntimeError(f"cannot read {routed}")
@@ -178,8 +181,8 @@ def main(routed, work, skip_list=None, free_list=None):
     lowest = tech.findLayer(layers.LOWEST_LAYER).getRoutingLevel()
     highest = tech.findLayer(layers.HIGHEST_LAYER).getRoutingLevel()
 
-    if free_list:
-        repair = sorted(read_names(free_list))
+    if free_list or net_list:
+        repair = sorted(read_names(free_list or net_list))
         missing = [name for name in repair if block.findNet(name) is None]
         if missing:
             raise RuntimeError(f"nets not in the design: {' '.join(missing[:5])}")
@@ -213,10 +216,20 @@ def main(routed, work, skip_list=None, free_list=None):
         layer = tech.findLayer(name)
         for left, bottom, right, top in rects:
             odb.dbObstruction_create(block, layer, left, bottom, right, top)
+    keepouts = 0
+    if keepout_list:
+        with open(keepout_list) as stream:
+            for line in stream:
+                if not line.strip():
+                    continue
+                name, *box = line.split()
+                left, bottom, right, top = (round(float(value) * dbu) for value in box)
+                odb.dbObstruction_create(block, tech.findLayer(name), left, bottom, right, top)
+                keepouts += 1
 
     print(f"clock nets to route again {len(repair)}, their pins {len(openings)}")
     print(f"nets held as special wiring {held} ({shapes} shapes)")
-    print(f"blockages {len(rects)} on each of {', '.join(BLOCKED_LAYERS)}")
+    print(f"blockages {len(rects)} on each of {', '.join(BLOCKED_LAYERS)}, keep-outs {keepouts}")
     odb.write_def(block, os.path.join(work, "held.def"))
     with open(os.path.join(work, "nets.txt"), "w") as stream:
         stream.write("".join(name + "\n" for name in repair))
@@ -228,5 +241,7 @@ if __name__ == "__main__":
     parser.add_argument("work")
     parser.add_argument("--skip")
     parser.add_argument("--free")
+    parser.add_argument("--nets")
+    parser.add_argument("--keepout")
     arguments = parser.parse_args()
-    main(arguments.routed, arguments.work, arguments.skip, arguments.free)
+    main(arguments.routed, arguments.work, arguments.skip, arguments.free, arguments.nets, arguments.keepout)
