@@ -387,6 +387,16 @@ check-own-cases:
 	$(OPENROAD) -python scripts/check_clock_layers.py $(OWN_CASES)/clock_layers/trunk_m6.def clk \
 	  > $(OWN_BUILD)/cases/trunk_m6.log 2>&1 || { echo "FAIL  trunk_m6: the good trunk fails"; exit 1; }; \
 	echo "PASS  trunk_m6: the M6 trunk passes"; \
+	repair=$(OWN_CASES)/clock_layer_repair; \
+	for case in added stranger unparsed; do \
+	  case $$case in added) reason="added: Corner Spacing on M3";; \
+	    stranger) reason="added violation without a rerouted net";; unparsed) reason="line not understood";; esac; \
+	  expect python3 scripts/clock_layers_drc.py $$repair/input.rpt $$repair/$$case.rpt $$repair/rerouted.txt \
+	    $(OWN_BUILD)/cases/$$case.nets $(OWN_BUILD)/cases/$$case.keepout $(OWN_BUILD)/cases/$$case.pairs; done; \
+	python3 scripts/clock_layers_drc.py $$repair/input.rpt $$repair/same.rpt $$repair/rerouted.txt \
+	  $(OWN_BUILD)/cases/same.nets $(OWN_BUILD)/cases/same.keepout $(OWN_BUILD)/cases/same.pairs \
+	  > $(OWN_BUILD)/cases/same.log 2>&1 || { echo "FAIL  same: an unchanged check fails"; exit 1; }; \
+	echo "PASS  same: an unchanged check passes"; \
 	case=clock_nets_doubled; reason="clock pins over 40 ps"; \
 	  python3 $(OWN_CASES)/clock_transition/scale_clock_nets.py 2 $(CLOCK_SLEW_SPEF) $(OWN_BUILD)/cases/$$case.spef \
 	    > $(OWN_BUILD)/cases/scale_clock_nets.log 2>&1 || { \
