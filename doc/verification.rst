@@ -1268,6 +1268,40 @@ detailed router reaches through M2 to M4 over a few micrometres.
      - the trunk without wires
      - fails, not judged
 
+On run AC (*Clock layer repair on the routed database*), after the flow's
+clock layer repair, the check fails with 24 segments below M5 on 8 nets,
+against 219 on run AA.
+
+The repair stage checks its own result. The detailed router, which routes
+the clock nets with every other net held as special wiring, does not judge
+corner spacing against that wiring, so the stage checks the input and the
+result with the router's checker as plain routing and
+``scripts/clock_layers_drc.py`` lists what the result adds. An added
+violation sends its rerouted nets to another round, and one without a
+rerouted net stops the stage. On run AB, before this check, sign-off found
+14 corner-spacing violations, and the checker finds the same 14.
+``make check-own-cases`` runs the reports in
+``tests/cases/clock_layer_repair``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+     - Result
+   * - ``same``
+     - the input's report again
+     - passes
+   * - ``added``
+     - a corner-spacing violation added on a rerouted clock net
+     - fails, with the net and its keep-out listed
+   * - ``stranger``
+     - a violation added between two nets that were not rerouted
+     - fails, not mended
+   * - ``unparsed``
+     - a violation whose box line is cut
+     - fails, not understood
+
 Known weaknesses:
 
 * The check needs wires, so it judges a routed database only. After the

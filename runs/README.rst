@@ -363,6 +363,22 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.23%
+   * - *Clock layer repair on the routed database*, run AB (run AA's route, repair stage of 96b0a81, VT ECO and ``make signoff``)
+     - GDS, SIGNOFF FAIL (routing, drc: 14 corner-spacing violations)
+     - +13.0 (signoff, SS)
+     - 0
+     - +8.1 (signoff, FF)
+     - 0
+     - 14 (sign-off routing)
+     - 60.23%
+   * - *Clock layer repair on the routed database*, run AC (run AA's route, repair stage with its check of f0a3d0b, VT ECO and ``make signoff``)
+     - GDS, SIGNOFF PASS
+     - +13.1 (signoff, SS)
+     - 0
+     - +8.1 (signoff, FF)
+     - 0
+     - 0 (detailed route)
+     - 60.23%
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

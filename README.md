@@ -25,43 +25,43 @@ in `doc/figures/mtu_routed.png`.
 
 ## Targets and results
 
-Unless another run is named, figures come from run AA, the layout of the
-functional mends of issue 25 (`runs/functional_mends.rst`): `make gds` in a
-fresh clone of commit 1ced544 with nothing under `build/` at the start
-(synthesis to GDS at 12 threads), then, in the same clone at commit c51b4b8,
-which changes no input of an earlier stage, the threshold-voltage ECO, the
-final stage and `make signoff` (the whole `signoff run signoff/mtu.toml`, the
-own checks and their bad inputs). It gives **SIGNOFF PASS**, with the
-verdict lines in `runs/functional_mends_signoff_aa.txt`. The hand-off views
-and reports were made in the same clone after `make signoff`. Run Z (0e78580)
-is the last layout before the RTL change.
+Unless another run is named, figures come from run AC, the clock layer
+repair (`runs/clock_layer_repair.rst`): run AA's layout up to the detailed
+route (the flow of 1ced544 from an empty `build/`, `runs/functional_mends.rst`),
+then, at commit f0a3d0b, which changes no input of an earlier stage, the
+clock layer repair, the threshold-voltage ECO, the final stage and `make
+signoff` (the whole `signoff run signoff/mtu.toml`, the own checks and their
+bad inputs) at 10 threads. It gives **SIGNOFF PASS**, with the verdict lines
+in `runs/clock_layer_repair_signoff_ac.txt`. Run AA (release 1.5) is the
+same layout without the repair, and run Z (0e78580) the last before the RTL
+mends.
 Slack is with the sign-off extraction, the aging derate at SS and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | AA, sign-off bench, `workload` |
-| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | AA, sign-off bench, `latency` |
-| Synthesized cells | 50,000 (1.5 times allowed) | 50,182 (39,850 logic cells) | AA, sign-off size |
+| Sustained rate, translations hitting | 500 meshlets per 1,000 cycles (450 M/s) | 500.0 | AC, sign-off bench, `workload` |
+| First L2 request after a hit | cycle 7 at the latest | 6 edges after the descriptor | AC, sign-off bench, `latency` |
+| Synthesized cells | 50,000 (1.5 times allowed) | 50,182 (39,850 logic cells) | AC, sign-off size (synthesis of run AA) |
 | Standard-cell area at synthesis | about 6,000 um2 (estimate) | 6,045.1 um2 | AA, `make synth` |
-| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.14% | AA, sign-off goals, `make check-utilization` |
-| Final utilization | at most 62% | 60.23% (60.71% with taps) | AA, `make check-utilization`, sign-off placement |
-| Setup, every mode and corner | not negative | +13.1 ps (func, SS aged, `launch_ready` to the scoreboard's launch register; +184.4 at TT, +245.0 at FF, +596.0 in shift at SS); run Z +14.9 ps | AA, sign-off slack |
-| Hold, every mode and corner | not negative | +15.6 ps (func, SS), +14.5 ps (TT), +8.5 ps (func, FF) | AA, sign-off slack |
-| Clock transition | at most 40 ps | 25.7 ps at the register clock pins at TT, as sign-off judges it; at SS no clock pin over 40 ps, worst 37.4 ps (own check on the sign-off extraction; run Z 39.3 ps) | AA, sign-off clocks, `make check-clock-transition` |
-| Skew at port registers | at most 55.6 ps | 45.5 ps (66.2 ps before the VT ECO's port step; run Z 38.1 ps) | AA, sign-off clocks |
-| Data slew | at most 60 ps | 0 pins over at SS, TT and FF | AA, sign-off electrical |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 405.2 ps and 189.3 ps at the `clk` registers (run Z 416.1 and 143.3 ps) | AA, `make clock-tree`, open |
-| Non-leaf clock nets on M5 to M7 | none below M5 | 219 segments below M5 (228 on runs Z and Y, 218 on run X); 59 with the tree routed alone (run W2) | AA, Z, W2, `make check-clock-layers`, open |
-| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | AA, sign-off ir |
-| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | AA, sign-off power |
-| Idle over full-load cell power | at most 15% | 10.5% (TT, workload windows on the final netlist and SPEF) | AA, `make idle-power` |
-| SLVT share of cells | at most 35% | 3.50% | AA, `make check-slvt` |
-| Global-route overflow, routing DRC | 0 | 0 and 0 | AA, flow, sign-off routing and drc |
-| DRC and LVS | no class beyond a stock block's | pass, pass | AA, sign-off drc, lvs |
-| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,697 flops); flush passes in order | AA, `make scan-flush` |
-| Four-state reset simulation | no control output unknown | passes in both release orders | AA, `make four-state` |
-| Line and branch coverage | 90% | 99.8% and 99.7% | AA, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | AA, sign-off mutants |
+| Outline (RTL freeze) | die area 43,998 to 44,001 um2 | core 162.648 x 259.200 um, die 166.968 x 263.520 um (43,999.4 um2), 52.14% | AC, sign-off goals, `make check-utilization` |
+| Final utilization | at most 62% | 60.23% (60.71% with taps) | AC, `make check-utilization`, sign-off placement |
+| Setup, every mode and corner | not negative | +13.1 ps (func, SS aged, `launch_ready` to the scoreboard's launch register; +184.2 at TT, +244.9 at FF, +594.5 in shift at SS); run AA +13.1 ps | AC, sign-off slack |
+| Hold, every mode and corner | not negative | +15.6 ps (func, SS), +14.2 ps (TT), +8.1 ps (func, FF) | AC, sign-off slack |
+| Clock transition | at most 40 ps | 25.7 ps at the register clock pins at TT, as sign-off judges it; at SS no clock pin over 40 ps, worst 38.2 ps (own check on the sign-off extraction; run AA 37.4 ps) | AC, sign-off clocks, `make check-clock-transition` |
+| Skew at port registers | at most 55.6 ps | 46.4 ps (run AA 45.5 ps) | AC, sign-off clocks |
+| Data slew | at most 60 ps | 0 pins over at SS, TT and FF | AC, sign-off electrical |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 405.7 ps and 183.7 ps at the `clk` registers (run AA 405.2 and 189.3 ps) | AC, `make clock-tree`, open |
+| Non-leaf clock nets on M5 to M7 | none below M5 | 24 segments below M5 on 8 nets after the clock layer repair (219 on run AA without it, 228 on runs Z and Y) | AC, `make check-clock-layers`, open |
+| Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | AC, sign-off ir |
+| Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | AC, sign-off power |
+| Idle over full-load cell power | at most 15% | 10.5% (TT, workload windows on the final netlist and SPEF) | AC, `make idle-power` |
+| SLVT share of cells | at most 35% | 3.50% | AC, `make check-slvt` |
+| Global-route overflow, routing DRC | 0 | 0 and 0 | AC, flow, sign-off routing and drc |
+| DRC and LVS | no class beyond a stock block's | pass, pass | AC, sign-off drc, lvs |
+| Scan chains | 16, balanced, one clock each | 15 on `clk`, 1 on `hclk` (6,697 flops); flush passes in order | AC, `make scan-flush` |
+| Four-state reset simulation | no control output unknown | passes in both release orders | AC, `make four-state` |
+| Line and branch coverage | 90% | 99.8% and 99.7% | AC, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | AC, sign-off mutants |
 
 ## Status
 
@@ -80,40 +80,39 @@ Each has a bench phase that fails on the RTL before it (b0f323a) and passes
 now (`doc/verification.rst`; design review rows F1 to F3). Issue 26's
 three interface rules are in `doc/interface.rst`.
 
-**The block is signed off by the project's sign-off command: run AA gives
+**The block is signed off by the project's sign-off command: run AC gives
 SIGNOFF PASS at `mtu`**, 28 checks passing and none failing or open (not
 applicable: lock, which finds no locked limits beside a fresh clone,
 frozen, antenna, rebuilt, levels, faults). Setup is +13.1 ps at SS aged
 (`launch_ready` to `u_scoreboard.launch_data[79]_reg`, on the port budget),
-hold +8.5 ps at FF, no data pin over 60 ps at any corner, port skew 45.5
+hold +8.1 ps at FF, no data pin over 60 ps at any corner, port skew 46.4
 ps, clock transition 25.7 ps at TT as sign-off judges it, and no clock pin
-over 40 ps at SS (worst 37.4 ps), which the requirements ask and sign-off
-does not judge; the own check `make check-clock-transition` now fails on
-any such pin. The first sign-off of run AA failed port skew (66.2 ps): five
-completion-tag registers sat behind a detoured chain of wire repeaters, and
-the threshold-voltage ECO now takes the clock path of a late port register
-to SLVT (6d61b86, `runs/functional_mends.rst`).
+over 40 ps at SS (worst 38.2 ps), which the requirements ask and sign-off
+does not judge (`make check-clock-transition`). Run AA, the same layout
+before the clock layer repair, is release 1.5.
 
-Every own check passes on run AA except the clock layer check (219
+The clock layer repair (`make clock-layers`, `runs/clock_layer_repair.rst`)
+routes the non-leaf clock nets with wire below M5 again in a scratch copy
+with every other net held and M1 to M4 blocked except round their pins, and
+checks the result with the router's own checker, since the router does not
+judge corner spacing against held wiring: run AB, the first version, failed
+sign-off on 14 corner-spacing violations that the check now finds and
+mends. It takes the clock layer report from 219 segments below M5 to 24.
+
+Every own check passes on run AC except the clock layer check (24
 non-leaf clock segments below M5), and the clock tree aims are not met.
-The hand-off SDC carries the corrected reason of the `hclk`-to-`clk` bound.
 
 Open:
 
-- own checks: the clock layer report, 219 segments below M5 on run AA
-  (228 on runs Z and Y, 218 on run X). With every other net and cell
-  removed, the router still leaves 59 (run W2, `make clock-layers-alone`,
-  `runs/clock_layers_alone.rst`): via stacks at the tree cells' pins that
-  step about 0.6 um on M2 to M4. On run Y, 202 of the 228 are the last
-  microns into a tree cell's input (105 reach at most 1 um past the pin,
-  58 more than 2 um): where the global route brings a trunk down on M5 one
-  column of routing cells away from the pin and crosses on M6, the
-  detailed router takes M4 instead, two vias fewer
-  (`scripts/clock_layer_reach.py`). A clock-first route with the tree as
-  fixed wiring could take most of the rest away; not built yet. The miss
+- own checks: the clock layer report, 24 segments below M5 on 8 nets on
+  run AC (219 on run AA before the repair, 228 on runs Z and Y). They are
+  the nets that the blocked pass could not route cleanly, where a pin's
+  opening is too small for the via stack or a held signal wire beside the
+  pin leaves no room, and these were routed without blockages. The miss
   stays in `signoff/pending` with its attempts.
-- clock tree aims: skew 189.3 ps and insertion 405.2 ps at SS on run AA
-  (143.3 and 416.1 ps on run Z) against 50 and 350 ps, and 3,382 hold
+- clock tree aims: skew 183.7 ps and insertion 405.7 ps at SS on run AC
+  (189.3 and 405.2 ps on run AA, 143.3 and 416.1 ps on run Z) against 50
+  and 350 ps, and 3,382 hold
   buffers in the hold stage against the aim of fewer than half of run J's
   4,336. The gate trees are balanced on their means; the spread inside each
   tree is left (`runs/clock_tree_balance.rst`).
@@ -127,6 +126,10 @@ Open:
   check, which takes the flattened design at its default size. The size
   was run from copies of the RTL and of the bench
   (`doc/verification.rst`, Known misses).
+
+What run AC changed (`runs/clock_layer_repair.rst`): the clock layer
+repair between the detailed route and the threshold-voltage ECO, on run
+AA's route; 97 clock nets routed again, the timing within a picosecond.
 
 What run AA changed (`runs/functional_mends.rst`): the RTL of issue 25,
 synthesized and laid out again at the frozen outline with the flow of run
@@ -322,8 +325,8 @@ cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock layers (own check) | 219 segments below M5 (run AA); 228 on runs Z and Y, 218 on run X, 162 on run U, 208 on run W; 59 with the tree routed alone (run W2) | the detailed router's pin access to tree cells: vias up to M5 set off from the pin, 59 of them even with nothing else on the die, the rest where the signals crowd the tree cells; on run Y 202 are the last microns into a tree cell input, where the detailed router crosses on M4 in place of the global route's M6 (`runs/clock_layers_alone.rst`, `runs/route_seventh_pass.rst`) |
-| Clock skew and insertion (aims) | 189.3 and 405.2 ps (run AA); 143.3 and 416.1 ps (runs Z and Y); 145.5 and 422.1 ps on run X, 141.1 and 416.0 ps on run W | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
+| Clock layers (own check) | 24 segments below M5 on 8 nets (run AC, after the clock layer repair); 219 on run AA, 228 on runs Z and Y, 218 on run X; 59 with the tree routed alone (run W2) | without the repair, the detailed router's last microns into a tree cell's pin on M4 in place of the global route's M6 crossing (`runs/clock_layers_alone.rst`); after it, the nets whose pins leave no room for a via stack inside the blocked openings, routed without blockages (`runs/clock_layer_repair.rst`) |
+| Clock skew and insertion (aims) | 183.7 and 405.7 ps (run AC); 189.3 and 405.2 ps (run AA); 143.3 and 416.1 ps (runs Z and Y) | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
 Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W, X, Y, Z and AA
@@ -358,7 +361,7 @@ stops it), the floorplan and scan check and its bad inputs, and
 |---|---|
 | `make synth` | Yosys synthesis, `build/flow/1_synth.v`, cell count by unit |
 | `make floorplan` / `make pdn` / `make place` | OpenROAD stages, one database each under `build/flow/` |
-| `make scan` / `cts` / `hold` / `global-route` / `route` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, global routing with a second slew and setup repair on fresh routes, detailed routing with a slew and hold repair on the extracted routes and a second detailed route in the same session, the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `FINAL_INPUT=5_route` leaves the ECO out, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
+| `make scan` / `cts` / `hold` / `global-route` / `route` / `clock-layers` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, global routing with a second slew and setup repair on fresh routes, detailed routing with a slew and hold repair on the extracted routes and a second detailed route in the same session, the clock layer repair (the non-leaf clock nets with wire below M5 routed again with M1 to M4 blocked away from their pins and every other net held, then checked as plain routing, `runs/clock_layer_repair.rst`), the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `VT_INPUT=5_route` leaves the clock layer repair out, `FINAL_INPUT=5_route` both, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
 | `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the project's own checks with their bad inputs; hours, outside CI |
 | `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, clock transition at SS on the sign-off extraction, scan flush, idle power |
 | `make check-own-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
