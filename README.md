@@ -14,14 +14,14 @@ carries four of them.
 
 ![Final layout by unit](doc/figures/mtu_final.png)
 
-The picture shows the final layout by unit (`make image-final` on run AA):
+The picture shows the final layout by unit (`make image-final` on run AC, the same as run AA's, since the clock layer repair moves no cell):
 the translation cache macros in the north band with the miss-merge
 table (orange), which reaches down through the middle band into the south
 centre, the prefetcher (green) and the translation logic (red) between them,
 the descriptor queue (blue, west) and the scoreboard (purple, east) in the
 middle band, and the payload macros (brown) in the south band, with the
 register block (pink) at the south centre. The metal of the same layout is
-in `doc/figures/mtu_routed.png`.
+in `doc/figures/mtu_routed.png` (run AC).
 
 ## Targets and results
 
