@@ -189,6 +189,12 @@ figures by under a picosecond, except that the VT ECO takes two more tree
 drivers to SLVT: the intake root gate's trunk read 43.7 ps at SS after the
 repair. Verdict lines are in ``runs/clock_layer_repair_signoff_ac.txt``.
 
+On the same build, ``make views`` with ``make check-views`` passes (setup
+within 1.8 ps, clock-to-output within 6.3 ps of the flat block, each faster
+corner earlier on all 776 arcs), and ``make reports`` writes every report
+and fails on its clock layer report (24 segments); the excerpt is in
+``runs/clock_layer_repair_handoff_ac.txt``.
+
 Not checked or still open
 -------------------------
 

@@ -235,7 +235,12 @@ models add the top's load to the last driver and not to the wire behind it,
 which reads long output wires up to 12 ps early (`pr_rsp_data` on run K,
 10.7 ps on run O).
 `make check-views-cases` and `make check-reports-cases` show both checks
-failing on bad views and a cut report. On run AA the views check passes
+failing on bad views and a cut report. On run AC the views check passes
+(setup within 1.8 ps, clock-to-output within 6.3 ps, and each faster
+corner's clock-to-output earlier than the slower one's on all 776 arcs),
+and `make reports` gives no clock pin over 40 ps at SS (worst 38.2 ps) and
+fails on its clock layer report (24 segments); the excerpt is in
+`runs/clock_layer_repair_handoff_ac.txt`. On run AA the views check passes
 (setup within 1.8 ps, clock-to-output within 6.3 ps, and each faster
 corner's clock-to-output earlier than the slower one's on all 776 arcs),
 and `make reports` gives no clock pin over 40 ps at SS (worst 37.4 ps) and
