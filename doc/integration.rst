@@ -7,15 +7,17 @@ own clocks, resets, bumps, ports and scan chains, and every figure in these
 notes is for one copy. The ports and registers are specified in *Serles-MTU
 interface*, and the structure behind them in *Serles-MTU specification*.
 
-The views handed to the top come from run AA (*Layout of the functional
-mends*, Serles-MTU runs), the layout of release 1.5, which the project's
-sign-off command passes (SIGNOFF PASS, and its release bars): setup +13.1 ps
-at SS aged, hold +8.5 ps at FF, no data pin over 60 ps at any corner, port
-skew 45.5 ps, no clock pin over 40 ps at SS (worst 37.4 ps; 25.7 ps at TT,
-where sign-off judges it), DRC, LVS and IR pass, with 3,382 hold buffers.
-Two items stay open that sign-off does not judge: 219 non-leaf clock
-segments run below M5, and the clock tree's skew and insertion at SS (189.3
-and 405.2 ps) are over their aims. Run Z (release 1.4) is the layout before
+The views handed to the top come from run AC (*Clock layer repair on the
+routed database*, Serles-MTU runs), the layout of release 1.6, which the
+project's sign-off command passes (SIGNOFF PASS, and its release bars):
+setup +13.1 ps at SS aged, hold +8.1 ps at FF, no data pin over 60 ps at
+any corner, port skew 46.4 ps, no clock pin over 40 ps at SS (worst 38.2
+ps; 25.7 ps at TT, where sign-off judges it), DRC, LVS and IR pass, with
+3,382 hold buffers. Two items stay open that sign-off does not judge: 24
+non-leaf clock segments run below M5, and the clock tree's skew and
+insertion at SS (183.7 and 405.7 ps) are over their aims. Run AA (release
+1.5) is the same layout before the clock layer repair, with the same placement
+and 219 segments below M5. Run Z (release 1.4) is the layout before
 the RTL mends of issue 25, which changed the AHB-Lite port's reset
 behaviour (`Resets and link-up`_). The tables below give earlier runs where
 they have not been measured again. Figures from an earlier run name it.
@@ -512,7 +514,7 @@ Views
 ``make views`` builds the views from the final database and GDS of one run
 (``6_final.odb`` and ``6_final.gds``) into ``views/`` in the flow's build
 folder, and ``make reports`` writes the reports that go with them. The
-views handed to the top come from run AA.
+views handed to the top come from run AC.
 
 .. list-table::
    :header-rows: 1

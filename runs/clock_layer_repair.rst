@@ -193,7 +193,9 @@ On the same build, ``make views`` with ``make check-views`` passes (setup
 within 1.8 ps, clock-to-output within 6.3 ps of the flat block, each faster
 corner earlier on all 776 arcs), and ``make reports`` writes every report
 and fails on its clock layer report (24 segments); the excerpt is in
-``runs/clock_layer_repair_handoff_ac.txt``.
+``runs/clock_layer_repair_handoff_ac.txt``. ``signoff run signoff/mtu.toml
+--release`` on the same build (its own ``--out``) gives SIGNOFF PASS. Run AC
+is release 1.6.
 
 Not checked or still open
 -------------------------

@@ -265,6 +265,22 @@ ps), with its excerpt in `runs/route_sixth_pass_handoff_p.txt`; run O's is in
 
 ## Release
 
+**Release 1.6** is commit f0a3d0b (tag `v1.6`), with run AC as its run:
+run AA's layout up to the detailed route, then at f0a3d0b, which changes no
+input of an earlier stage, the clock layer repair, the VT ECO, the final
+stage and `make signoff`. **It is signed off by the sign-off command:** run
+AC gives SIGNOFF PASS, and `signoff run signoff/mtu.toml --release` on the
+same build (its own `--out`) gives SIGNOFF PASS as well
+(`runs/clock_layer_repair_signoff_ac.txt`, `runs/clock_layer_repair.rst`).
+`make views`, `make check-views` and `make reports` ran on the same build;
+the views check passes (setup within 1.8 ps, clock-to-output within 6.3 ps
+of the flat block, each faster corner earlier on all 776 arcs), and the
+views of 1.6 are those the top receives
+(`runs/clock_layer_repair_handoff_ac.txt`). Against 1.5 it brings the clock
+layer report from 219 segments below M5 to 24, with timing within a
+picosecond. Two items of the project's own issue stay open, neither judged
+by sign-off: the clock layer report (24 segments) and the clock tree aims.
+
 **Release 1.5** is commit c51b4b8 (tag `v1.5`), with run AA as its run:
 the flow of 1ced544 from an empty `build/`, and in the same clone at
 c51b4b8, which changes no input of an earlier stage, the VT ECO, the final
@@ -325,7 +341,7 @@ against the requirement's 40 ps; sign-off judges the register clock pins
 at TT), the clock layer report (218 segments below M5) and the clock tree
 aims. **Release 1.1** is commit 421c792 (tag `v1.1`), with run P, and
 **release 1.0** is commit 812be16 (tag `v1.0`), with run O; neither is
-signed off. The items left after release 1.5, with their best figure and
+signed off. The items left after release 1.6, with their best figure and
 cause:
 
 | Item | Best figure | Cause |
