@@ -350,13 +350,13 @@ cause:
 | Clock skew and insertion (aims) | 183.7 and 405.7 ps (run AC); 189.3 and 405.2 ps (run AA); 143.3 and 416.1 ps (runs Z and Y) | spread inside each gate's tree; padding to the latest tree (`runs/clock_tree_balance.rst`) |
 | Mutant 94 | 19 of 20 control mutants caught | sign-off starts mutants from all ones (`doc/verification.rst`) |
 
-Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W, X, Y, Z and AA
-(26.3, 44.7, 36.7, 30.2, 38.1, 38.1 and 45.5 ps; run AA after the VT ECO's
+Port skew, which failed on run O (84.1 ps at SS), passes on runs P, U, W, X, Y, Z, AA and AC
+(26.3, 44.7, 36.7, 30.2, 38.1, 38.1, 45.5 and 46.4 ps; run AA after the VT ECO's
 port step, 66.2 ps before it). The clock transition at SS, which sign-off
 does not judge, was within the constraints' 40 ps at every clock pin on run
 P (worst 39.0 ps, `make reports`); on run X 17 pins are over, up to 55.9 ps
-(11 pins up to 45.2 ps on run O), on run Y 2, up to 43.3 ps, and on runs Z
-and AA none (39.3 and 37.4 ps). `make check-clock-transition` now fails on
+(11 pins up to 45.2 ps on run O), on run Y 2, up to 43.3 ps, and on runs Z,
+AA and AC none (39.3, 37.4 and 38.2 ps). `make check-clock-transition` now fails on
 any such pin.
 
 Hold at FF, which missed by 0.26 ps on run M, passes on runs O and P
