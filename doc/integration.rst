@@ -18,7 +18,7 @@ non-leaf clock segments run below M5, and the clock tree's skew and
 insertion at SS (183.7 and 405.7 ps) are over their aims. Run AA (release
 1.5) is the same layout before the clock layer repair, with the same placement
 and 219 segments below M5. Run Z (release 1.4) is the layout before
-the RTL mends of issue 25, which changed the AHB-Lite port's reset
+the RTL mends of 1ced544, which changed the AHB-Lite port's reset
 behaviour (`Resets and link-up`_). The tables below give earlier runs where
 they have not been measured again. Figures from an earlier run name it.
 Figures that rest on the

@@ -6,8 +6,8 @@ every routed run since the clock nets that drove both tree cells and
 register pins were split (run K, 179). The breakdown of run P
 (``runs/route_seventh_pass.rst``) found most of them at the tree cells'
 pins: via stacks set off from the pin by 0.4 to 3.5 um, and sibling pins
-joined on M2 to M4. Issue 12 asks whether routing the non-leaf nets before
-the signals would remove them. The installed detailed router has no net
+joined on M2 to M4. This run tests whether routing the non-leaf nets
+before the signals would remove them. The installed detailed router has no net
 order, but it keeps a net whose wiring is marked fixed, so the non-leaf
 nets could be routed first in a session of their own and handed to the
 full route as fixed wiring. Before building that, this run measures the

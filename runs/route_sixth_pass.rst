@@ -6,8 +6,8 @@ SS) are on nets that the routers detour, and the global-route repair does
 not see the detailed router's share of the detours. Three attempts at the
 global-route stage are recorded in ``route_fifth_pass.rst`` (runs J, K and
 L). This pass is the fourth: a repair on the extraction of the detailed
-routes, followed by a second detailed route in the same OpenROAD session,
-as issue 12 asks where the installed router allows it. Earlier routed ECOs
+routes, followed by a second detailed route in the same OpenROAD session.
+Earlier routed ECOs
 ran in a fresh session (``flow/eco.tcl``, runs H and H2), where this
 router could not use the routes it read back.
 

@@ -50,7 +50,7 @@ Slack is with the sign-off extraction, the aging derate at SS and 5% OCV.
 | Clock transition | at most 40 ps | 25.7 ps at the register clock pins at TT, as sign-off judges it; at SS no clock pin over 40 ps, worst 38.2 ps (own check on the sign-off extraction; run AA 37.4 ps) | AC, sign-off clocks, `make check-clock-transition` |
 | Skew at port registers | at most 55.6 ps | 46.4 ps (run AA 45.5 ps) | AC, sign-off clocks |
 | Data slew | at most 60 ps | 0 pins over at SS, TT and FF | AC, sign-off electrical |
-| Insertion delay and skew at SS | about 300 ps and 30 ps (aims); issue aims 350 and 50 ps | 405.7 ps and 183.7 ps at the `clk` registers (run AA 405.2 and 189.3 ps) | AC, `make clock-tree`, open |
+| Insertion delay and skew at SS | about 300 ps and 30 ps (plan); 350 and 50 ps (aims) | 405.7 ps and 183.7 ps at the `clk` registers (run AA 405.2 and 189.3 ps) | AC, `make clock-tree`, open |
 | Non-leaf clock nets on M5 to M7 | none below M5 | 24 segments below M5 on 8 nets after the clock layer repair (219 on run AA without it, 228 on runs Z and Y) | AC, `make check-clock-layers`, open |
 | Static IR drop per rail | at most 2.5% | 1.75% on `VSS` (estimate: typical-only SRAM models) | AC, sign-off ir |
 | Power at the workload | | 106.8 mW, 92.3 mW of it in the SRAM macros (estimate: typical-only SRAM models) | AC, sign-off power |
@@ -69,16 +69,12 @@ The RTL is frozen from commit e34aea6 (`doc/spec.rst`, RTL freeze), with an
 outline of 166.968 x 263.520 um (die, 43,999.4 um2) around a core of
 162.648 x 259.200 um. Five changes followed, each with its reason in
 `doc/spec.rst` (Changes after freeze): the register block's core half waits
-for `hresetn` after a core reset (612347d), which the four-state reset
-simulation found; the fetch words' kind bits are constants (4b4e2e8), which
-the sign-off register comparison found; and the three mends of issue 25
-(1ced544), which simulation found: the scoreboard keeps its gate open for
-two edges after every new slot offer, a miss no longer joins a miss-merge
-entry that holds a walk fault, and the AHB-Lite port takes `hresetn`
-through one flop and a write's data once, in the first data-phase cycle.
-Each has a bench phase that fails on the RTL before it (b0f323a) and passes
-now (`doc/verification.rst`; design review rows F1 to F3). Issue 26's
-three interface rules are in `doc/interface.rst`.
+for `hresetn` after a core reset (612347d); the fetch words' kind bits are
+constants (4b4e2e8); and three mends (1ced544): the scoreboard keeps its
+gate open for two edges after every new slot offer, a miss no longer joins
+a miss-merge entry that holds a walk fault, and the AHB-Lite port takes
+`hresetn` through one flop and a write's data once, in the first data-phase
+cycle (`doc/verification.rst`; design review rows F1 to F3).
 
 **The block is signed off by the project's sign-off command: run AC gives
 SIGNOFF PASS at `mtu`**, 28 checks passing and none failing or open (not
@@ -131,8 +127,8 @@ What run AC changed (`runs/clock_layer_repair.rst`): the clock layer
 repair between the detailed route and the threshold-voltage ECO, on run
 AA's route; 97 clock nets routed again, the timing within a picosecond.
 
-What run AA changed (`runs/functional_mends.rst`): the RTL of issue 25,
-synthesized and laid out again at the frozen outline with the flow of run
+What run AA changed (`runs/functional_mends.rst`): the RTL mends of
+1ced544, synthesized and laid out again at the frozen outline with the flow of run
 Z, and the threshold-voltage ECO's port step, five clock cells to SLVT.
 
 What run Z gained over run Y (`runs/tree_slew.rst`): the threshold-voltage
@@ -278,7 +274,7 @@ of the flat block, each faster corner earlier on all 776 arcs), and the
 views of 1.6 are those the top receives
 (`runs/clock_layer_repair_handoff_ac.txt`). Against 1.5 it brings the clock
 layer report from 219 segments below M5 to 24, with timing within a
-picosecond. Two items of the project's own issue stay open, neither judged
+picosecond. Two items stay open, neither judged
 by sign-off: the clock layer report (24 segments) and the clock tree aims.
 
 **Release 1.5** is commit c51b4b8 (tag `v1.5`), with run AA as its run:
@@ -291,11 +287,11 @@ same build (its own `--out`) gives SIGNOFF PASS as well
 and `make reports` ran in the same clone; the views check passes (setup
 within 1.8 ps, clock-to-output within 6.3 ps of the flat block, each faster
 corner earlier on all 776 arcs), and the views of 1.5 are those the top
-receives (`runs/functional_mends_handoff_aa.txt`). It carries the mends of
-issue 25, so the AHB-Lite port now leaves reset with the fabric master and
-takes a transfer in the first cycle after `hresetn` rises. Two items of the
-project's own issue stay open, neither judged by sign-off: the clock layer
-report (219 segments below M5) and the clock tree aims. The commit after it
+receives (`runs/functional_mends_handoff_aa.txt`). It carries the RTL mends of
+1ced544, so the AHB-Lite port now leaves reset with the fabric master and
+takes a transfer in the first cycle after `hresetn` rises. Two items stay
+open, neither judged by sign-off: the clock layer report (219 segments
+below M5) and the clock tree aims. The commit after it
 (ae9da98) records the run and corrects one RTL comment.
 
 **Release 1.4** is commit 0e78580 (tag `v1.4`), with run Z, the
@@ -307,7 +303,7 @@ views`, `make check-views` and `make reports` ran in the same clone after
 `make signoff`; the views check passes (setup within 2.1 ps,
 clock-to-output within 6.4 ps of the flat block), and the views of 1.4 are
 those the top receives. No clock pin is over the requirement's 40 ps at
-SS (worst 39.3 ps). Two items of the project's own issue stay open, neither
+SS (worst 39.3 ps). Two items stay open, neither
 judged by sign-off: the clock layer report (228 segments below M5) and the
 clock tree aims. Release 1.3 (0968893, tag `v1.3`, run Y) is the one
 before; its routes are the same, and it left 2 register clock pins at 43.3
@@ -321,7 +317,7 @@ signoff/mtu.toml --release` on the same build (in the clone, its own
 views`, `make check-views` and `make reports` ran in the same clone after
 `make signoff`; the views check passes (setup within 2.1 ps,
 clock-to-output within 6.4 ps of the flat block), and the views of 1.3 are
-those the top receives. Three items of the project's own issue stay open,
+those the top receives. Three items stay open,
 none judged by sign-off: the clock transition at SS (2 register clock pins
 at 43.3 ps against the requirement's 40 ps; run Y2 of the next commit,
 aa2293a, reads 39.3 ps), the clock layer report (228 segments below M5)
@@ -335,7 +331,7 @@ it), with run X, the clean-checkout `make signoff` of 02de89f, as its run.
 its own `--out`) gives SIGNOFF PASS as well (`runs/root_gate_enables_signoff_x.txt`). `make views`, `make
 check-views` and `make reports` ran in the same clone after `make
 signoff`; the views check passes (setup within 2.2 ps, clock-to-output
-within 6.3 ps of the flat block). Three items of the project's own issue stay open, none judged by
+within 6.3 ps of the flat block). Three items stay open, none judged by
 sign-off: the clock transition at SS (17 tree buffer inputs up to 55.9 ps
 against the requirement's 40 ps; sign-off judges the register clock pins
 at TT), the clock layer report (218 segments below M5) and the clock tree
