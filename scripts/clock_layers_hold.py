@@ -4,12 +4,20 @@ special wiring, and M1 to M4 are blocked except near those nets' pins.
 
     openroad -python -exit scripts/clock_layers_hold.py ROUTED.odb WORK_DIR
         [--skip NETS.txt] [--nets NETS.txt] [--free NETS.txt] [--keepout BOXES.txt]
+        [--opening UM] [--clear NETS.txt] [--clear-near BOXES.txt]
 
 WORK_DIR gets routed.def, held.def and nets.txt. Nets listed with --skip
 are left as they are, and --nets names the nets to route instead of those
 with wire below M5. With --free, the listed nets are freed and nothing is
 blocked, for nets that a blocked pass could not route cleanly. --keepout
-blocks each "layer x0 y0 x1 y1" box (um) as well.
+blocks each "layer x0 y0 x1 y1" box (um) as well. --opening sets how far
+each pin's opening reaches beyond the pin (OPENING_MARGIN_UM unless given).
+The signal nets listed with --clear lose their wiring and sit out the pass
+(special, without wiring), to be routed in a pass of their own with --free;
+listed clock and supply nets stay, and the nets cleared go to cleared.txt.
+--clear-near clears as well the signal nets with wiring on M4 or M5 within
+CLEAR_REACH_UM of each "layer x0 y0 x1 y1" box (um), where a net could not
+reach M5 inside its opening.
 The scratch copy is read from a DEF,
 since the router crashes on a database read from an .odb whose nets were
 made special in the session.
@@ -161,6 +169,55 @@ def separate(pins, openings, gap):
     return [tuple(box) for box in openings]
 
 
+# Layers of the via stack up to M5 from the top of an opening, and the reach
+# round a blocked box within which signal wiring on them is cleared
+CLEAR_LAYERS = ("M4", "M5")
+CLEAR_REACH_UM = 0.5
+
+
+def wire_boxes(wire):
+    """(layer name, x0, y0, x1, y1) of each wire shape and via layer shape."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
+                x, y = shape.getViaXY()
+                for box in via.getBoxes():
+                    yield (box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(),
+                           x + box.xMax(), y + box.yMax())
+            else:
+                yield shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+
+
+def near_boxes(block, path):
+    """Nets with wiring on CLEAR_LAYERS within CLEAR_REACH_UM of a listed box."""
+    dbu = block.getDbUnitsPerMicron()
+    reach = CLEAR_REACH_UM * dbu
+    boxes = []
+    with open(path) as stream:
+        for line in stream:
+            if line.strip():
+                _, *box = line.split()
+                x0, y0, x1, y1 = (float(value) * dbu for value in box)
+                boxes.append((x0 - reach, y0 - reach, x1 + reach, y1 + reach))
+    found = set()
+    if not boxes:
+        return found
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        for layer, x0, y0, x1, y1 in wire_boxes(net.getWire()):
+            if layer in CLEAR_LAYERS and any(x0 < b[2] and b[0] < x1 and y0 < b[3] and b[1] < y1 for b in boxes):
+                found.add(net.getName())
+                break
+    return found
+
+
 def read_names(path):
     if path is None:
         return set()
@@ -168,7 +225,8 @@ def read_names(path):
         return {line.strip() for line in stream if line.strip()}
 
 
-def main(routed, work, skip_list=None, free_list=None, net_list=None, keepout_list=None):
+def main(routed, work, skip_list=None, free_list=None, net_list=None, keepout_list=None,
+         opening=OPENING_MARGIN_UM, clear_list=None, near_list=None):
     database = odb.dbDatabase.create()
     if odb.read_db(database, routed) is None:
         raise RuntimeError(f"cannot read {routed}")
@@ -198,10 +256,29 @@ def main(routed, work, skip_list=None, free_list=None, net_list=None, keepout_li
     for name in repair:
         net = block.findNet(name)
         pins.extend(layers.pin_boxes(net, 0))
-        openings.extend([round(value) for value in box] for box in layers.pin_boxes(net, OPENING_MARGIN_UM * dbu))
+        openings.extend([round(value) for value in box] for box in layers.pin_boxes(net, opening * dbu))
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
     openings = separate(pins, openings, round(OPENING_GAP_UM * dbu))
+
+    # Signal nets in the way sit out the pass; clock nets of either kind and
+    # supply nets stay
+    listed = sorted(read_names(clear_list) | (near_boxes(block, near_list) if near_list else set()))
+    cleared = []
+    if listed:
+        if free_list:
+            raise RuntimeError("--clear needs blocked openings, not --free")
+        clocks = layers.clock_nets(block, layers.CLOCK_PORTS)
+        for name in listed:
+            net = block.findNet(name)
+            if net is None:
+                raise RuntimeError(f"net to clear {name} is not in the design")
+            if net.getSigType() != "SIGNAL" or net.isSpecial() or name in clocks or name in repair:
+                continue
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            net.setSpecial()
+            cleared.append(name)
 
     held = shapes = 0
     for net in block.getNets():
@@ -230,6 +307,10 @@ def main(routed, work, skip_list=None, free_list=None, net_list=None, keepout_li
     print(f"clock nets to route again {len(repair)}, their pins {len(openings)}")
     print(f"nets held as special wiring {held} ({shapes} shapes)")
     print(f"blockages {len(rects)} on each of {', '.join(BLOCKED_LAYERS)}, keep-outs {keepouts}")
+    if clear_list or near_list:
+        print(f"signal nets sitting out {len(cleared)} of {len(listed)} listed")
+        with open(os.path.join(work, "cleared.txt"), "w") as stream:
+            stream.write("".join(name + "\n" for name in cleared))
     odb.write_def(block, os.path.join(work, "held.def"))
     with open(os.path.join(work, "nets.txt"), "w") as stream:
         stream.write("".join(name + "\n" for name in repair))
@@ -243,5 +324,11 @@ if __name__ == "__main__":
     parser.add_argument("--free")
     parser.add_argument("--nets")
     parser.add_argument("--keepout")
+    parser.add_argument("--opening", type=float, default=OPENING_MARGIN_UM)
+    parser.add_argument("--clear")
+    parser.add_argument("--clear-near")
     arguments = parser.parse_args()
-    main(arguments.routed, arguments.work, arguments.skip, arguments.free, arguments.nets, arguments.keepout)
+    if arguments.opening <= 0:
+        parser.error("--opening must be positive")
+    main(arguments.routed, arguments.work, arguments.skip, arguments.free, arguments.nets, arguments.keepout,
+         arguments.opening, arguments.clear, arguments.clear_near)

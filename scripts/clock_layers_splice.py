@@ -7,7 +7,9 @@ WORK_DIR holds the scratch copy's nets.txt, routed.odb and drc.rpt. Each
 listed net's wiring is replaced by the scratch copy's, opcode for opcode,
 and read back and compared before the database is written. A routing
 violation fails the splice, unless RETRY.txt is given: the nets in
-violations are then written there for a second pass.
+violations are then written there for a second pass, the other nets of
+their violations to partners.txt beside it, and the boxes of their
+violations against a blockage to obstructed.txt ("layer x0 y0 x1 y1", um).
 """
 import os
 import re
@@ -130,9 +132,13 @@ def decoded(wire):
 
 
 def violation_nets(report, names):
-    """Nets of the listed ones that take part in a routing violation."""
+    """Nets of the listed ones that take part in a routing violation, and
+    the other nets of those violations."""
     violations = 0
     nets = set()
+    partners = set()
+    obstructed = []
+    against_blockage = False
     with open(report) as stream:
         for line in stream:
             if line.startswith("violation type:"):
@@ -142,9 +148,17 @@ def violation_nets(report, names):
                 if not sources & names:
                     raise RuntimeError(f"{report}: a violation without a rerouted net: {line.strip()}")
                 nets |= sources & names
+                partners |= sources - names
+                against_blockage = "obstruction:" in line
+            elif line.strip().startswith("bbox =") and against_blockage:
+                found = re.fullmatch(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)",
+                                     line.strip())
+                if found is None:
+                    raise RuntimeError(f"{report}: box not understood: {line.strip()}")
+                obstructed.append(" ".join(found.group(5, 1, 2, 3, 4)))
             elif line.strip() and not line.strip().startswith("bbox ="):
                 raise RuntimeError(f"{report}: line not understood: {line.strip()}")
-    return violations, nets
+    return violations, nets, partners, obstructed
 
 
 def main(routed, work, target, retry=None):
@@ -153,9 +167,9 @@ def main(routed, work, target, retry=None):
         names = [line.strip() for line in stream if line.strip()]
     if names:
         source = read(os.path.join(work, "routed.odb"))
-        violations, failed = violation_nets(os.path.join(work, "drc.rpt"), set(names))
+        violations, failed, partners, obstructed = violation_nets(os.path.join(work, "drc.rpt"), set(names))
     else:
-        violations, failed = 0, set()
+        violations, failed, partners, obstructed = 0, set(), set(), []
     for name in names:
         net, routed_net = block.findNet(name), source.findNet(name)
         if net is None or routed_net is None or routed_net.getWire() is None:
@@ -169,6 +183,10 @@ def main(routed, work, target, retry=None):
     if retry is not None:
         with open(retry, "w") as stream:
             stream.write("".join(name + "\n" for name in sorted(failed)))
+        with open(os.path.join(os.path.dirname(retry), "partners.txt"), "w") as stream:
+            stream.write("".join(name + "\n" for name in sorted(partners)))
+        with open(os.path.join(os.path.dirname(retry), "obstructed.txt"), "w") as stream:
+            stream.write("".join(box + "\n" for box in obstructed))
     odb.write_db(block.getDb(), target)
 
 
