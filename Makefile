@@ -402,6 +402,16 @@ check-own-cases:
 	  $(OWN_BUILD)/cases/same.nets $(OWN_BUILD)/cases/same.keepout $(OWN_BUILD)/cases/same.pairs \
 	  > $(OWN_BUILD)/cases/same.log 2>&1 || { echo "FAIL  same: an unchanged check fails"; exit 1; }; \
 	echo "PASS  same: an unchanged check passes"; \
+	for case in router_box_cut router_stranger; do \
+	  case $$case in router_box_cut) reason="box not understood";; \
+	    router_stranger) reason="a violation without a rerouted net";; esac; \
+	  expect $(OPENROAD) -python $$repair/router_report.py $$repair/$$case.rpt $$repair/rerouted.txt; done; \
+	$(OPENROAD) -python $$repair/router_report.py $$repair/router.rpt $$repair/rerouted.txt \
+	  > $(OWN_BUILD)/cases/router.log 2>&1 || { echo "FAIL  router: a good router report fails"; exit 1; }; \
+	grep -q "^partners: VSS u_translate._2131_$$" $(OWN_BUILD)/cases/router.log && \
+	  grep -q "^obstructed: M4 84.5280 2.9800 84.5460 3.0060$$" $(OWN_BUILD)/cases/router.log || \
+	  { echo "FAIL  router: partners or blocked box not taken"; exit 1; }; \
+	echo "PASS  router: partners and the box against a blockage taken"; \
 	case=clock_nets_doubled; reason="clock pins over 40 ps"; \
 	  python3 $(OWN_CASES)/clock_transition/scale_clock_nets.py 2 $(CLOCK_SLEW_SPEF) $(OWN_BUILD)/cases/$$case.spef \
 	    > $(OWN_BUILD)/cases/scale_clock_nets.log 2>&1 || { \
