@@ -5,11 +5,11 @@
 # below M5. A net can still drop into another net's opening from M5, so the
 # later passes take what the earlier ones left. Nets that a blocked pass
 # leaves with a routing violation are skipped from then on. They are routed
-# blocked again with the signal nets of their violations sitting out, which
-# are then routed after them without blockages; what still fails is routed
-# once more at the end without the blockages. That router does not judge corner
+# blocked again with the signal nets in their way sitting out, which are then
+# routed after them without blockages; what still fails is routed once more
+# at the end without the blockages. That router does not judge corner
 # spacing against held wiring, so the result is checked as plain routing at
-# the end and any violation it added is routed again.
+# the end and any violation it added is routed again, in the same way.
 set -euo pipefail
 input=$1
 output=$2
@@ -21,6 +21,37 @@ mkdir -p "$work"
 : > "$work/failed.txt"
 : > "$work/partners.txt"
 : > "$work/obstructed.txt"
+: > "$work/rerouted.txt"
+
+hold() { "${openroad[@]}" -python scripts/clock_layers_hold.py "$@"; }
+splice() { "${openroad[@]}" -python scripts/clock_layers_splice.py "$@"; }
+route() { CLOCK_LAYER_WORK=$1 "${openroad[@]}" flow/clock_layers.tcl > "$1/route.log" 2>&1; }
+
+# Route the nets listed in $2 blocked again, with the signal nets in their
+# way sitting out: those listed in $3 and those with M4 or M5 wiring beside
+# a box listed in $4, where a net met a blockage. The openings reach the
+# check's allowance. The nets that sat out are routed next, without
+# blockages. Further arguments go to the blocked pass.
+clear_pass() {
+  local dir=$1 nets=$2 partners=$3 obstructed=$4
+  shift 4
+  mkdir -p "$dir/free"
+  cp "$nets" "$dir/retried.txt"
+  sort -u "$partners" > "$dir/clear.txt"
+  cp "$obstructed" "$dir/clear_near.txt"
+  hold "$current" "$dir" --nets "$dir/retried.txt" --clear "$dir/clear.txt" \
+    --clear-near "$dir/clear_near.txt" --opening "$CLOCK_LAYER_CLEAR_OPENING" "$@"
+  route "$dir"
+  splice "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
+  current=$dir/spliced.odb
+  cat "$dir/retried.txt" "$dir/cleared.txt" >> "$work/rerouted.txt"
+  if [ -s "$dir/cleared.txt" ]; then
+    hold "$current" "$dir/free" --free "$dir/cleared.txt"
+    route "$dir/free"
+    splice "$current" "$dir/free" "$dir/free/spliced.odb" "$dir/free/failed.txt"
+    current=$dir/free/spliced.odb
+  fi
+}
 
 # The input's own check runs beside the first pass
 CLOCK_LAYER_DRC_DB=$input CLOCK_LAYER_DRC_REPORT=$work/input_drc.rpt \
@@ -30,43 +61,26 @@ current=$input
 for pass in $(seq 1 "$CLOCK_LAYER_PASSES"); do
   dir=$work/pass$pass
   mkdir -p "$dir"
-  "${openroad[@]}" -python scripts/clock_layers_hold.py "$current" "$dir" --skip "$work/failed.txt"
+  hold "$current" "$dir" --skip "$work/failed.txt"
   if [ ! -s "$dir/nets.txt" ]; then
     break
   fi
-  CLOCK_LAYER_WORK=$dir "${openroad[@]}" flow/clock_layers.tcl > "$dir/route.log" 2>&1
-  "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
+  route "$dir"
+  splice "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
+  cat "$dir/nets.txt" >> "$work/rerouted.txt"
   cat "$dir/failed.txt" >> "$work/failed.txt"
   cat "$dir/partners.txt" >> "$work/partners.txt"
   cat "$dir/obstructed.txt" >> "$work/obstructed.txt"
   current=$dir/spliced.odb
 done
 
-# Failed nets again, blocked, with the signal nets of their violations, and
-# those with M4 or M5 wiring beside a violation against a blockage, sitting
-# out, and openings as wide as the check allows; those signal nets are routed
-# next, without blockages
+# Nets that failed blocked, with the nets in their way sitting out
 for round in $(seq 1 "$CLOCK_LAYER_CLEAR_ROUNDS"); do
   if [ ! -s "$work/failed.txt" ]; then
     break
   fi
   dir=$work/clear$round
-  mkdir -p "$dir/free"
-  cp "$work/failed.txt" "$dir/retried.txt"
-  sort -u "$work/partners.txt" > "$dir/clear.txt"
-  cp "$work/obstructed.txt" "$dir/clear_near.txt"
-  "${openroad[@]}" -python scripts/clock_layers_hold.py "$current" "$dir" --nets "$dir/retried.txt" \
-    --clear "$dir/clear.txt" --clear-near "$dir/clear_near.txt" --opening "$CLOCK_LAYER_CLEAR_OPENING"
-  CLOCK_LAYER_WORK=$dir "${openroad[@]}" flow/clock_layers.tcl > "$dir/route.log" 2>&1
-  "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
-  current=$dir/spliced.odb
-  if [ -s "$dir/cleared.txt" ]; then
-    "${openroad[@]}" -python scripts/clock_layers_hold.py "$current" "$dir/free" --free "$dir/cleared.txt"
-    CLOCK_LAYER_WORK=$dir/free "${openroad[@]}" flow/clock_layers.tcl > "$dir/free/route.log" 2>&1
-    "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir/free" "$dir/free/spliced.odb" \
-      "$dir/free/failed.txt"
-    current=$dir/free/spliced.odb
-  fi
+  clear_pass "$dir" "$work/failed.txt" "$work/partners.txt" "$work/obstructed.txt"
   cp "$dir/failed.txt" "$work/failed.txt"
   cp "$dir/partners.txt" "$work/partners.txt"
   cp "$dir/obstructed.txt" "$work/obstructed.txt"
@@ -75,27 +89,17 @@ done
 if [ -s "$work/failed.txt" ]; then
   dir=$work/free
   mkdir -p "$dir"
-  "${openroad[@]}" -python scripts/clock_layers_hold.py "$current" "$dir" --free "$work/failed.txt"
-  CLOCK_LAYER_WORK=$dir "${openroad[@]}" flow/clock_layers.tcl > "$dir/route.log" 2>&1
-  "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir" "$dir/spliced.odb"
+  hold "$current" "$dir" --free "$work/failed.txt"
+  route "$dir"
+  splice "$current" "$dir" "$dir/spliced.odb"
+  cat "$dir/nets.txt" >> "$work/rerouted.txt"
   current=$dir/spliced.odb
 fi
 
 # Violations the repair added, against the input's own check. Each round
 # routes the nets involved again with the violation's box blocked.
-cat "$work"/pass*/nets.txt > "$work/rerouted.txt"
-for dir in "$work"/clear*; do
-  if [ -d "$dir" ]; then
-    cat "$dir/retried.txt" >> "$work/rerouted.txt"
-    if [ -f "$dir/cleared.txt" ]; then
-      cat "$dir/cleared.txt" >> "$work/rerouted.txt"
-    fi
-  fi
-done
-if [ -f "$work/free/nets.txt" ]; then
-  cat "$work/free/nets.txt" >> "$work/rerouted.txt"
-fi
 wait "$input_check"
+sort -u -o "$work/rerouted.txt" "$work/rerouted.txt"
 if [ -s "$work/rerouted.txt" ]; then
   : > "$work/keepout.txt"
   for round in $(seq 1 "$CLOCK_LAYER_DRC_ROUNDS") last; do
@@ -116,23 +120,33 @@ if [ -s "$work/rerouted.txt" ]; then
 
     # The rerouted nets again, blocked, with the violations' boxes kept out
     cat "$dir/keepout.txt" >> "$work/keepout.txt"
-    "${openroad[@]}" -python scripts/clock_layers_hold.py "$current" "$dir" --nets "$dir/retry.txt" \
-      --keepout "$work/keepout.txt"
-    CLOCK_LAYER_WORK=$dir "${openroad[@]}" flow/clock_layers.tcl > "$dir/route.log" 2>&1
-    "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
+    hold "$current" "$dir" --nets "$dir/retry.txt" --keepout "$work/keepout.txt"
+    route "$dir"
+    splice "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
     current=$dir/spliced.odb
 
-    # A net that cannot keep out goes unblocked, together with the other
-    # nets of its violations, so that the router judges the pair itself
+    # A net that cannot keep out tries again with the nets in its way sitting
+    # out, the other nets of its added violations among them
     if [ -s "$dir/failed.txt" ]; then
+      { cat "$dir/partners.txt"; { grep -F -w -f "$dir/failed.txt" "$dir/pairs.txt" || true; } | tr ' ' '\n'; } \
+        > "$dir/in_way.txt"
+      clear_pass "$dir/clear" "$dir/failed.txt" "$dir/in_way.txt" "$dir/obstructed.txt" \
+        --keepout "$work/keepout.txt"
+    fi
+
+    # What still fails goes unblocked, together with the other nets of its
+    # violations, so that the router judges the pair itself
+    if [ -s "$dir/failed.txt" ] && [ -s "$dir/clear/failed.txt" ]; then
       mkdir -p "$dir/free"
-      grep -F -w -f "$dir/failed.txt" "$dir/pairs.txt" | tr ' ' '\n' | sort -u > "$dir/free.txt"
+      { cat "$dir/clear/failed.txt"; { grep -F -w -f "$dir/clear/failed.txt" "$dir/pairs.txt" || true; } | tr ' ' '\n'; } \
+        | sort -u > "$dir/free.txt"
       cat "$dir/free.txt" >> "$work/rerouted.txt"
-      "${openroad[@]}" -python scripts/clock_layers_hold.py "$current" "$dir/free" --free "$dir/free.txt"
-      CLOCK_LAYER_WORK=$dir/free "${openroad[@]}" flow/clock_layers.tcl > "$dir/free/route.log" 2>&1
-      "${openroad[@]}" -python scripts/clock_layers_splice.py "$current" "$dir/free" "$dir/free/spliced.odb"
+      hold "$current" "$dir/free" --free "$dir/free.txt"
+      route "$dir/free"
+      splice "$current" "$dir/free" "$dir/free/spliced.odb"
       current=$dir/free/spliced.odb
     fi
+    sort -u -o "$work/rerouted.txt" "$work/rerouted.txt"
   done
 fi
 cp "$current" "$output"
