@@ -82,11 +82,8 @@ def patches(wire):
         raise RuntimeError(f"{wire.getNet().getName()}: patches and decoder disagree")
 
 
-def hold(net):
-    """Replace the net's wiring by the same shapes as special wiring."""
-    wire = net.getWire()
-    swire = odb.dbSWire_create(net, "ROUTED")
-    shapes = 0
+def wire_shapes(wire):
+    """Each shape of the wire, with the via of a via shape."""
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -94,14 +91,25 @@ def hold(net):
         item = odb.dbWirePathShape()
         while paths.getNextShape(item):
             shape = item.shape
+            via = None
             if shape.isVia():
-                x, y = shape.getViaXY()
                 via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
-                odb.dbSBox_create(swire, via, x, y, "NONE")
-            else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
-            shapes += 1
+            yield shape, via
+
+
+def hold(net):
+    """Replace the net's wiring by the same shapes as special wiring."""
+    wire = net.getWire()
+    swire = odb.dbSWire_create(net, "ROUTED")
+    shapes = 0
+    for shape, via in wire_shapes(wire):
+        if via is not None:
+            x, y = shape.getViaXY()
+            odb.dbSBox_create(swire, via, x, y, "NONE")
+        else:
+            odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                              shape.xMax(), shape.yMax(), "NONE")
+        shapes += 1
     for layer, x0, y0, x1, y1 in patches(wire):
         odb.dbSBox_create(swire, layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), "NONE")
         shapes += 1
@@ -177,21 +185,14 @@ CLEAR_REACH_UM = 0.5
 
 def wire_boxes(wire):
     """(layer name, x0, y0, x1, y1) of each wire shape and via layer shape."""
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        item = odb.dbWirePathShape()
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
-                x, y = shape.getViaXY()
-                for box in via.getBoxes():
-                    yield (box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(),
-                           x + box.xMax(), y + box.yMax())
-            else:
-                yield shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+    for shape, via in wire_shapes(wire):
+        if via is not None:
+            x, y = shape.getViaXY()
+            for box in via.getBoxes():
+                yield (box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(),
+                       x + box.xMax(), y + box.yMax())
+        else:
+            yield shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
 
 
 def near_boxes(block, path):
