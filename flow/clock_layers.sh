@@ -22,6 +22,7 @@ mkdir -p "$work"
 : > "$work/partners.txt"
 : > "$work/obstructed.txt"
 : > "$work/rerouted.txt"
+: > "$work/signals.txt"
 
 hold() { "${openroad[@]}" -python scripts/clock_layers_hold.py "$@"; }
 splice() { "${openroad[@]}" -python scripts/clock_layers_splice.py "$@"; }
@@ -31,7 +32,7 @@ route() { CLOCK_LAYER_WORK=$1 "${openroad[@]}" flow/clock_layers.tcl > "$1/route
 # way sitting out: those listed in $3 and those with M4 or M5 wiring beside
 # a box listed in $4, where a net met a blockage. The openings reach the
 # check's allowance. The nets that sat out are routed next, without
-# blockages. Further arguments go to the blocked pass.
+# blockages. Further arguments (keep-outs) go to both passes.
 clear_pass() {
   local dir=$1 nets=$2 partners=$3 obstructed=$4
   shift 4
@@ -45,8 +46,9 @@ clear_pass() {
   splice "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
   current=$dir/spliced.odb
   cat "$dir/retried.txt" "$dir/cleared.txt" >> "$work/rerouted.txt"
+  cat "$dir/cleared.txt" >> "$work/signals.txt"
   if [ -s "$dir/cleared.txt" ]; then
-    hold "$current" "$dir/free" --free "$dir/cleared.txt"
+    hold "$current" "$dir/free" --free "$dir/cleared.txt" "$@"
     route "$dir/free"
     splice "$current" "$dir/free" "$dir/free/spliced.odb" "$dir/free/failed.txt"
     current=$dir/free/spliced.odb
@@ -97,7 +99,8 @@ if [ -s "$work/failed.txt" ]; then
 fi
 
 # Violations the repair added, against the input's own check. Each round
-# routes the nets involved again with the violation's box blocked.
+# routes the nets involved again with the violation's box blocked: clock nets
+# in the openings, signal nets that sat out earlier without blockages.
 wait "$input_check"
 sort -u -o "$work/rerouted.txt" "$work/rerouted.txt"
 if [ -s "$work/rerouted.txt" ]; then
@@ -118,12 +121,24 @@ if [ -s "$work/rerouted.txt" ]; then
       exit 1
     fi
 
-    # The rerouted nets again, blocked, with the violations' boxes kept out
     cat "$dir/keepout.txt" >> "$work/keepout.txt"
-    hold "$current" "$dir" --nets "$dir/retry.txt" --keepout "$work/keepout.txt"
-    route "$dir"
-    splice "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
-    current=$dir/spliced.odb
+    { grep -x -F -f "$work/signals.txt" "$dir/retry.txt" || true; } > "$dir/retry_signals.txt"
+    { grep -v -x -F -f "$work/signals.txt" "$dir/retry.txt" || true; } > "$dir/retry_clocks.txt"
+    : > "$dir/failed.txt"
+    if [ -s "$dir/retry_clocks.txt" ]; then
+      hold "$current" "$dir" --nets "$dir/retry_clocks.txt" --clear "$dir/retry_signals.txt" \
+        --keepout "$work/keepout.txt"
+      route "$dir"
+      splice "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
+      current=$dir/spliced.odb
+    fi
+    if [ -s "$dir/retry_signals.txt" ]; then
+      mkdir -p "$dir/signals"
+      hold "$current" "$dir/signals" --free "$dir/retry_signals.txt" --keepout "$work/keepout.txt"
+      route "$dir/signals"
+      splice "$current" "$dir/signals" "$dir/signals/spliced.odb" "$dir/signals/failed.txt"
+      current=$dir/signals/spliced.odb
+    fi
 
     # A net that cannot keep out tries again with the nets in its way sitting
     # out, the other nets of its added violations among them
