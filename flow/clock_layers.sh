@@ -22,7 +22,7 @@ mkdir -p "$work"
 : > "$work/partners.txt"
 : > "$work/obstructed.txt"
 : > "$work/rerouted.txt"
-: > "$work/signals.txt"
+: > "$work/trunks.txt"
 
 hold() { "${openroad[@]}" -python scripts/clock_layers_hold.py "$@"; }
 splice() { "${openroad[@]}" -python scripts/clock_layers_splice.py "$@"; }
@@ -46,7 +46,6 @@ clear_pass() {
   splice "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
   current=$dir/spliced.odb
   cat "$dir/retried.txt" "$dir/cleared.txt" >> "$work/rerouted.txt"
-  cat "$dir/cleared.txt" >> "$work/signals.txt"
   if [ -s "$dir/cleared.txt" ]; then
     hold "$current" "$dir/free" --free "$dir/cleared.txt" "$@"
     route "$dir/free"
@@ -70,6 +69,7 @@ for pass in $(seq 1 "$CLOCK_LAYER_PASSES"); do
   route "$dir"
   splice "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
   cat "$dir/nets.txt" >> "$work/rerouted.txt"
+  cat "$dir/nets.txt" >> "$work/trunks.txt"
   cat "$dir/failed.txt" >> "$work/failed.txt"
   cat "$dir/partners.txt" >> "$work/partners.txt"
   cat "$dir/obstructed.txt" >> "$work/obstructed.txt"
@@ -100,7 +100,8 @@ fi
 
 # Violations the repair added, against the input's own check. Each round
 # routes the nets involved again with the violation's box blocked: clock nets
-# in the openings, signal nets that sat out earlier without blockages.
+# in the openings, signal nets that sat out earlier without blockages and
+# together with the other signal nets of their violations.
 wait "$input_check"
 sort -u -o "$work/rerouted.txt" "$work/rerouted.txt"
 if [ -s "$work/rerouted.txt" ]; then
@@ -122,8 +123,8 @@ if [ -s "$work/rerouted.txt" ]; then
     fi
 
     cat "$dir/keepout.txt" >> "$work/keepout.txt"
-    { grep -x -F -f "$work/signals.txt" "$dir/retry.txt" || true; } > "$dir/retry_signals.txt"
-    { grep -v -x -F -f "$work/signals.txt" "$dir/retry.txt" || true; } > "$dir/retry_clocks.txt"
+    { grep -v -x -F -f "$work/trunks.txt" "$dir/retry.txt" || true; } > "$dir/retry_signals.txt"
+    { grep -x -F -f "$work/trunks.txt" "$dir/retry.txt" || true; } > "$dir/retry_clocks.txt"
     : > "$dir/failed.txt"
     if [ -s "$dir/retry_clocks.txt" ]; then
       hold "$current" "$dir" --nets "$dir/retry_clocks.txt" --clear "$dir/retry_signals.txt" \
@@ -134,9 +135,12 @@ if [ -s "$work/rerouted.txt" ]; then
     fi
     if [ -s "$dir/retry_signals.txt" ]; then
       mkdir -p "$dir/signals"
-      hold "$current" "$dir/signals" --free "$dir/retry_signals.txt" --keepout "$work/keepout.txt"
+      { grep -F -w -f "$dir/retry_signals.txt" "$dir/pairs.txt" || true; } | tr ' ' '\n' > "$dir/signal_pairs.txt"
+      hold "$current" "$dir/signals" --free "$dir/retry_signals.txt" --also "$dir/signal_pairs.txt" \
+        --keepout "$work/keepout.txt"
       route "$dir/signals"
       splice "$current" "$dir/signals" "$dir/signals/spliced.odb" "$dir/signals/failed.txt"
+      cat "$dir/signals/nets.txt" >> "$work/rerouted.txt"
       current=$dir/signals/spliced.odb
     fi
 

@@ -4,7 +4,7 @@ special wiring, and M1 to M4 are blocked except near those nets' pins.
 
     openroad -python -exit scripts/clock_layers_hold.py ROUTED.odb WORK_DIR
         [--skip NETS.txt] [--nets NETS.txt] [--free NETS.txt] [--keepout BOXES.txt]
-        [--opening UM] [--clear NETS.txt] [--clear-near BOXES.txt]
+        [--opening UM] [--clear NETS.txt] [--clear-near BOXES.txt] [--also NETS.txt]
 
 WORK_DIR gets routed.def, held.def and nets.txt. Nets listed with --skip
 are left as they are, and --nets names the nets to route instead of those
@@ -12,12 +12,14 @@ with wire below M5. With --free, the listed nets are freed and nothing is
 blocked, for nets that a blocked pass could not route cleanly. --keepout
 blocks each "layer x0 y0 x1 y1" box (um) as well. --opening sets how far
 each pin's opening reaches beyond the pin (OPENING_MARGIN_UM unless given).
-The signal nets listed with --clear lose their wiring and sit out the pass
-(special, without wiring), to be routed in a pass of their own with --free;
-listed clock and supply nets stay, and the nets cleared go to cleared.txt.
+The signal nets and leaf clock nets listed with --clear lose their wiring and
+sit out the pass (special, without wiring), to be routed in a pass of their
+own with --free; listed non-leaf clock nets and supply nets stay, and the
+nets cleared go to cleared.txt.
 --clear-near clears as well the signal nets with wiring on M4 or M5 within
 CLEAR_REACH_UM of each "layer x0 y0 x1 y1" box (um), where a net could not
-reach M5 inside its opening.
+reach M5 inside its opening. With --free, --also frees as well the signal
+and leaf clock nets of its list, for the other nets of a net's violations.
 The scratch copy is read from a DEF,
 since the router crashes on a database read from an .odb whose nets were
 made special in the session.
@@ -219,6 +221,21 @@ def near_boxes(block, path):
     return found
 
 
+def movable(block, names, routed):
+    """Those of the names that are signal or leaf clock nets with wiring to
+    take: not supply, special or non-leaf clock nets, nor nets being routed."""
+    trunks = {name for name, (net, non_leaf) in layers.clock_nets(block, layers.CLOCK_PORTS).items() if non_leaf}
+    found = []
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net is None:
+            raise RuntimeError(f"net {name} is not in the design")
+        if net.getSigType() not in ("SIGNAL", "CLOCK") or net.isSpecial() or name in trunks or name in routed:
+            continue
+        found.append(name)
+    return found
+
+
 def read_names(path):
     if path is None:
         return set()
@@ -227,7 +244,7 @@ def read_names(path):
 
 
 def main(routed, work, skip_list=None, free_list=None, net_list=None, keepout_list=None,
-         opening=OPENING_MARGIN_UM, clear_list=None, near_list=None):
+         opening=OPENING_MARGIN_UM, clear_list=None, near_list=None, also_list=None):
     database = odb.dbDatabase.create()
     if odb.read_db(database, routed) is None:
         raise RuntimeError(f"cannot read {routed}")
@@ -245,6 +262,10 @@ def main(routed, work, skip_list=None, free_list=None, net_list=None, keepout_li
         missing = [name for name in repair if block.findNet(name) is None]
         if missing:
             raise RuntimeError(f"nets not in the design: {' '.join(missing[:5])}")
+        if also_list:
+            if not free_list:
+                raise RuntimeError("--also goes with --free")
+            repair = sorted(set(repair) | set(movable(block, read_names(also_list), repair)))
     else:
         skip = read_names(skip_list)
         nets = layers.clock_nets(block, layers.CLOCK_PORTS)
@@ -262,24 +283,19 @@ def main(routed, work, skip_list=None, free_list=None, net_list=None, keepout_li
             odb.dbWire_destroy(net.getWire())
     openings = separate(pins, openings, round(OPENING_GAP_UM * dbu))
 
-    # Signal nets in the way sit out the pass; clock nets of either kind and
-    # supply nets stay
+    # Signal nets and leaf clock nets in the way sit out the pass; non-leaf
+    # clock nets and supply nets stay
     listed = sorted(read_names(clear_list) | (near_boxes(block, near_list) if near_list else set()))
     cleared = []
     if listed:
         if free_list:
             raise RuntimeError("--clear needs blocked openings, not --free")
-        clocks = layers.clock_nets(block, layers.CLOCK_PORTS)
-        for name in listed:
+        cleared = movable(block, listed, repair)
+        for name in cleared:
             net = block.findNet(name)
-            if net is None:
-                raise RuntimeError(f"net to clear {name} is not in the design")
-            if net.getSigType() != "SIGNAL" or net.isSpecial() or name in clocks or name in repair:
-                continue
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
             net.setSpecial()
-            cleared.append(name)
 
     held = shapes = 0
     for net in block.getNets():
@@ -328,8 +344,9 @@ if __name__ == "__main__":
     parser.add_argument("--opening", type=float, default=OPENING_MARGIN_UM)
     parser.add_argument("--clear")
     parser.add_argument("--clear-near")
+    parser.add_argument("--also")
     arguments = parser.parse_args()
     if arguments.opening <= 0:
         parser.error("--opening must be positive")
     main(arguments.routed, arguments.work, arguments.skip, arguments.free, arguments.nets, arguments.keepout,
-         arguments.opening, arguments.clear, arguments.clear_near)
+         arguments.opening, arguments.clear, arguments.clear_near, arguments.also)
