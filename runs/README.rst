@@ -379,6 +379,14 @@ macros over the core.
      - 0
      - 0 (detailed route)
      - 60.23%
+   * - *Clock layer repair on the routed database*, run AD (run AA's route, repair stage of 2107cd1)
+     - none: the stage stopped at its last check on 4 added violations of one freed signal net
+     -
+     -
+     -
+     -
+     - 4 (repair check)
+     -
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

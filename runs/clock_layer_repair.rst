@@ -197,6 +197,88 @@ and fails on its clock layer report (24 segments); the excerpt is in
 --release`` on the same build (its own ``--out``) gives SIGNOFF PASS. Run AC
 is release 1.6.
 
+Nets in the way
+---------------
+
+Run AC's 24 segments lie on the nets that the blocked pass could not route
+cleanly and that were then routed without blockages. Routed blocked again
+on run AC's result, in a scratch copy of their own, their router reports
+name what stands in the way: a held signal wire in the opening
+(``u_translate._2131_`` between the two pins of ``net21984``; two signal
+wires on M5 over the input of the translate gate's fourth trunk buffer), a
+leaf clock net beside the input of a stacked leaf buffer
+(``clknet_leaf_67_clk_payload`` in the payload's column of twelve leaf
+buffers), or the blockage itself, where no free M5 track lies over the pin
+within the opening (``net21987``). From run AC's result, four of the seven
+nets route clean in the openings of 0.44 um and the other three fail again.
+Openings of 0.5 and 0.6 um leave all three with violations; at 0.8 and 1.2
+um one and two of them route without one, but with wire beyond the check's
+0.5 um allowance, as did ``clknet_0_clk``. Clearing every signal net that
+crosses the openings of the three (at 0.6 and 0.8 um) took 356 and 476
+nets out, and their own route then left 5 and 12 violations. Taking out
+only the 4 signal nets that the reports name routed two of the three clean
+in the openings of 0.44 um, and the router's check of the result found no
+added violation; ``net21987`` routed clean with openings of 0.5 um and 20
+nets out, those named and those with M4 or M5 wiring beside its violation
+against the blockage (that result was not checked).
+
+The stage now works that way:
+
+4. A clock net that a blocked pass leaves with a violation is routed
+   blocked again with openings of 0.5 um, the check's allowance (the router
+   keeps its spacing to the blockage, so no wire centre reaches the edge).
+   The signal and leaf clock nets named in its violations, and those with
+   M4 or M5 wiring within 0.5 um of a violation against a blockage, sit out
+   that pass as special nets without wiring, which the router leaves alone.
+   They are routed next without blockages, every other net held. Up to two
+   such rounds run; what still fails is routed without blockages.
+5. In each check round, the clock nets of the added violations are routed
+   blocked with the keep-outs while the round's signal nets sit out; the
+   signal nets are then routed without blockages, with the keep-outs,
+   together with the other signal and leaf clock nets of their added
+   violations. A clock net that cannot keep out goes through the pass of
+   step 4 before it goes unblocked. Up to five rounds run.
+
+Run AD
+------
+
+Run AD is the stage of 2107cd1 on run AA's detailed route at 10 threads,
+an earlier form of steps 4 and 5: only signal nets could sit out, and a
+signal net of a check round was routed again alone. Its blocked passes are
+those of run AC (pass 1 took 18 minutes).
+
+.. list-table:: Run AD, after the blocked passes
+   :header-rows: 1
+
+   * - Step
+     - Nets routed
+     - Result
+   * - Clearing round 1
+     - the 7 failed clock nets (91 blockage rectangles a layer), 25 of the
+       34 named nets sitting out; then the 25
+     - no violation on the clock nets and no wire below M5 on them; 4
+       violations on one of the 25
+   * - Check round 1
+     - 23 added violations on 19 nets: run AC's 14 corner-spacing
+       violations, and 9 of the 25 against held wiring
+     - 12 clock nets blocked, 1 failed (``clknet_3_7__leaf_clk_payload``,
+       a short with the leaf clock net ``clknet_leaf_67_clk_payload``,
+       which could not sit out); its clearing pass failed on the same
+       short, and it went unblocked with its two signal neighbours
+   * - Check rounds 2 and 3
+     - 7 added violations on 8 nets, then 3 on 1
+     - one freed signal net, ``net12644``, routed again alone with the
+       keep-outs, 7 router violations
+   * - Last check
+     - 4 added violations on ``net12644`` (three end-of-line keep-outs and
+       a short against held signal nets)
+     - the stage stops, after 65 minutes
+
+Run AD ends the stage with an error and gives no database. The two faults
+it found are what step 4 and 5 now do differently: the leaf clock net in
+the way may sit out, and a freed signal net goes again with the other nets
+of its violations, so that the router judges the pair.
+
 Not checked or still open
 -------------------------
 
