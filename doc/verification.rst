@@ -1302,6 +1302,30 @@ rerouted net stops the stage. On run AB, before this check, sign-off found
      - a violation whose box line is cut
      - fails, not understood
 
+The stage also reads the router's own report of each pass, through
+``scripts/clock_layers_splice.py``, for the nets that failed, the other
+nets of their violations and the boxes of their violations against a
+blockage, which decide the nets that sit out the next pass.
+``tests/cases/clock_layer_repair/router_report.py`` prints what the splice
+takes from a report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+     - Result
+   * - ``router``
+     - a short with a signal net, a spacing violation with a supply net and
+       one against a blockage, on two rerouted clock nets
+     - passes, with both partners and the blockage's box
+   * - ``router_box_cut``
+     - the box of the violation against the blockage cut short
+     - fails, not understood
+   * - ``router_stranger``
+     - a violation between a supply net and a net not rerouted
+     - fails, a violation without a rerouted net
+
 Known weaknesses:
 
 * The check needs wires, so it judges a routed database only. After the
