@@ -122,16 +122,17 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_setup.odb flow/eco.tcl flow/eco_cel
 # Clock layer repair on the detailed route. The non-leaf clock nets with wire
 # below M5 are routed again in a scratch copy with every other net held and
 # M1 to M4 blocked away from their pins, then spliced back
-# (flow/clock_layers.sh). Nets that fail blocked try again with the signal
-# nets of their violations sitting out, in openings that reach the check's
-# allowance of 0.5 um.
+# (flow/clock_layers.sh). With CLOCK_LAYER_CLEAR=1, nets that fail blocked
+# try again with the nets in their way sitting out, in openings that reach
+# the check's allowance of 0.5 um (runs AD and AE: not converged).
 CLOCK_LAYER_PASSES        ?= 3
 CLOCK_LAYER_ITERATIONS    ?= 10
 CLOCK_LAYER_DRC_ROUNDS    ?= 5
+CLOCK_LAYER_CLEAR         ?= 0
 CLOCK_LAYER_CLEAR_ROUNDS  ?= 2
 CLOCK_LAYER_CLEAR_OPENING ?= 0.5
-export CLOCK_LAYER_PASSES CLOCK_LAYER_ITERATIONS CLOCK_LAYER_DRC_ROUNDS CLOCK_LAYER_CLEAR_ROUNDS \
-  CLOCK_LAYER_CLEAR_OPENING
+export CLOCK_LAYER_PASSES CLOCK_LAYER_ITERATIONS CLOCK_LAYER_DRC_ROUNDS CLOCK_LAYER_CLEAR \
+  CLOCK_LAYER_CLEAR_ROUNDS CLOCK_LAYER_CLEAR_OPENING
 
 $(FLOW_BUILD)/5_clock_layers.odb: $(FLOW_BUILD)/5_route.odb flow/clock_layers.sh flow/clock_layers.tcl \
     flow/clock_layers_drc.tcl scripts/clock_layers_hold.py scripts/clock_layers_splice.py \

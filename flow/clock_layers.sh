@@ -10,6 +10,9 @@
 # at the end without the blockages. That router does not judge corner
 # spacing against held wiring, so the result is checked as plain routing at
 # the end and any violation it added is routed again, in the same way.
+# The passes that take nets out of the way run with CLOCK_LAYER_CLEAR=1: on
+# run AA's route they did not converge (runs AD and AE), and without them
+# the stage is that of release 1.6.
 set -euo pipefail
 input=$1
 output=$2
@@ -77,8 +80,9 @@ for pass in $(seq 1 "$CLOCK_LAYER_PASSES"); do
 done
 
 # Nets that failed blocked, with the nets in their way sitting out
+# (CLOCK_LAYER_CLEAR=1 only)
 for round in $(seq 1 "$CLOCK_LAYER_CLEAR_ROUNDS"); do
-  if [ ! -s "$work/failed.txt" ]; then
+  if [ "$CLOCK_LAYER_CLEAR" != 1 ] || [ ! -s "$work/failed.txt" ]; then
     break
   fi
   dir=$work/clear$round
@@ -123,6 +127,28 @@ if [ -s "$work/rerouted.txt" ]; then
     fi
 
     cat "$dir/keepout.txt" >> "$work/keepout.txt"
+    if [ "$CLOCK_LAYER_CLEAR" != 1 ]; then
+      # Without clearing, every net of the round is routed blocked with the
+      # keep-outs, and a net that cannot keep out goes unblocked together with
+      # the other nets of its violations
+      hold "$current" "$dir" --nets "$dir/retry.txt" --keepout "$work/keepout.txt"
+      route "$dir"
+      splice "$current" "$dir" "$dir/spliced.odb" "$dir/failed.txt"
+      current=$dir/spliced.odb
+      if [ -s "$dir/failed.txt" ]; then
+        mkdir -p "$dir/free"
+        { grep -F -w -f "$dir/failed.txt" "$dir/pairs.txt" || true; } | tr ' ' '\n' | sort -u > "$dir/free.txt"
+        cat "$dir/free.txt" >> "$work/rerouted.txt"
+        hold "$current" "$dir/free" --free "$dir/free.txt"
+        route "$dir/free"
+        splice "$current" "$dir/free" "$dir/free/spliced.odb"
+        current=$dir/free/spliced.odb
+      fi
+      continue
+    fi
+
+    # With clearing, the clock nets are routed blocked while the signal nets
+    # of the round sit out, and the signal nets then go unblocked
     { grep -v -x -F -f "$work/trunks.txt" "$dir/retry.txt" || true; } > "$dir/retry_signals.txt"
     { grep -x -F -f "$work/trunks.txt" "$dir/retry.txt" || true; } > "$dir/retry_clocks.txt"
     : > "$dir/failed.txt"
