@@ -387,6 +387,14 @@ macros over the core.
      -
      - 4 (repair check)
      -
+   * - *Clock layer repair on the routed database*, run AE (run AA's route, repair stage of 769a8c5)
+     - none: stopped by hand in the fifth check round, not converging
+     -
+     -
+     -
+     -
+     - 1 and more (repair check)
+     -
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

@@ -222,7 +222,9 @@ added violation; ``net21987`` routed clean with openings of 0.5 um and 20
 nets out, those named and those with M4 or M5 wiring beside its violation
 against the blockage (that result was not checked).
 
-The stage now works that way:
+With ``CLOCK_LAYER_CLEAR=1`` the stage works that way (runs AD and AE
+below; neither converged, so it is off by default and the stage takes the
+path of run AC):
 
 4. A clock net that a blocked pass leaves with a violation is routed
    blocked again with openings of 0.5 um, the check's allowance (the router
@@ -275,9 +277,53 @@ those of run AC (pass 1 took 18 minutes).
      - the stage stops, after 65 minutes
 
 Run AD ends the stage with an error and gives no database. The two faults
-it found are what step 4 and 5 now do differently: the leaf clock net in
-the way may sit out, and a freed signal net goes again with the other nets
-of its violations, so that the router judges the pair.
+it found are what steps 4 and 5 then did differently in run AE: a leaf
+clock net in the way may sit out, and a freed signal net goes again with
+the other nets of its violations, so that the router judges the pair.
+
+Run AE
+------
+
+Run AE is the stage of 769a8c5 (steps 4 and 5 as above, five check rounds)
+on run AA's detailed route at 10 threads. Its blocked passes and its
+clearing round are those of run AD (pass 1 took 24 minutes beside a CI run).
+
+.. list-table:: Run AE, the check rounds
+   :header-rows: 1
+
+   * - Round
+     - Violations added
+     - Routed again
+   * - 1
+     - 23 on 19 nets, as in run AD
+     - 12 clock nets blocked, ``clknet_3_7__leaf_clk_payload`` failed; 16
+       signal nets unblocked, no violation; the clearing pass of
+       ``clknet_3_7__leaf_clk_payload`` failed on a short with
+       ``clknet_leaf_67_clk_payload``, which was named only by that pass and
+       so had not sat out; the net went unblocked with its two signal
+       neighbours
+   * - 2
+     - 6 on 7 nets, corner spacing of freed signal nets beside the payload
+       column
+     - 1 clock net blocked, clean; 11 signal nets, 5 violations on 2
+   * - 3
+     - 7 on 4 nets
+     - 6 signal nets, 10 violations on 2
+   * - 4
+     - 1 on ``u_payload._4508_``
+     - 2 signal nets, 7 violations on one: spacing to the keep-outs over
+       its own pin, and end-of-line keep-outs against a held neighbour
+   * - 5
+     - stopped by hand during the check, 75 minutes into the stage
+     -
+
+The signal nets freed in the dense payload area each added a corner or
+end-of-line violation against held wiring that the router does not judge,
+and the keep-outs that each round adds close in on their pins, so the
+rounds did not converge. A probe on run AD's state before its clearing pass
+for ``clknet_3_7__leaf_clk_payload``, with ``clknet_leaf_67_clk_payload``
+named to sit out as well, routed that net clean with no wire below M5 (one
+router violation on the 12 nets that sat out, not checked further).
 
 Not checked or still open
 -------------------------
@@ -286,8 +332,15 @@ Not checked or still open
   where a pin's opening is too small for the via stack (a power strap
   above, or a neighbour's opening cut close), where a held signal wire
   beside the pin leaves no room, and the one net freed with its neighbours
-  in round 1. Larger openings for those nets alone, or freeing the signal
-  wires beside them inside the openings, are the next attempts.
+  in round 1. Taking the nets in the way out (``CLOCK_LAYER_CLEAR=1``)
+  routed the seven that failed the blocked passes clean (runs AD and AE)
+  and, in a probe, the eighth, but the signal nets taken out then add corner
+  and end-of-line violations against held wiring that the check rounds did
+  not mend (runs AD and AE). Next: route those signal nets again in a form
+  where the router judges corner spacing against their neighbours, or
+  check each freed signal net's result before the next pass and keep its
+  old wiring where it adds a violation; take out the nets that a clearing
+  pass itself names in a second attempt.
 - The router does not judge corner spacing against special wiring, so the
   stage rests on the router's own checker for what it adds. Run AC's
   sign-off agrees with it on every corner-spacing marker of run AB.
