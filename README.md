@@ -104,8 +104,12 @@ Open:
   run AC (219 on run AA before the repair, 228 on runs Z and Y). They are
   the nets that the blocked pass could not route cleanly, where a pin's
   opening is too small for the via stack or a held signal wire beside the
-  pin leaves no room, and these were routed without blockages. The miss
-  stays in `signoff/pending` with its attempts.
+  pin leaves no room, and these were routed without blockages. Taking the
+  nets in the way out of the pass (`CLOCK_LAYER_CLEAR=1`, runs AD and AE)
+  routes those clock nets clean, but the signal nets taken out then add
+  corner and end-of-line violations against held wiring that the repair's
+  check rounds did not mend, so it is off by default. The miss stays in
+  `signoff/pending` with its attempts.
 - clock tree aims: skew 183.7 ps and insertion 405.7 ps at SS on run AC
   (189.3 and 405.2 ps on run AA, 143.3 and 416.1 ps on run Z) against 50
   and 350 ps, and 3,382 hold
@@ -378,7 +382,7 @@ stops it), the floorplan and scan check and its bad inputs, and
 |---|---|
 | `make synth` | Yosys synthesis, `build/flow/1_synth.v`, cell count by unit |
 | `make floorplan` / `make pdn` / `make place` | OpenROAD stages, one database each under `build/flow/` |
-| `make scan` / `cts` / `hold` / `global-route` / `route` / `clock-layers` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, global routing with a second slew and setup repair on fresh routes, detailed routing with a slew and hold repair on the extracted routes and a second detailed route in the same session, the clock layer repair (the non-leaf clock nets with wire below M5 routed again with M1 to M4 blocked away from their pins and every other net held, then checked as plain routing, `runs/clock_layer_repair.rst`), the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `VT_INPUT=5_route` leaves the clock layer repair out, `FINAL_INPUT=5_route` both, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
+| `make scan` / `cts` / `hold` / `global-route` / `route` / `clock-layers` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, global routing with a second slew and setup repair on fresh routes, detailed routing with a slew and hold repair on the extracted routes and a second detailed route in the same session, the clock layer repair (the non-leaf clock nets with wire below M5 routed again with M1 to M4 blocked away from their pins and every other net held, then checked as plain routing, `runs/clock_layer_repair.rst`; `CLOCK_LAYER_CLEAR=1` adds the passes that take the nets in the way out, which did not converge on runs AD and AE), the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `VT_INPUT=5_route` leaves the clock layer repair out, `FINAL_INPUT=5_route` both, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
 | `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the project's own checks with their bad inputs; hours, outside CI |
 | `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, clock transition at SS on the sign-off extraction, scan flush, idle power |
 | `make check-own-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
