@@ -395,6 +395,14 @@ macros over the core.
      -
      - 1 and more (repair check)
      -
+   * - *Clock layer repair on the routed database*, run AF (run AA's route, repair stage of 5c4e4d3 at its defaults)
+     - the stage only: a database byte-identical to run AC's
+     -
+     -
+     -
+     -
+     - 0 added (repair check)
+     -
 
 The scan-enable runs had the translation cache and miss-merge table still
 empty and a fixed outline of 161 x 257 um. Hold is only meaningful at FF,

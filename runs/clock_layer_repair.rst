@@ -325,6 +325,16 @@ for ``clknet_3_7__leaf_clk_payload``, with ``clknet_leaf_67_clk_payload``
 named to sit out as well, routed that net clean with no wire below M5 (one
 router violation on the 12 nets that sat out, not checked further).
 
+Run AF
+------
+
+Run AF is the stage of 5c4e4d3 at its default settings (clearing off) on
+run AA's detailed route at 10 threads, in a fresh clone, to show that the
+stage as it stands on main still takes run AC's path. It took 46 minutes
+and wrote a ``5_clock_layers.odb`` byte-identical to run AC's (every net's
+wiring equal as well); the clock layer check on it reads 24 segments below
+M5. The later stages were not run again, since their input is the same.
+
 Not checked or still open
 -------------------------
 
