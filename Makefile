@@ -308,7 +308,7 @@ CLOCK_SLEW_SPEF   ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 CLOCK_SLEW_REPORT ?= $(OWN_BUILD)/clock_transition_SS.rpt
 OWN_CASES         := tests/cases
 
-.PHONY: four-state check-slvt check-utilization clock-tree check-clock-layers check-clock-transition own-checks check-own-cases
+.PHONY: four-state check-four-state-cases check-slvt check-utilization clock-tree check-clock-layers check-clock-transition own-checks check-own-cases
 
 four-state:
 	scripts/check_four_state.sh
@@ -356,18 +356,24 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; echo "PASS  own checks"
 
 # Each bad input must fail its check for the stated reason
-check-own-cases:
+check-four-state-cases:
+	@mkdir -p $(OWN_BUILD)/cases
+	@set -e; for case in gate_without_reset launch_valid_unreset no_sweep_after_reset fault_valid_unreset; do \
+	  case $$case in gate_without_reset) reason="gate of clk_scoreboard is closed in core reset";; \
+	    launch_valid_unreset) reason="launch_valid is x";; no_sweep_after_reset) reason="gated clock clk_translate is x";; \
+	    fault_valid_unreset) reason="gated clock clk_scoreboard is x";; esac; \
+	  log=$(OWN_BUILD)/cases/$$case.log; \
+	  if scripts/check_four_state.sh --order together $(OWN_CASES)/four_state/$$case.patch > $$log 2>&1; then \
+	    echo "FAIL  $$case: the check passed"; exit 1; fi; \
+	  grep -q -- "$$reason" $$log || { echo "FAIL  $$case: stopped for another reason"; tail -5 $$log; exit 1; }; \
+	  echo "PASS  $$case: $$reason"; done
+
+check-own-cases: check-four-state-cases
 	@mkdir -p $(OWN_BUILD)/cases
 	@set -e; expect() { log=$(OWN_BUILD)/cases/$$case.log; \
 	  if "$$@" > $$log 2>&1; then echo "FAIL  $$case: the check passed"; exit 1; fi; \
 	  grep -q -- "$$reason" $$log || { echo "FAIL  $$case: stopped for another reason"; tail -5 $$log; exit 1; }; \
 	  echo "PASS  $$case: $$reason"; }; \
-	case=gate_without_reset; reason="gate of clk_scoreboard is closed in core reset"; \
-	  expect scripts/check_four_state.sh --order together $(OWN_CASES)/four_state/$$case.patch; \
-	case=launch_valid_unreset; reason="launch_valid is x"; \
-	  expect scripts/check_four_state.sh --order together $(OWN_CASES)/four_state/$$case.patch; \
-	case=no_sweep_after_reset; reason="gated clock clk_translate is x"; \
-	  expect scripts/check_four_state.sh --order together $(OWN_CASES)/four_state/$$case.patch; \
 	case=slvt_heavy; reason="FAIL  SLVT share 80.00%"; \
 	  expect $(OPENROAD) -python scripts/check_slvt.py $(OWN_CASES)/slvt/slvt_heavy.v slvt_heavy; \
 	case=lvt_to_slvt; reason="FAIL  SLVT share"; \

@@ -911,9 +911,10 @@ and the first 20 failures, and the script fails if either run fails, if
 Icarus cannot build or run the bench, or if a run ends without a verdict.
 
 ``make four-state`` runs it on the RTL of the checkout. ``make
-check-own-cases`` applies each patch in ``tests/cases/four_state`` to a copy
-of the RTL and runs the ``together`` order, which passes on the unchanged
-RTL:
+check-four-state-cases`` (part of ``make check-own-cases``) applies each
+patch in ``tests/cases/four_state`` to a copy of the RTL and runs the
+``together`` order, which passes on the unchanged RTL. Both run in CI, since
+they need only Icarus and take seconds:
 
 .. list-table::
    :header-rows: 1
@@ -932,6 +933,12 @@ RTL:
      - ``sweeping`` reset to 0
      - fails, ``clk_translate`` is unknown from the first lookup at edge 317
        (94 samples)
+   * - ``fault_valid_unreset``
+     - ``fault_q`` of the miss-merge table (``fault_valid``) left out of the
+       reset
+     - fails, ``clk_scoreboard`` is unknown from ``clk`` edge 11, the other
+       core gates and ``desc_ready`` from the end of the sweep, and the
+       descriptor's lookup sends no walk (810 samples)
 
 On the RTL of e34aea6 the ``together`` order passed and the ``minimum`` order
 failed with 573 failed samples. ``desc_ready`` was unknown in 98 of them, the

@@ -24,6 +24,7 @@ step() {
 step "reference model self-test" python3 model/mtu_model.py --check
 step "sign-off: lock, design, bench, coverage, mutants" \
   signoff run signoff/mtu.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci
+step "four-state reset and its bad inputs" make --no-print-directory four-state check-four-state-cases
 step "flow through placement and floorplan check" make flow-ci THREADS="$jobs"
 step "flow and floorplan checks on bad inputs" make check-cases THREADS="$jobs"
 step "sign-off early on the placed database" \

@@ -373,7 +373,7 @@ needs and does not carry. `make model` also needs Debian's `rumur`.
 
 The test command is `make ci`. It runs the reference model's self-test,
 `signoff run signoff/mtu.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its checks (an unconstrained endpoint, a
+the four-state reset simulation and its bad inputs, the flow through placement with its checks (an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply
 stops it), the floorplan and scan check and its bad inputs, and
 `signoff run signoff/mtu.toml --early` on the placed database.
@@ -385,7 +385,7 @@ stops it), the floorplan and scan check and its bad inputs, and
 | `make scan` / `cts` / `hold` / `global-route` / `route` / `clock-layers` / `eco-vt` / `final` / `gds` | scan stitching, clock tree, hold repair in two sessions, global routing with a second slew and setup repair on fresh routes, detailed routing with a slew and hold repair on the extracted routes and a second detailed route in the same session, the clock layer repair (the non-leaf clock nets with wire below M5 routed again with M1 to M4 blocked away from their pins and every other net held, then checked as plain routing, `runs/clock_layer_repair.rst`; `CLOCK_LAYER_CLEAR=1` adds the passes that take the nets in the way out, which did not converge on runs AD and AE), the threshold-voltage ECO on the routed database (no cell moves, no routing) and the final views; `VT_INPUT=5_route` leaves the clock layer repair out, `FINAL_INPUT=5_route` both, and `make eco` with `FINAL_INPUT=5_eco_setup` is the routed ECO that routes the whole block again |
 | `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the project's own checks with their bad inputs; hours, outside CI |
 | `make own-checks` | four-state reset simulation, SLVT share, utilization, insertion and skew, clock layers, clock transition at SS on the sign-off extraction, scan flush, idle power |
-| `make check-own-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
+| `make check-own-cases`, `check-four-state-cases`, `check-scan-cases`, `check-power-cases` | each own check fails on its bad inputs under `tests/cases/` |
 | `make image-final` | the pictures of the final layout in `doc/figures/` |
 | `make clock-layers-alone` | the non-leaf clock nets routed alone on the global routes and judged by the clock layer check (an analysis, `runs/clock_layers_alone.rst`); about 40 minutes at three threads |
 | `make views`, `make check-views`, `make check-views-cases` | the hand-off views of the final database and their check |
