@@ -248,7 +248,11 @@ thread).
        in the first cycle after the reset. Meshlets from before the reset
        never launch, later ones use the new frames. CONTEXT and IRQ_ENABLE
        back at zero. An invalidation written during the sweep after the
-       second reset is taken and completes after the sweep.
+       second reset is taken and completes after the sweep. Then four core
+       resets while the walk faults of one page of bank 0 retire, each
+       followed by 44 misses of bank 0 behind one held fill, more than its
+       32 parking places. Every meshlet launches within 2,000 cycles of
+       that fill.
      - R1, R3, R4, R5, R6, S2. Protocol model cases: core reset with walks
        out, invalidation during the reset sweep.
    * - fabric_reset
@@ -629,6 +633,40 @@ simulate a flattened netlist in which the RTL's hierarchical names do not
 exist. Mutant 94 therefore stays a survivor of the default draw. Should the
 fix be lost, the gate-level check, which starts every run from three random
 states, would see it only by chance, about one start in 80.
+
+Faults retiring at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fault_q`` of the miss-merge table, left out of the reset (line 545 of
+``mtu_miss_merge.sv``), passed every CI step, because the bench starts from
+zeros. The change shows only when a core reset falls in a cycle in which
+``fault_valid`` is high. The flop then keeps its 1 through the reset. The
+table's root gate stays closed after the sweep until the first miss, while
+the translate unit's gate stays open on ``fault_valid``, so the unit counts a
+returned parking place in every cycle until then and its count of bank 0
+wraps at 64. A bank that counts more places than it has lets a lookup start
+that finds no place, and that lookup is lost.
+
+The core_reset run therefore ends with four rounds. The walker holds the
+fill of the faulting page of bank 0 that most blocks of the case use until
+24 of its blocks have parked. The core reset falls 20 or 21 cycles after the
+fill is taken, because faulted fetches retire every second cycle, and the
+run fails when no meshlet launched before the reset or none was lost at it.
+After the sweep 44 blocks of bank 0 miss on one clean page whose fill is
+held, offered from 16 or 48 cycles after the sweep so that either half of the
+wrap is seen. The run checks that more than 32 blocks wait, and then that
+every meshlet launches within 2,000 cycles of the fill.
+
+With the change planted in a copy of the RTL of 499e1ce and the bench of
+this commit, core_reset fails and the other eleven runs pass::
+
+  BENCH FAIL 7935.417 ns cycle 7143: 13 meshlets never launched after the
+  fill of page ba986679c, on which 44 blocks of bank 0 waited
+
+The good RTL passed and the planted change failed with seeds 1 to 12 and
+from random starts with seeds 1 to 8. The four-state reset simulation also
+fails on the change (case ``fault_valid_unreset``), from an unknown start
+rather than a timed reset.
 
 *Serles-MTU interface* (Clocks and resets, Both resets together) states what an access
 sees when a core reset ends while ``hresetn`` is low: ERROR responses with no
@@ -1362,6 +1400,12 @@ every bad input gives the expected result.
 Known misses
 ------------
 
+- The rounds that reset the block while faults retire depend on the
+  timing of the retirement and of the sweep. Should the sweep length, the
+  serving rate or a gate enable change, the reset cycles (20 and 21) and
+  the miss starts (16 and 48) may need to move. The run reports a reset
+  that missed the retirement, but not miss starts that missed the wrong
+  count.
 - MISS_COUNT is checked exactly only where the documents fix it (fresh
   pages, hits, one page shared by both blocks, a lookup two edges before
   its page's fill). Otherwise the bench checks that it is not below

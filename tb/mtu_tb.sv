@@ -1576,6 +1576,175 @@ module mtu_tb;
     check_counters(1);
   endtask
 
+  // Blocks of the case on one page, counted over every row
+  function automatic int page_uses(logic [35:0] page);
+    int uses;
+    uses = 0;
+    for (int row = 0; row < rows; row++) begin
+      if (desc_mem[1 + row][35:0] == page) uses++;
+      if (desc_mem[1 + row][81:46] == page) uses++;
+    end
+    return uses;
+  endfunction
+
+  // The page of a bank that most blocks use, among those that fault or
+  // among those that read cleanly in the page table in force
+  function automatic logic [35:0] busiest_page(int bank, bit faulting);
+    logic [35:0] page;
+    logic [35:0] best;
+    int          best_uses;
+    int          uses;
+    best = '0;
+    best_uses = -1;
+    for (int line = 1; line <= page_lines; line++) begin
+      page = page_mem[line][73:38];
+      if (page_mem[line][85:82] == 4'(page_version) && page_mem[line][81:74] == 8'h00 && page[0] == bank[0]
+          && page_mem[line][36] == faulting && !page_mem[line][37]) begin
+        uses = page_uses(page);
+        if (uses > best_uses) begin
+          best = page;
+          best_uses = uses;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // Rows with a block on page and none on avoided, taken in order until
+  // they hold blocks blocks on page
+  function automatic void rows_on_page(logic [35:0] page, logic [35:0] avoided, int blocks, ref int chosen [$]);
+    logic [35:0] vertex_page;
+    logic [35:0] index_page;
+    int          count;
+    chosen.delete();
+    count = 0;
+    for (int row = 0; row < rows && count < blocks; row++) begin
+      vertex_page = desc_mem[1 + row][35:0];
+      index_page = desc_mem[1 + row][81:46];
+      if ((vertex_page == page || index_page == page) && vertex_page != avoided && index_page != avoided) begin
+        chosen.push_back(row);
+        count += int'(vertex_page == page) + int'(index_page == page);
+      end
+    end
+  endfunction
+
+  // Waits until quiet cycles pass with no walk, L2 request or completion
+  // and only the held walk outstanding
+  task automatic settle(int quiet, int limit);
+    longint start;
+    longint last_change;
+    int     walks_before;
+    int     requests_before;
+    int     completions_before;
+    start = cycle;
+    last_change = cycle;
+    walks_before = walks_total;
+    requests_before = requests_seen;
+    completions_before = completions_seen;
+    while (cycle - last_change < quiet || walks_outstanding != 1 || l2_outstanding > 0) begin
+      @(posedge drive);
+      if (walks_total != walks_before || requests_seen != requests_before || completions_seen != completions_before) begin
+        last_change = cycle;
+        walks_before = walks_total;
+        requests_before = requests_seen;
+        completions_before = completions_seen;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("no quiet time with one walk held: %0d walks and %0d reads outstanding after %0d cycles", walks_outstanding, l2_outstanding, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Core reset while the walk faults of one page of bank 0 retire, then
+  // more misses in bank 0 than it has parking places. We hold the faulting
+  // page's fill until 24 of its blocks have parked, and assert the reset
+  // fill_to_reset cycles after the fill is taken, when the first meshlets
+  // have launched and the rest are still retiring. After the reset a clean
+  // page of bank 0 is held while 44 of its blocks miss, offered from
+  // after_sweep cycles after the cache sweep, so every place is used and
+  // the last lookups must wait for the fill.
+  task automatic reset_while_faults_retire(int fill_to_reset, int after_sweep);
+    logic [35:0] faulting;
+    logic [35:0] held;
+    int          fault_rows [$];
+    int          held_rows [$];
+    int          first;
+    int          fills_before;
+    int          launches_before;
+    int          lost_before;
+    int          waiting;
+    longint      start;
+    faulting = busiest_page(0, 1);
+    held = busiest_page(0, 0);
+    rows_on_page(faulting, held, 24, fault_rows);
+    rows_on_page(held, faulting, 44, held_rows);
+    if (fault_rows.size() == 0 || held_rows.size() == 0) begin
+      fail("bench: the case lacks a faulting or a clean page in bank 0");
+      return;
+    end
+
+    // Faulted fetches parked behind one held walk
+    u_walker.hold_page(faulting);
+    first = accepted;
+    foreach (fault_rows[position]) desc_queue.push_back(fault_rows[position]);
+    wait_accepted(first + fault_rows.size(), 2000);
+    settle(100, 4000);
+    if (u_walker.walks_of(faulting) == 0) fail($sformatf("page %h never walked", faulting));
+
+    // Core reset while they retire
+    launches_before = launches;
+    fills_before = fills_total;
+    u_walker.free_page();
+    start = cycle;
+    while (fills_total == fills_before && cycle < start + 1000) @(posedge drive);
+    if (fills_total == fills_before) begin
+      fail($sformatf("no fill of page %h", faulting));
+      return;
+    end
+    cycles(fill_to_reset);
+    lost_before = lost_count;
+    core_reset_assert();
+    u_walker.hold_page(held);
+    cycles(10);
+    if (launches == launches_before || lost_count == lost_before) begin
+      fail($sformatf("core reset outside the fault retirement of page %h: %0d meshlets launched before it and %0d after",
+                     faulting, launches - launches_before, lost_count - lost_before));
+    end
+    core_reset_release();
+
+    // Every parking place of bank 0 in use
+    ahb_after_core_reset();
+    while (cycle < run_rise_cycle + 256 + after_sweep) @(posedge drive);
+    first = accepted;
+    foreach (held_rows[position]) desc_queue.push_back(held_rows[position]);
+    wait_accepted(first + held_rows.size(), 4000);
+    settle(200, 4000);
+    waiting = 0;
+    for (int id = 0; id < accepted; id++) begin
+      if (inst_live[id]) begin
+        waiting += int'(desc_mem[1 + inst_row[id]][35:0] == held) + int'(desc_mem[1 + inst_row[id]][81:46] == held);
+      end
+    end
+    if (waiting <= 32) fail($sformatf("only %0d blocks wait on page %h, too few to use every place of bank 0", waiting, held));
+
+    // Every meshlet launches after the fill
+    u_walker.free_page();
+    start = cycle;
+    while (live_count > 0 && cycle < start + 2000) @(posedge drive);
+    if (live_count > 0) begin
+      fail($sformatf("%0d meshlets never launched after the fill of page %h, on which %0d blocks of bank 0 waited",
+                     live_count, held, waiting));
+      for (int id = 0; id < accepted; id++) begin
+        if (inst_live[id]) begin
+          $display("  in flight: row %0d requested %b%b completed %b%b slot %0d", inst_row[id],
+                   inst_requested[id][1], inst_requested[id][0], inst_completed[id][1], inst_completed[id][0], inst_slot[id]);
+        end
+      end
+    end
+    drain(2000);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
     longint start;
@@ -1665,6 +1834,24 @@ module mtu_tb;
     read_percent = 0;
     drain(30000);
     if (lost_count == 0) fail("no meshlet was in flight at either core reset");
+    check_counters(1);
+
+    // Core resets while walk faults retire. A faulted fetch retires every
+    // second cycle, so each case runs with the reset at two adjacent
+    // cycles. A place count that goes wrong between the reset and the first
+    // miss after it wraps at 64, so the misses start 16 and 48 cycles after
+    // the sweep, which covers both halves of that range.
+    l2_latency_min = 20;
+    l2_latency_max = 60;
+    walk_latency_min = 20;
+    walk_latency_max = 60;
+    walk_ready_percent = 100;
+    launch_percent = 100;
+    desc_gap_percent = 0;
+    reset_while_faults_retire(20, 16);
+    reset_while_faults_retire(21, 16);
+    reset_while_faults_retire(20, 48);
+    reset_while_faults_retire(21, 48);
     check_counters(1);
   endtask
 

@@ -57,6 +57,8 @@ module mtu_tb_walker (
   int          max_errors = 1;
   string       test;
   logic [87:0] pages [0:8191];
+  logic [35:0] held_page = '0;
+  bit          page_held = 0;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -92,6 +94,17 @@ module mtu_tb_walker (
 
   function automatic void clear_peak();
     outstanding_peak = 0;
+  endfunction
+
+  // Fills of the held page wait until it is freed, while every other walk
+  // is answered as usual
+  function automatic void hold_page(logic [35:0] page);
+    held_page = page;
+    page_held = 1;
+  endfunction
+
+  function automatic void free_page();
+    page_held = 0;
   endfunction
 
   // Page table of the case, keyed by version, context and page
@@ -203,12 +216,13 @@ module mtu_tb_walker (
     if (!walk_link_up) fill_active = 0;
     if (!fill_active && walk_link_up && armed) begin
       chosen = -1;
-      if (in_order && !hold_fills) begin
+      if (in_order && !hold_fills && !page_held) begin
         if (walks.size() > 0 && walks[0].due <= cycle) chosen = 0;
       end else begin
         eligible = 0;
         for (int index = 0; index < walks.size(); index++) begin
-          if (walks[index].due <= cycle && (!hold_fills || walks[index].released)) begin
+          if (walks[index].due <= cycle && (!hold_fills || walks[index].released)
+              && !(page_held && walks[index].page == held_page)) begin
             eligible++;
             if (next_random() % eligible == 0) chosen = index;
           end
