@@ -668,6 +668,11 @@ from random starts with seeds 1 to 8. The four-state reset simulation also
 fails on the change (case ``fault_valid_unreset``), from an unknown start
 rather than a timed reset.
 
+The sign-off gate-level check of dc9e3c9 (``--only gatesim``) passes every
+run on the synthesized netlist, core_reset with these rounds included, from
+three random starts and from all ones. No final netlist was built with this
+bench, so the rounds have not run on one.
+
 *Serles-MTU interface* (Clocks and resets, Both resets together) states what an access
 sees when a core reset ends while ``hresetn`` is low: ERROR responses with no
 effect until the core side has seen the end of the fabric reset. The run

@@ -117,6 +117,11 @@ Open:
   4,336. The gate trees are balanced on their means; the spread inside each
   tree is left (`runs/clock_tree_balance.rst`).
 - mutant 94 survives (below).
+- the core_reset rounds that reset the block while walk faults retire
+  (added after release 1.6, `doc/verification.rst`) pass on the RTL and, in
+  the sign-off gate-level check, on the synthesized netlist of dc9e3c9 from
+  every start, but have not run on a final netlist, since run AC was not
+  built again with them.
 - the `hresetn` flop of the AHB-Lite port is listed to the sign-off crossing
   check with scheme `other`, which takes it on its reason and does not
   verify it, because the check has no one-stage synchronizer; the bench
